@@ -1,0 +1,731 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Function, structure and floorplan of the engine
+.. ----------------------------------------------------------------------------
+
+============================================
+Hot-Page Tiering Engine: Specification
+============================================
+
+1 Design
+========
+
+The tiering engine (``tiering_engine``) sits between the CXL.mem transaction
+layer and the memory fabric of one memory expander controller. Every host
+request header is translated through a 4-way remap table of 2,048 sets and
+leaves toward the fabric within 5 cycles. Every sampled access updates one of
+16,384 tagged counters. The hottest slow-tier pages, 32 as planned, are kept
+in a sorted list, and the promotion controller swaps the hottest of them with the coldest
+fast-tier page of its set. The copy unit moves both pages through a staging
+buffer while host traffic continues, and the translation redirects accesses
+to lines that have already moved.
+
+The block is one level, placed flat in ASAP7. The core runs at 1.0 GHz at the
+SS corner (0.63 V, 100 C), and the register port runs on its own 100 MHz
+clock. The planned size is about 50,000 cells and 22 SRAM macros. What is seen
+at the ports and registers is defined in the Hot-Page Tiering Engine
+Interface, which this document does not repeat.
+
+1.1 Main Sizes
+--------------
+
+The main sizes follow from the host space and the page size. They are listed
+in the following table.
+
+=============================== ================ ===========================================
+Quantity                        Value            Derivation
+=============================== ================ ===========================================
+Host line address               34 bits          1 TB of 64-byte lines
+Line within a page              15 bits          2 MB page of 64-byte lines
+Page number                     19 bits          34 - 15
+Set index, page tag             11 bits, 8 bits  2,048 sets of 256 pages
+Fast tier                       8,192 frames     4 ways x 2,048 sets, 16 GB
+Remap table                     319,488 bits     2,048 sets x 4 ways x 39 bits
+Counters                        16,384           16 banks x 256 words x 4 slots
+Pages sharing a counter slot    32               2^19 pages over 2^14 slots, 5-bit tag
+Staging buffer                  32,768 bits      32 line pairs of 512 bits
+Copy operations per swap        131,072          32,768 lines x (2 reads + 2 writes)
+Shortest swap                   65.5 us          65,536 requests per channel at 1 GHz
+Default epoch                   1.05 ms          0x0010_0000 cycles
+=============================== ================ ===========================================
+
+A promotion takes one to three swaps, so it lasts at least 65.5 to 197 us.
+This is well inside one default epoch, and the remap table is written at most
+three times per promotion.
+
+2 Address Mapping
+=================
+
+Each set maps its 256 pages onto 4 fast frames and 252 slow pages. The
+mapping is the identity except for at most one transposition per way, so the
+entry of way ``w`` needs to hold only the occupant tag ``o[w]``. When
+``o[w] != w``, the home page ``w`` of the frame lives in the slow home of its
+occupant. One swap changes one entry and moves two pages, which keeps the
+copy cost of a promotion to one or two exchanges of 2 MB.
+
+Each entry stores 32 data bits and 7 check bits of a Hamming SEC-DED code.
+The occupant is in data bits [7:0], and bits [31:8] are written 0. The rules
+for finding a page and forming the media line address are given in the
+Interface, section 4.3.
+
+3 Units
+=======
+
+The units are listed in the following table with their first cell
+estimates. The cell count of each unit is to be measured at the trial
+synthesis (section 18).
+
+========================================= ======================================================= ===========
+Unit                                      Job                                                     Estimate
+========================================= ======================================================= ===========
+``host_translate``                        Stages 1 to 4, SEC-DED decode, tag compare, credits     6,000
+``translate_output``                      Output queue, output register, redirect
+``remap_table``                           Four way SRAMs, identity initialization, write port     1,500
+``sample_distribute``                     1-in-N sampler, bank fan-out, epoch timer               1,500
+``counter_bank`` (16)                     Input queue, held word, update loop, sweep, query       16 x 1,400
+``counter_collect``                       Round-robin fan-in of bank offers                       1,500
+``hot_sorter``                            Sorted list with duplicate match                        8,500
+``promotion_control``                     Victim choice, swap sequence, remap update              1,500
+``copy_unit``                             Swap engine, progress pointers, staging, copy channels  4,000
+``register_file``, ``register_bridge``    Registers, statistics, management clock crossing        3,000
+========================================= ======================================================= ===========
+
+The estimate of ``host_translate`` includes ``translate_output``. The total is
+about 50,000 cells. This is the count of the synthesized netlist without
+buffers and ties (the figure ``logic_cells``), against which the planned size
+and ``SORTER_DEPTH`` are set. Placement adds about 10,000 cells for hold
+buffers on the 1,920 SRAM inputs, port buffers, scan hold buffers and the
+clock tree.
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``remap_ram``,
+``counter_ram``, ``staging_ram``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Every flop is reset synchronously through the active-high
+``reset`` of its domain.
+
+4 Translation
+=============
+
+4.1 Pipeline
+------------
+
+The lookup takes five register stages. Taking ``n`` as the rising edge at
+which a header is accepted, the stages are listed in the following table.
+
+====== ======== =======================================================================
+Stage  Loaded   Work
+====== ======== =======================================================================
+1      n        Header registered beside the west edge pins
+2      n + 1    Set index registered by the four way SRAMs, header and generation held
+3      n + 2    Four entries decoded and corrected, then registered
+4      n + 3    Tag compared with the four occupants, location and media line formed
+5      n + 4    Output register beside the east edge pins, taken by the fabric at n + 5
+====== ======== =======================================================================
+
+The pipeline never stalls, because a fakeram's read data is not held while
+its enable is low. Stage 4 writes into an output queue of
+``OUTPUT_QUEUE_DEPTH`` = 8 entries, and stage 5 is loaded from the queue, or
+straight from stage 4 when the queue is empty.
+
+4.2 Credits and Ready
+---------------------
+
+``host_translate`` holds 9 credits, one for each queue entry and one for the
+output register. An accepted header takes a credit and a header taken by the
+fabric returns one. ``host_req_ready`` is a register, set for the next cycle
+when initialization has ended, no table write is being claimed and a credit
+remains after this cycle. With one header per cycle and the fabric ready,
+five credits are in flight (stages 1 to 4 and the output register), so the
+other four cover four cycles of ``fab_req_ready`` low before
+``host_req_ready`` falls.
+
+4.3 Table Writes
+----------------
+
+A remap update, a test write or a scrub is written through the single port of
+the way SRAMs. ``remap_table`` raises ``write_request``. ``host_translate``
+then holds ``host_req_ready`` low for one cycle and raises ``write_slot`` in
+the cycle that this gap leaves free at the SRAM port, and the table writes
+the entry in that cycle. Each write therefore costs exactly one host cycle. Pending writes are
+taken in the order remap update, test write, scrub.
+
+A lookup with a corrected entry requests a scrub of the lowest corrected way
+at stage 3. One scrub is held at a time, and a scrub that finds one held is
+dropped, because the next lookup of the set will find the error again. A
+scrub is also dropped when any write reaches its entry after its lookup read
+the SRAM, so a late scrub never undoes a remap update or a test write.
+
+After a core reset ``remap_table`` writes every set to the identity in 2,048
+cycles, and ``init_done`` rises when this and the clearing of every counter
+bank have both ended.
+
+4.4 Errors
+----------
+
+A way with an uncorrectable entry is excluded from the tag compare. When no
+correct way matches and some way is uncorrectable, stage 4 forms the page's
+home location and sets the poison bit. Stage 3 also delivers the decoded
+entries and their error flags to the promotion controller on every lookup
+(the capture), and the error set and the statistics pulses to the register
+file.
+
+4.5 Generation
+--------------
+
+``remap_table`` toggles the one-bit ``remap_generation`` on every remap update
+of a swap. Each lookup records the generation at stage 2 and carries it
+through the queue. ``old_generation_busy`` is high while stages 3 to 5 or the
+queue hold a header of the other generation. The copy unit stays busy after a
+remap update until this signal falls, so a swap never starts while a header
+looked up under the previous table is still inside the engine.
+
+4.6 Output Stage and Redirect
+-----------------------------
+
+``translate_output`` holds the queue and the output register. The redirect is
+decided only as a header enters the output register, from its host line, its
+generation and the copy unit's progress. A header of the generation before
+the current swap's remap update is treated as a member of that swap. The
+rules per line state are given in the Interface, section 7.
+
+The copy unit announces each copy operation one cycle before it issues it. A
+header that enters the output register after the announcement is decided as
+if the operation had been performed. The operation waits only while the
+output register holds a header to the same line that was decided before the
+announcement. A header that must wait stays at the head of the queue, never
+in the output register, so it can never hold back the copy operation that it
+waits for.
+
+5 Counting
+==========
+
+5.1 Sampler
+-----------
+
+``sample_distribute`` takes the page and tier of every translated header from
+stage 4 and keeps one in every N, with N from SAMPLE_RATIO (0 acts as 1). The
+sample is registered once on entry and once more at the fan-out, which drives
+one valid per bank and a common bus of word ``p[11:4]``, slot ``p[13:12]``,
+counter tag ``p[18:14]`` and the tier. Page ``p`` uses bank ``p[3:0]``.
+
+The epoch timer starts when initialization ends and raises ``epoch_tick`` for
+one cycle at the end of every epoch. The length comes from EPOCH_LENGTH,
+clamped to at least ``EPOCH_MIN`` = 4,096 cycles. A length written shorter
+than the current count ends the epoch at once.
+
+5.2 Counter Bank
+----------------
+
+Each bank holds 256 words of four 16-bit slots in one ``fakeram_256x64``. A
+slot holds a reserved bit, a 5-bit counter tag and a 10-bit count. The count
+rule is applied to the slot of each sample as follows.
+
+===================== ============================ =========================== ==================
+Slot state            New tag                      New count                   Offer
+===================== ============================ =========================== ==================
+Tag matches           unchanged                    count + 1, held at 1,023    Page, if slow
+Mismatch, count > 0   unchanged                    count - 1                   Owner, update only
+Mismatch, count = 0   sample's tag                 1                           Page, if slow
+===================== ============================ =========================== ==================
+
+The owner's page is rebuilt from the slot as ``{tag, slot, word, bank}``. The
+bank's single SRAM port means a new word costs a read and a write-back. The
+bank therefore keeps the word it last loaded in a register, and a sample to
+that word is applied in the same cycle, so one page hit every cycle never
+touches the SRAM. The address match, slot select, tag compare and saturating
+count close in one cycle.
+
+A bank works as follows:
+
+- An 8-entry input queue takes one sample per cycle. A sample that meets a
+  full queue is dropped and counted.
+- An operation register takes the next sample from the queue. A sample to
+  the held word is applied at once. Any other word is fetched, and the held
+  word is written back in the cycle in which the fetched word arrives.
+- A two-entry offer buffer sends offers to ``counter_collect``. The loop stops
+  while the buffer is full.
+- The SRAM port serves, in priority order, the clearing after reset, the
+  write-back of a load, a sweep write, a sweep read that is behind, a fetch,
+  any other sweep read, and a counter read. A write always directly follows
+  its read, so read data is never taken after an idle cycle.
+
+5.3 Epoch Halving
+-----------------
+
+The reserved bit of slot 3 holds the word's epoch mark. At an epoch tick the
+bank waits until the samples that had reached it are applied and then flips
+its own mark. From then on any word whose mark differs is halved as it is
+reached, by the held word, a load or the sweep, whichever comes first, and
+takes the new mark. Each word is halved exactly once per epoch, and halving
+never takes an update cycle. A counter read of a word not yet reached returns
+the halved count.
+
+The sweep walks the 256 words after each flip in cycles that samples leave
+free. It is due one word every 8 cycles and takes priority over fetches once
+it falls behind that rate, so it ends by about cycle 2,048 even in a bank that
+samples keep busy. This is half of the shortest epoch.
+
+5.4 Offers and Sorting
+----------------------
+
+``counter_collect`` holds one offer slot per bank and sends one offer per
+cycle to the sorter, chosen by round robin starting above the last grant.
+Its ready toward each bank is a register, set a cycle ahead from the slot
+state alone, because both wires cross the die. One bank at a time holds the
+lane, which lets it stream one offer per cycle. The lane slot empties in
+every cycle, either to the sorter or into a hold register, and a later offer
+of the page in hold replaces it there, so back-to-back offers of one hot page
+take one sorter cycle. The lane stays with a bank while its offers arrive
+back to back. The sorter takes an offer every cycle and has no ready.
+
+``hot_sorter`` holds ``SORTER_DEPTH`` = 32 entries in registers, packed at the
+head and ordered by count, with entry 0 the hottest. In one cycle it compares
+the offered page with every entry (duplicate match), ranks the offered count
+against every entry, deletes the matched or removed entries and places the
+offer. The rules are the following:
+
+- A listed page takes the offered count and moves to its new position.
+- An unlisted page is inserted when the list has a free entry or the
+  offered count exceeds the last entry's count, and the last entry then
+  leaves. An update-only offer never inserts.
+- Among equal counts the entry already listed stays ahead.
+- At an epoch tick every listed count is halved in the same cycle, and an
+  offer in that cycle is ranked against the halved counts with its own count
+  as offered.
+- A removal from the promotion controller wins over an offer of the same
+  page in the same cycle.
+
+The register window shows an entry one cycle after it is selected. At 1:1
+sampling the offer rate is about 0.98 per cycle on uniform traffic and 1.00
+with one slow page hit every cycle, so the list has no spare cycle. Only
+samples take bank update cycles and only offers take sorter cycles for this
+reason.
+
+6 Promotion
+===========
+
+6.1 Candidate and Capture
+-------------------------
+
+While promotion is enabled and the head's count is at least the threshold,
+the head is the candidate. Until the capture succeeds the candidate follows
+the head, so a page whose set is no longer accessed cannot stall promotion.
+The capture takes the decoded entries of the next lookup of the candidate's
+set at stage 3 and costs no lookup cycle. Then:
+
+- A candidate that is already one of the captured occupants was promoted
+  while its samples were in flight. It is removed from the list and dropped.
+- A capture with an uncorrectable entry abandons the candidate, removes it
+  from the list, sets STATUS[8] and counts in STAT_ABANDONED. No swap ever
+  uses such an entry.
+
+6.2 Victim
+----------
+
+The four occupants of the set share bank ``set[3:0]``. Their counters are
+read through that bank's free SRAM cycles or held word, never through update
+cycles. An occupant whose slot holds another tag counts as 0. The victim is
+the way with the lowest count, and ties go to the lowest way.
+
+6.3 Swap Sequences
+------------------
+
+A swap of way ``w`` exchanges fast frame ``{S, w}`` with slow page
+``{t, S}``, where ``t`` is the one of the old and new occupants that is 4 or
+above. With candidate ``c``, victim way ``v`` and ``x = o[v]``, the sequences
+are listed in the following table.
+
+=================================== ====== ====================================================
+Case                                Swaps  Entry changes of way (old to new occupant)
+=================================== ====== ====================================================
+``c >= 4``, ``o[v] = v``            1      ``v``: ``v`` to ``c``
+``c >= 4``, ``o[v] = x >= 4``       2      ``v``: ``x`` to ``v``, then ``v`` to ``c``
+``c < 4``, ``v = c``                1      ``c``: ``y`` to ``c``
+``c < 4``, ``v != c``, ``o[v] = v`` 2      ``c``: ``y`` to ``c``, then ``v``: ``v`` to ``y``
+``c < 4``, ``v != c``, ``o[v] = x`` 3      ``c``: ``y`` to ``c``, then ``v``: ``x`` to ``v``,
+                                           then ``v``: ``v`` to ``y``
+=================================== ====== ====================================================
+
+Here ``y = o[c]`` is the page that held the frame of a candidate below 4. A
+candidate whose tag is below 4 can live only in its own frame, so its way is
+restored first, and the page that leaves that frame is then moved into the
+coldest way by the usual sequence. In every case the page that finally
+leaves the fast tier is the coldest way's occupant.
+
+The controller keeps a copy of the four captured entries and applies each
+remap update to it. Before every swap it checks against this copy that the
+way holds its own page and takes a slow tag, or the reverse, and that the new
+occupant is in no other way. A later lookup of the
+set that meets an uncorrectable entry also fails the next check. A failed
+check ends the promotion as abandoned. Each swap ends with one remap update,
+written only after the copy unit has moved every line. The next swap starts only when the copy unit
+is no longer busy, that is when the remap update has been written and no
+header of the previous generation remains. The candidate is removed from the
+list when the sequence ends in any way. STATUS[1] (``swap_active``) is set
+from the capture until that point, and test writes are refused meanwhile.
+
+7 Copy Unit
+===========
+
+7.1 Staging and Channels
+------------------------
+
+The staging buffer holds 32 line pairs, as 64 lines of 512 bits in two
+``fakeram7_64x256`` that share an address, each holding one half of every
+line. The staging slot (0 to 63) is the read tag. The unit reads both lines
+of a pair into staging, the outgoing line first, and writes the pair as soon
+as both lines have returned, the incoming line first and the outgoing line
+after it. Read responses may return in any order.
+
+The read-request and write channels use credits. The unit holds
+``COPY_CREDITS`` = 4 per channel after reset and raises a valid only with a
+credit in hand, so every copy operation is performed in its issue cycle and
+can never be overtaken by a host request decided after it. The fabric must
+buffer 4 requests per channel.
+
+7.2 Progress and Marks
+----------------------
+
+A read pointer and a retire pointer run over the lines of the swap. Lines
+below the retire pointer have both writes issued, lines at or above the read
+pointer have no read issued, and the lines between are staged, at most one
+per staging pair. The output stage tells the state of a line from the two
+pointers and the marks of its staging pair:
+
+- an incoming mark, set by the first partial write to the incoming line in
+  staging, which is sent to the old location. The incoming line is read again
+  before its write, and a second partial write waits for that write.
+- an outgoing mark, set by the first host write to the outgoing line while
+  its old location still holds it. The outgoing line is read again before
+  that location is overwritten, a second write waits for the outgoing write,
+  and a full-line write to the incoming line waits until the read has been
+  issued.
+- a skip mark, set by a host full-line write sent to the new location of the
+  incoming line. The unit skips its incoming write, and every later access to
+  that line goes to the new location with no further mark.
+
+A line is read again only after the response of its earlier read has
+returned, so two reads with one tag are never outstanding. The incoming write
+of a pair waits until both halves have returned and neither is marked for a
+new read, and the outgoing write follows it.
+
+``swap_copied`` is raised when every line has been written, and
+``copy_busy`` stays high from ``swap_start`` until the remap update has been
+written and ``old_generation_busy`` has fallen.
+
+8 Registers
+===========
+
+The register port is bridged to the core by ``register_bridge``. Its
+management half accepts a request, holds the write flag, address and data
+stable, and passes a toggle through a two-flop synchronizer into the core
+half. The core half presents one access at a time to ``register_file`` and
+returns a toggle with the read data and error. The management half is also
+reset by the core reset, and the core half by the management half's reset,
+each seen through a synchronizer. The management half takes no request until
+it sees that the core half is out of reset.
+
+``register_file`` holds the controls, the status, the statistics, the sorter
+window, the error test access and the counter read. The map is given in the
+Interface, section 9. The statistics take one registered event pulse per
+cycle from each unit. A test write is answered only when ``remap_table``
+reports it written. The registers are all in the core domain.
+
+9 Memories
+==========
+
+The 22 macros are listed in the following table. Each has a typical timing
+view only, so timing through them carries a 10% derate and every figure that
+rests on them is an estimate.
+
+=================== ===== ================ ============ ========= =================
+Macro               Count Size (um)        Area (um2)   Clk to Q  Use
+=================== ===== ================ ============ ========= =================
+fakeram7_2048x39    4     20.33 x 166.60   13,548       218 ps    Remap ways
+fakeram_256x64      16    16.72 x 42.00    11,236       218 ps    Counter banks
+fakeram7_64x256     2     33.25 x 46.80    3,112        218 ps    Staging buffer
+Total               22                     27,896
+=================== ===== ================ ============ ========= =================
+
+Every macro has its pins on one long vertical edge on M4 and obstructions on
+M1 to M4. Only the orientations R0, MX, MY and R180 are used, so the pin edge
+stays vertical and reachable along M4. The project has its own behavioral
+model of each macro, because the kit's models OR a write into the old word,
+give X while the enable is low, and do not exist for ``fakeram7_64x256``. The
+design never uses read data in the cycle after a cycle with the enable low.
+Each macro input has a hold requirement of 50 ps, so room is left for hold
+buffers beside every pin edge.
+
+10 Clocks and Resets
+====================
+
+10.1 Clocks
+-----------
+
+``core_clk`` runs at 1.000 ns and ``mgmt_clk`` at 10.000 ns, asynchronous to
+each other. The register bridge is the only crossing. Its held address and
+data are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``, and its toggles and half resets pass through
+two-flop synchronizers. In scan shift both clocks run at 10 ns.
+
+10.2 Resets
+-----------
+
+Each reset input is synchronized by two flops in its own domain and is used
+synchronously everywhere else, because no ASAP7 scan flop has an asynchronous
+reset. Every clock gate enable is forced on while its domain is in reset, so
+that the synchronous reset reaches gated flops.
+
+A core reset clears the pipeline, the queues, the copy unit, the banks'
+logic, the sorter, the promotion controller, the statistics and the
+registers, and resets both halves of the bridge. The table is then written to
+the identity in 2,048 cycles and every bank clears its 256 words in the first
+256 of them, with the sampler held off. ``host_req_ready``,
+``copy_rd_rsp_ready`` and every valid stay low until both have ended. A
+management reset alone resets the management half of the bridge and, through
+it, the core half, and leaves everything else untouched. ``mgmt_ack`` stays
+low while either domain is in reset. The fabric's copy channels are reset
+with ``core_rst_n``, so that no read response from before a reset arrives
+after it.
+
+The minimum length of each reset is 40 ns, four ``mgmt_clk`` periods, with
+both clocks running. The management synchronizer can miss the first edge and
+needs two more, and each half of the bridge must stay in reset for two
+management cycles so that a toggle it clears crosses while the other half
+still follows it. ``mgmt_rst_n`` low for 30 ns gives two clean samples, and
+the management clock samples the core's synchronized reset twice when
+``core_rst_n`` is low for 31 ns. The core synchronizer needs only 3 ns. The
+40 ns cover all of these with one period to spare.
+
+11 Scan
+=======
+
+Every flop is scanned except the first stage of each synchronizer, which is
+named so that the scan insertion skips it. There are eight core chains on
+``core_clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one management chain
+on ``mgmt_clk`` (``scan_in[8]`` to ``scan_out[8]``). The core chains are
+balanced by length and all chains are stitched by placement. ``scan_en``
+selects the shift path, enables every clock gate and disables the enable of
+every SRAM. Shift runs at 100 MHz. The chain lengths and the shift time are to
+be measured at the trial synthesis.
+
+The clock gates are ``ICGx1`` cells behind ``clock_gate``, one on each bank,
+the sorter, the copy data registers and the statistics.
+
+12 Floorplan and Clocking
+=========================
+
+12.1 Outline
+------------
+
+The outline is a rectangle of width to height 2:3 at 52% starting
+utilization. The macros take 27,896 um2 by their LEF outlines and the cells
+about 7,000 um2, so the core area is about 34,900 / 0.52 = 67,100 um2. With
+``H = 1.5 W`` this gives ``W`` = 212 um and ``H`` = 317 um. The outline is
+recomputed in the same way from the cell area of the trial netlist (section
+18) and fixed at RTL freeze.
+
+12.2 Sensor Keep-Out
+--------------------
+
+The thermal sensor keep-out is 30 x 30 um, centered at 40% of the width and
+half the height, which is about x 70 to 100 and y 144 to 174 on the estimated
+outline. It holds no cells and no macros, and the power grid and all signals
+avoid M1 to M5 there. Signals on M6 and M7 may cross it.
+
+12.3 Regions
+------------
+
+The regions are listed in the following table. Each region's cells are
+budgeted at no more than 40% of its free area at the trial netlist, so that
+repair, hold buffers, a sorter of 48 entries and the late change still fit.
+
+================ ============================== ==========================================================
+Region           Place (um)                     Contents
+================ ============================== ==========================================================
+Translation      south half, y 4 to 172         Remap ways in two facing pairs, one west of the sensor
+                                                column (x 8 to 65) and one east of it (x 105 to 162),
+                                                each pair sharing a channel for its pins
+Lookup column    x 65 to 105, below keep-out    Stages 3 and 4 and the sorter
+Host input       west edge, y 20 to 150         Stage 1 beside the ``host_req_`` pins
+Request output   east edge, y 4 to 60           Output queue and register, copy pointers, sampler,
+                                                promotion control, beside the ``fab_req_`` pins
+Copy             east edge, y 60 to 172         Two staging SRAMs stacked, pins facing east, with the
+                                                channel registers between them and the ``copy_`` pins
+Counting         north half, y 177 to 305       16 banks in six columns of two or three banks, as three
+                                                facing pairs, each pair sharing a logic channel of about
+                                                36 um with its banks' update loops
+Management       north edge                     Register file and bridge, beside the ``mgmt_``, scan,
+                                                clock and reset pins
+================ ============================== ==========================================================
+
+Every request reads all four 167 um way strips and must still leave in 5
+cycles, so the ways sit in the south half between the west and east edges.
+The sample stream leaves the lookup column northward and the bank offers
+return to the sorter in the same column, so the counting fan is centered on
+the sensor. Its wires pass on both sides of the keep-out and over it on M6
+and M7. The bank channels are kept below 60% cell density to leave room for
+the late change.
+
+12.4 Pins
+---------
+
+The pins are placed by interface as listed in the following table.
+
+=================== ======= ====== ================================================
+Interface           Edge    Pins   Placement
+=================== ======= ====== ================================================
+``host_req_``       west    66     Beside stage 1, y 20 to 150
+``fab_req_``        east    66     Beside the output register, y 4 to 60
+``copy_``           east    1,112  About 112 um of edge, y 60 to 172, on M4 and M6
+                                   at two-track spacing
+``mgmt_``           north   84     Beside the register file
+``scan_``           north   19
+Clocks and resets   north   4
+=================== ======= ====== ================================================
+
+12.5 Clock Tree
+---------------
+
+The tree is built for ``core_clk`` with the SRAM clock pins on the register
+tree, not on a separate macro tree. Flops and clock buffers use LVT. SLVT is
+allowed on at most 25% of the cells. ``mgmt_clk`` drives only the management
+half of the bridge and the management chain.
+
+12.6 Layers
+-----------
+
+Signals use M1 to M7. M8 and M9 carry only power.
+
+13 Timing Budgets
+=================
+
+The core cycle is 1,000 ps less 30 ps of setup uncertainty, with 5% OCV on
+cells and nets and 10% on the macros. The paths that set the clock are listed
+in the following table.
+
+=============== ============================================================================
+Path            Budget
+=============== ============================================================================
+Remap read      240 ps macro clock to output (218 ps plus 10%), wire to the lookup column,
+                SEC-DED decode and correction, stage 3 register, within 970 ps
+Bank update     Held-word match, slot select, tag compare, 10-bit saturating count and
+                write-back into the held word in one cycle, with at least 60 ps of slack
+                kept for the late change
+Sorter          Duplicate match and rank across ``SORTER_DEPTH`` entries, one offer per cycle
+Redirect        Line compare against the copy pointers on the way into the output register,
+                beside the east edge
+Ports           A register at every port, so that the time left holds only wire and buffers
+=============== ============================================================================
+
+The port budgets count from the mean clock arrival at the registers. The time
+left inside the block is derived in the following table.
+
+===================== ============= ================================================
+Port group            External      Left inside (period less external and 30 ps)
+===================== ============= ================================================
+``host_req_``         400 ps        570 ps
+``fab_req_``          450 ps        520 ps
+``copy_``             500 ps        470 ps
+``mgmt_``             4,000 ps      5,970 ps
+===================== ============= ================================================
+
+Hold is met at the FF corner with 10 ps of uncertainty.
+
+14 Power
+========
+
+The assumed macro power at 1 GHz is listed in the following table.
+
+================== ===== =========== ===========
+Macro              Count Each (mW)   Total (mW)
+================== ===== =========== ===========
+fakeram_256x64     16    3           48
+fakeram7_2048x39   4     5           20
+fakeram7_64x256    2     4           8
+Total              22                76
+================== ===== =========== ===========
+
+The logic adds about 40 mW, to be replaced by the figure from the sustained
+workload of the testbench. The grid has M1 and M2 rails, straps on M5 to M7
+that are kept sparse for signal tracks, and a mesh on M8 and M9 whose straps
+are the block's supply pins. The static drop must stay within 3% on each
+rail, which is 21 mV at the 0.70 V typical supply. At about 116 mW the block
+draws about 166 mA from each rail. The grid avoids M1 to M5 in the sensor
+keep-out.
+
+15 Late Change
+==============
+
+After sign-off, a mismatch will decrement only when a per-bank pseudo-random
+bit allows it. This is taken as an ECO on the closed database with the
+outline, pins and macro placement unchanged, touching under 2% of instances
+and closing to the same limits. The plan is a small LFSR beside each bank's
+loop and one gate on the decrement enable. The bank channels stay below 60%
+density and the loop keeps 60 ps of slack for this reason.
+
+16 Swap Protocol Model Checking
+===============================
+
+Two Murphi models check the swap before the copy unit's RTL is written. The
+message model covers the fabric's same-line ordering, the copy reads and
+writes, the host accesses and their redirect. The pipeline model follows the
+output queue, the output register and the copy unit cycle by cycle, with the
+progress pointers, the skip and stale marks, the announcement, the remap
+update, the generation and the promotion sequence. Both check that every read
+returns the last write, that each line has one current location, that no tag
+is held by two ways, and that nothing deadlocks or starves. ``make model``
+runs them outside CI.
+
+The findings of the models, the decisions their writer had to take and what
+each model leaves out will be given here once the model runs are complete.
+Each counterexample becomes a case of the ``review_cases`` testbench run.
+
+17 Verification
+===============
+
+The self-checking testbench and its transaction-level reference model are
+written from the Interface, not from the RTL. A run is chosen by ``+test=NAME``. The runs are listed in the
+following table.
+
+=================== ======================================================================
+Run                 Purpose
+=================== ======================================================================
+uniform             Sustained uniform traffic at 1:1 sampling, throughput and power activity
+hotpage             One slow page hit every cycle at 1:1 sampling, at the shortest epoch
+swap_traffic        Random host traffic to both pages of a swap in every phase, with random
+                    ``fab_req_ready``, credit and response timing
+resets              Each reset alone and together, in mid-traffic, at the minimum length, in
+                    every cycle of a register transfer, with an access in the first cycle
+                    after each reset
+registers           Every register, every refused access, the counter read and the window
+errors              Single and double errors through the test access, scrub, poison,
+                    abandoned candidates
+epoch               Shortest epoch with one bank saturated by two alternating words
+promotion_low_tag   Promotion of a candidate with a tag below 4
+review_cases        One case for each finding of the design review and each model
+                    counterexample
+=================== ======================================================================
+
+The bench prints ``FIGURE uniform_lost_cycles``, ``FIGURE uniform_dropped``,
+``FIGURE hotpage_lost_cycles`` and ``FIGURE hotpage_dropped``, which the
+limits hold to zero. Lost cycles are those with ``host_req_valid`` high and
+``host_req_ready`` low, less one per table write, while the fabric is always
+ready. Dropped counts the samples that were not counted.
+
+18 Trial Synthesis Figures
+==========================
+
+The figures in the following table are filled in from the trial synthesis
+and placement. They set ``SORTER_DEPTH`` (32 planned, 16 to 48 accepted) and the fixed outline.
+
+============================ ===========================================
+Figure                       Value
+============================ ===========================================
+``logic_cells``              to be measured at the trial synthesis
+Cells per unit               to be measured at the trial synthesis
+Placed cells                 to be measured at the trial synthesis
+Cell area                    to be measured at the trial synthesis
+Flops, scan chain length     to be measured at the trial synthesis
+``SORTER_DEPTH``             32, to be confirmed at the trial synthesis
+Outline                      to be recomputed at the trial synthesis
+Densest region               to be measured at the trial placement
+============================ ===========================================
