@@ -29,6 +29,8 @@ module counter_bank
   output logic [9:0]  query_count,
 
   // Offers toward the sorter
+  // An offer is taken in every cycle in which valid and ready are both high.
+  // Both come from registers, and ready never depends on the offer.
   output logic        offer_valid,
   input  logic        offer_ready,
   output logic [18:0] offer_page,
@@ -314,7 +316,6 @@ module counter_bank
 
   // A match or take-over offers the accessed page, a decrement the owner's
   logic                  offer_push;
-  logic                  offer_pop;
   logic [OFFER_BITS-1:0] offer_new;
   logic [OFFER_BITS-1:0] offer_head;
   logic [OFFER_BITS-1:0] offer_second;
@@ -323,31 +324,46 @@ module counter_bank
   assign offer_push = op_apply & (((tag_match | count_zero) & op_slow) | decrement_enable);
   assign offer_new  = {decrement_enable, tag_next, op_slot, op_word, BANK_INDEX, count_next};
   assign offer_full = (offer_fill == 2'd2);
-  assign offer_pop  = offer_valid & offer_ready;
 
-  always_ff @(posedge bank_clk) begin
-    if (reset) begin
-      offer_fill <= '0;
-    end else begin
-      offer_fill <= offer_fill + {1'b0, offer_push} - {1'b0, offer_pop};
-    end
-  end
-
+  // offer_ready is a register in counter_collect and crosses a long wire,
+  // so it only selects between next states worked out for both of its values.
   // The free entry takes the new offer in every cycle and only the fill
   // count depends on the push, which keeps the update loop off the entry
   // enables.
+  logic [1:0] fill_kept;
+  logic [1:0] fill_taken;
+
+  assign fill_kept  = offer_fill + {1'b0, offer_push};
+  assign fill_taken = fill_kept - {1'b0, offer_valid};
+
   always_ff @(posedge bank_clk) begin
-    if (offer_pop & (offer_fill == 2'd2)) begin
-      offer_head <= offer_second;
-    end else if ((offer_fill == 2'd0) | ((offer_fill == 2'd1) & offer_pop)) begin
+    if (reset) begin
+      offer_fill  <= '0;
+      offer_valid <= 1'b0;
+    end else if (offer_ready) begin
+      offer_fill  <= fill_taken;
+      offer_valid <= (fill_taken != 2'd0);
+    end else begin
+      offer_fill  <= fill_kept;
+      offer_valid <= (fill_kept != 2'd0);
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (offer_ready) begin
+      if (offer_fill == 2'd2) begin
+        offer_head <= offer_second;
+      end else begin
+        offer_head <= offer_new;
+      end
+    end else if (offer_fill == 2'd0) begin
       offer_head <= offer_new;
     end
-    if ((offer_fill == 2'd1) & ~offer_pop) begin
+    if (~offer_ready & (offer_fill == 2'd1)) begin
       offer_second <= offer_new;
     end
   end
 
-  assign offer_valid       = (offer_fill != 2'd0);
   assign offer_update_only = offer_head[OFFER_BITS-1];
   assign offer_page        = offer_head[COUNT_BITS +: PAGE_BITS];
   assign offer_count       = offer_head[COUNT_BITS-1:0];

@@ -4,98 +4,227 @@
 module counter_collect
   import tiering_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    reset,
+  input  logic                        clk,
+  input  logic                        reset,
 
   // Bank offers
-  input  logic [BANKS-1:0]        bank_offer_valid,
-  output logic [BANKS-1:0]        bank_offer_ready,
+  // An offer is taken in every cycle in which valid and ready are both high.
+  // Ready is a register set a cycle ahead from the slot state alone, never
+  // from the offer of the same cycle, because both wires cross the die.
+  input  logic [BANKS-1:0]            bank_offer_valid,
+  output logic [BANKS-1:0]            bank_offer_ready,
   input  logic [BANKS*PAGE_BITS-1:0]  bank_offer_page,
   input  logic [BANKS*COUNT_BITS-1:0] bank_offer_count,
-  input  logic [BANKS-1:0]        bank_offer_update_only,
+  input  logic [BANKS-1:0]            bank_offer_update_only,
 
   // Toward the sorter, taken every cycle
-  output logic                    offer_valid,
-  output logic [18:0]             offer_page,
-  output logic [9:0]              offer_count,
-  output logic                    offer_update_only
+  output logic                        offer_valid,
+  output logic [PAGE_BITS-1:0]        offer_page,
+  output logic [COUNT_BITS-1:0]       offer_count,
+  output logic                        offer_update_only
 );
 
+  // The low page bits name the bank, so a slot keeps only the rest
+  localparam int BANK_BITS  = 4;
+  localparam int UPPER_BITS = PAGE_BITS - BANK_BITS;
+
+  // Set above the lowest set bit, as a log-depth prefix OR, not an adder chain
+  function automatic logic [BANKS-1:0] any_below(input logic [BANKS-1:0] bits);
+    logic [BANKS-1:0] result;
+    result = {bits[BANKS-2:0], 1'b0};
+    for (int level = 0; level < BANK_BITS; level++) begin
+      result = result | (result << (1 << level));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_index(input logic [BANKS-1:0] one_hot);
+    logic [BANK_BITS-1:0] result;
+    result = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      result = result | ({BANK_BITS{one_hot[bank]}} & BANK_BITS'(bank));
+    end
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Offer slots, one per bank
+  // Slots, one per bank
   // --------------------------------------------------------------------------
 
   logic [BANKS-1:0]      slot_valid;
-  logic [PAGE_BITS-1:0]  slot_page [BANKS];
+  logic [UPPER_BITS-1:0] slot_upper [BANKS];
   logic [COUNT_BITS-1:0] slot_count [BANKS];
   logic [BANKS-1:0]      slot_update_only;
-  logic [BANKS-1:0]      grant;
-  logic [BANKS-1:0]      same_page;
-  logic [BANKS-1:0]      accept;
+  logic [BANKS-1:0]      slot_leave;
+  logic [BANKS-1:0]      slot_kept;
+  logic [BANKS-1:0]      lane;
+  logic [BANKS-1:0]      lane_next;
 
-  // A new offer of the page already waiting replaces it, so back-to-back
-  // offers of one hot page take a single sorter cycle.
+  // Ready is given to an empty slot and to the lane slot, which is emptied in
+  // every cycle. A slot with ready is therefore always free to take the
+  // incoming offer, and the bank wires reach the slot through one mux.
+  assign slot_kept = slot_valid & ~slot_leave;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : slots
-    logic [PAGE_BITS-1:0] new_page;
-
-    assign new_page               = bank_offer_page[bank*PAGE_BITS +: PAGE_BITS];
-    assign same_page[bank]        = (slot_page[bank] == new_page);
-    assign bank_offer_ready[bank] = ~slot_valid[bank] | grant[bank] | same_page[bank];
-    assign accept[bank]           = bank_offer_valid[bank] & bank_offer_ready[bank];
-
     always_ff @(posedge clk) begin
-      if (reset) begin
-        slot_valid[bank] <= 1'b0;
-      end else if (accept[bank]) begin
-        slot_valid[bank] <= 1'b1;
-      end else if (grant[bank]) begin
-        slot_valid[bank] <= 1'b0;
+      if (bank_offer_ready[bank]) begin
+        slot_upper[bank]       <= bank_offer_page[bank*PAGE_BITS+BANK_BITS +: UPPER_BITS];
+        slot_count[bank]       <= bank_offer_count[bank*COUNT_BITS +: COUNT_BITS];
+        slot_update_only[bank] <= bank_offer_update_only[bank];
       end
     end
 
-    // A merged offer may insert if either of its parts could
+    // Next ready is worked out for both values of the incoming valid
     always_ff @(posedge clk) begin
-      if (accept[bank]) begin
-        slot_page[bank]  <= new_page;
-        slot_count[bank] <= bank_offer_count[bank*COUNT_BITS +: COUNT_BITS];
-        if (slot_valid[bank] & ~grant[bank]) begin
-          slot_update_only[bank] <= slot_update_only[bank] & bank_offer_update_only[bank];
+      if (reset) begin
+        slot_valid[bank]       <= 1'b0;
+        bank_offer_ready[bank] <= 1'b0;
+      end else begin
+        if (bank_offer_ready[bank]) begin
+          slot_valid[bank] <= bank_offer_valid[bank];
         end else begin
-          slot_update_only[bank] <= bank_offer_update_only[bank];
+          slot_valid[bank] <= slot_kept[bank];
+        end
+        if (bank_offer_valid[bank]) begin
+          bank_offer_ready[bank] <= lane_next[bank] | ~(bank_offer_ready[bank] | slot_kept[bank]);
+        end else begin
+          bank_offer_ready[bank] <= lane_next[bank] | ~slot_kept[bank];
         end
       end
     end
   end
 
   // --------------------------------------------------------------------------
+  // Lane and hold register
+  // --------------------------------------------------------------------------
+
+  // The lane is the bank that may stream one offer per cycle. Its slot moves
+  // into the hold register in every cycle that it is full, so a later offer
+  // of the same page replaces the one in hold while other banks are served.
+  logic                  hold_valid;
+  logic [PAGE_BITS-1:0]  hold_page;
+  logic [COUNT_BITS-1:0] hold_count;
+  logic                  hold_update_only;
+  logic [BANKS-1:0]      hold_owner;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : owners
+    assign hold_owner[bank] = hold_valid & (hold_page[BANK_BITS-1:0] == BANK_BITS'(bank));
+  end
+
+  logic                  lane_busy;
+  logic                  lane_held;
+  logic [UPPER_BITS-1:0] lane_upper;
+  logic [COUNT_BITS-1:0] lane_count;
+  logic                  lane_update_only;
+  logic                  same_page;
+
+  assign lane_busy = |(lane & slot_valid);
+  assign lane_held = |(lane & hold_owner);
+
+  always_comb begin
+    lane_upper       = '0;
+    lane_count       = '0;
+    lane_update_only = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_upper       = lane_upper | ({UPPER_BITS{lane[bank]}} & slot_upper[bank]);
+      lane_count       = lane_count | ({COUNT_BITS{lane[bank]}} & slot_count[bank]);
+      lane_update_only = lane_update_only | (lane[bank] & slot_update_only[bank]);
+    end
+  end
+
+  assign same_page = lane_held & (lane_upper == hold_page[PAGE_BITS-1:BANK_BITS]);
+
+  // Hold is sent ahead of the round-robin choice when the lane slot must
+  // move in and cannot merge with it.
+  logic force_hold;
+
+  assign force_hold = lane_busy & hold_valid & ~same_page;
+
+  // --------------------------------------------------------------------------
   // Round-robin grant
   // --------------------------------------------------------------------------
 
-  // Banks above the last grant come first
+  // A bank requests with its offer in hold or else with its slot, since hold
+  // is the older of the two. The lane slot never requests.
   logic [BANKS-1:0] priority_mask;
-  logic [BANKS-1:0] masked_requests;
   logic [BANKS-1:0] requests;
+  logic [BANKS-1:0] masked_requests;
+  logic [BANKS-1:0] below_masked;
+  logic [BANKS-1:0] below_any;
+  logic             masked_waiting;
+  logic [BANKS-1:0] round_robin;
+  logic             send_hold;
 
-  assign masked_requests = slot_valid & priority_mask;
-  assign requests        = (masked_requests != '0) ? masked_requests : slot_valid;
+  // Both searches run in parallel, off the test for a masked request
+  assign requests        = (slot_valid & ~lane) | hold_owner;
+  assign masked_requests = requests & priority_mask;
+  assign below_masked    = any_below(masked_requests);
+  assign below_any       = any_below(requests);
+  assign masked_waiting  = (masked_requests != '0);
+  assign round_robin     = masked_waiting ? (masked_requests & ~below_masked) : (requests & ~below_any);
+  assign send_hold       = force_hold | ((round_robin & hold_owner) != '0);
 
-  // Lowest request wins, found with a log-depth prefix OR of the requests
-  // below each bank rather than an increment, which maps to a ripple chain.
-  logic [BANKS-1:0] below [5];
+  assign slot_leave = lane | (round_robin & ~hold_owner & {BANKS{~force_hold}});
 
-  assign below[0] = {requests[BANKS-2:0], 1'b0};
-
-  for (genvar level = 0; level < 4; level++) begin : prefix
-    assign below[level+1] = below[level] | (below[level] << (1 << level));
-  end
-
-  assign grant = requests & ~below[4];
-
+  // The banks above the winner are the banks above its lowest request, so
+  // the next mask reuses the searches instead of following the grant.
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '1;
-    end else if (grant != '0) begin
-      priority_mask <= ~(grant | (grant - 1'b1));
+    end else if (force_hold) begin
+      priority_mask <= any_below(hold_owner);
+    end else if (masked_waiting) begin
+      priority_mask <= below_masked;
+    end else if (requests != '0) begin
+      priority_mask <= below_any;
+    end
+  end
+
+  // The lane passes to the bank just served once its own slot has been empty
+  // for seven cycles. A hot page that shares its bank with other traffic
+  // arrives about every other cycle, and a lane that left at every gap held
+  // that bank to one offer in two cycles.
+  logic [2:0] lane_idle;
+  logic       lane_free;
+
+  assign lane_free = (lane_idle == 3'd7);
+  assign lane_next = (lane_busy | ~lane_free | (round_robin == '0)) ? lane : round_robin;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane      <= BANKS'(1);
+      lane_idle <= '0;
+    end else begin
+      lane <= lane_next;
+      if (lane_busy) begin
+        lane_idle <= '0;
+      end else if (~lane_free) begin
+        lane_idle <= lane_idle + 3'd1;
+      end
+    end
+  end
+
+  // Hold update
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end else if (lane_busy) begin
+      hold_valid <= 1'b1;
+    end else if (send_hold) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  // A merged offer may insert if either of its parts could
+  always_ff @(posedge clk) begin
+    if (lane_busy) begin
+      hold_page  <= {lane_upper, bank_index(lane)};
+      hold_count <= lane_count;
+      if (same_page & ~send_hold) begin
+        hold_update_only <= hold_update_only & lane_update_only;
+      end else begin
+        hold_update_only <= lane_update_only;
+      end
     end
   end
 
@@ -103,34 +232,40 @@ module counter_collect
   // Output register
   // --------------------------------------------------------------------------
 
-  logic [PAGE_BITS-1:0]  select_page;
+  // The slot side is selected by the round-robin choice alone, since a forced
+  // grant always sends hold.
+  logic [UPPER_BITS-1:0] select_upper;
   logic [COUNT_BITS-1:0] select_count;
   logic                  select_update_only;
 
   always_comb begin
-    select_page        = '0;
+    select_upper       = '0;
     select_count       = '0;
     select_update_only = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      select_page        = select_page | ({PAGE_BITS{grant[bank]}} & slot_page[bank]);
-      select_count       = select_count | ({COUNT_BITS{grant[bank]}} & slot_count[bank]);
-      select_update_only = select_update_only | (grant[bank] & slot_update_only[bank]);
+      select_upper       = select_upper | ({UPPER_BITS{round_robin[bank]}} & slot_upper[bank]);
+      select_count       = select_count | ({COUNT_BITS{round_robin[bank]}} & slot_count[bank]);
+      select_update_only = select_update_only | (round_robin[bank] & slot_update_only[bank]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      offer_valid       <= 1'b0;
-      offer_page        <= '0;
-      offer_count       <= '0;
-      offer_update_only <= 1'b0;
+      offer_valid <= 1'b0;
     end else begin
-      offer_valid <= (slot_valid != '0);
-      if (slot_valid != '0) begin
-        offer_page        <= select_page;
-        offer_count       <= select_count;
-        offer_update_only <= select_update_only;
-      end
+      offer_valid <= (requests != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_hold) begin
+      offer_page        <= hold_page;
+      offer_count       <= hold_count;
+      offer_update_only <= hold_update_only;
+    end else begin
+      offer_page        <= {select_upper, bank_index(round_robin)};
+      offer_count       <= select_count;
+      offer_update_only <= select_update_only;
     end
   end
 
