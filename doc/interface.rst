@@ -491,8 +491,13 @@ Writes to STATUS are accepted and act on its W1C bits only.
 8.3 Access Against Reset
 ------------------------
 
-No access is acknowledged while either domain is in reset. An access in
-progress when a reset begins is abandoned without an acknowledge. A write may
+No access is acknowledged while either domain is in reset. The management
+half learns of a core reset through a two-flop synchronizer, so an access that
+the core completed just before its reset can still be acknowledged up to 33 ns
+after ``core_rst_n`` falls (three ``core_clk`` periods and three ``mgmt_clk``
+periods, one of them for a late synchronizer). From then until both domains
+have left reset ``mgmt_ack`` stays low. An access in progress when a reset
+begins is otherwise abandoned without an acknowledge. A write may
 or may not have taken effect in the core before a management reset, and
 after a core reset every register holds its reset value in either case. If
 ``mgmt_req`` is still high when both domains have left reset, the access is

@@ -325,8 +325,8 @@ module promotion_control
         end
 
         UPDATE: begin
+          update_valid <= 1'b0;
           if (update_done) begin
-            update_valid <= 1'b0;
             occupant     <= updated_occupant;
             if (step_own) begin
               mover        <= swap_old_occupant;
@@ -446,7 +446,7 @@ module promotion_control
 
   // No tag in two ways of the set at any remap update
   always_ff @(posedge clk) begin
-    if (!reset && update_valid && update_done) begin
+    if (!reset && state == UPDATE && update_done) begin
       update_distinct_check : assert (updated_distinct);
     end
   end
