@@ -22,7 +22,7 @@ package tiering_pkg;
   localparam int COUNTER_TAG_BITS = 5;
   localparam int BANK_QUEUE_DEPTH = 8;
   localparam int EPOCH_MIN        = 4096;
-  localparam int SORTER_DEPTH     = 32;
+  localparam int SORTER_DEPTH     = 16;
 
   // Output and copy
   localparam int OUTPUT_QUEUE_DEPTH = 8;
