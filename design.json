@@ -29,26 +29,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "mgmt_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tiering_engine_tb",
-    "files": ["tb/reference_model.sv", "tb/fabric_model.sv", "tb/tiering_engine_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/reference_model.sv",
+      "tb/fabric_model.sv",
+      "tb/tiering_engine_tb.sv"
+    ],
+    "inc": [],
     "data": [],
     "seconds": null,
-    "plusargs": ["+test=uniform"]
+    "plusargs": [
+      "+test=uniform",
+      "+test=hotpage",
+      "+test=swap_traffic",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=registers",
+      "+test=errors",
+      "+test=epoch",
+      "+test=promotion_low_tag",
+      "+test=review_cases",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2455 @@
+// ----------------------------------------------------------------------------
+// tiering_engine_tb.sv  Self-checking testbench of the tiering engine
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tiering_engine_tb;
+
+  import reference_model_pkg::*;
+  import fabric_model_pkg::*;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic         core_clk = 1'b0;
+  logic         mgmt_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         mgmt_rst_n = 1'b0;
+
+  logic         host_req_valid = 1'b0;
+  logic         host_req_ready;
+  logic [63:0]  host_req_header = '0;
+
+  logic         fab_req_valid;
+  logic         fab_req_ready = 1'b0;
+  logic [63:0]  fab_req_header;
+
+  logic         copy_rd_req_valid;
+  logic         copy_rd_req_credit = 1'b0;
+  logic [34:0]  copy_rd_req_addr;
+  logic [5:0]   copy_rd_req_tag;
+  logic         copy_rd_rsp_valid = 1'b0;
+  logic         copy_rd_rsp_ready;
+  logic [5:0]   copy_rd_rsp_tag = '0;
+  logic [511:0] copy_rd_rsp_data = '0;
+  logic         copy_wr_valid;
+  logic         copy_wr_credit = 1'b0;
+  logic [34:0]  copy_wr_addr;
+  logic [511:0] copy_wr_data;
+
+  logic         mgmt_req = 1'b0;
+  logic         mgmt_ack;
+  logic         mgmt_write = 1'b0;
+  logic [15:0]  mgmt_addr = '0;
+  logic [31:0]  mgmt_wdata = '0;
+  logic [31:0]  mgmt_rdata;
+  logic         mgmt_error;
+
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  tiering_engine dut (
+    .core_clk           (core_clk),
+    .mgmt_clk           (mgmt_clk),
+    .core_rst_n         (core_rst_n),
+    .mgmt_rst_n         (mgmt_rst_n),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_header    (host_req_header),
+    .fab_req_valid      (fab_req_valid),
+    .fab_req_ready      (fab_req_ready),
+    .fab_req_header     (fab_req_header),
+    .copy_rd_req_valid  (copy_rd_req_valid),
+    .copy_rd_req_credit (copy_rd_req_credit),
+    .copy_rd_req_addr   (copy_rd_req_addr),
+    .copy_rd_req_tag    (copy_rd_req_tag),
+    .copy_rd_rsp_valid  (copy_rd_rsp_valid),
+    .copy_rd_rsp_ready  (copy_rd_rsp_ready),
+    .copy_rd_rsp_tag    (copy_rd_rsp_tag),
+    .copy_rd_rsp_data   (copy_rd_rsp_data),
+    .copy_wr_valid      (copy_wr_valid),
+    .copy_wr_credit     (copy_wr_credit),
+    .copy_wr_addr       (copy_wr_addr),
+    .copy_wr_data       (copy_wr_data),
+    .mgmt_req           (mgmt_req),
+    .mgmt_ack           (mgmt_ack),
+    .mgmt_write         (mgmt_write),
+    .mgmt_addr          (mgmt_addr),
+    .mgmt_wdata         (mgmt_wdata),
+    .mgmt_rdata         (mgmt_rdata),
+    .mgmt_error         (mgmt_error),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam bit [15:0] REG_ID                 = 16'h0000;
+  localparam bit [15:0] REG_CONTROL            = 16'h0004;
+  localparam bit [15:0] REG_SAMPLE_RATIO       = 16'h0008;
+  localparam bit [15:0] REG_EPOCH_LENGTH       = 16'h000C;
+  localparam bit [15:0] REG_PROMOTE_THRESHOLD  = 16'h0010;
+  localparam bit [15:0] REG_STATUS             = 16'h0014;
+  localparam bit [15:0] REG_ERROR_SET          = 16'h0018;
+  localparam bit [15:0] REG_STAT_REQUESTS      = 16'h0020;
+  localparam bit [15:0] REG_STAT_SAMPLES       = 16'h0024;
+  localparam bit [15:0] REG_STAT_DROPS         = 16'h0028;
+  localparam bit [15:0] REG_STAT_PROMOTIONS    = 16'h002C;
+  localparam bit [15:0] REG_STAT_REMAP_UPDATES = 16'h0030;
+  localparam bit [15:0] REG_STAT_CORRECTED     = 16'h0034;
+  localparam bit [15:0] REG_STAT_UNCORRECTABLE = 16'h0038;
+  localparam bit [15:0] REG_STAT_ABANDONED     = 16'h003C;
+  localparam bit [15:0] REG_SORTER_INDEX       = 16'h0040;
+  localparam bit [15:0] REG_SORTER_ENTRY       = 16'h0044;
+  localparam bit [15:0] REG_TEST_LOCATION      = 16'h0050;
+  localparam bit [15:0] REG_TEST_OCCUPANT      = 16'h0054;
+  localparam bit [15:0] REG_TEST_MASK_LOW      = 16'h0058;
+  localparam bit [15:0] REG_TEST_MASK_HIGH     = 16'h005C;
+  localparam bit [15:0] REG_TEST_COMMAND       = 16'h0060;
+  localparam bit [15:0] REG_COUNT_PAGE         = 16'h0070;
+  localparam bit [15:0] REG_COUNT_RESULT       = 16'h0074;
+
+  localparam int  RESET_MINIMUM_NS   = 40;
+  localparam int  INIT_EARLIEST      = 2048;
+  localparam int  INIT_LATEST        = 2064;
+  localparam int  ENTER_RESET_EDGES  = 4;
+  localparam int  ACK_LIMIT          = 10;
+  localparam int  TRANSLATE_LATENCY  = 5;
+  localparam int  STALL_LIMIT        = 20000;
+  localparam int  RESET_ACK_LIMIT    = 15;
+  localparam real CORE_RESET_ACK_NS  = 33.0;
+  localparam int  TICK_TOLERANCE     = 2;
+
+  // The list depth is set by the trial synthesis within the specification's
+  // range, so the bench takes it from the design's package
+  localparam int  LIST_DEPTH         = tiering_pkg::SORTER_DEPTH;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string          test_name = "uniform";
+  int             seed = 1;
+  real            core_period = 1.0;
+  real            mgmt_offset = 3.3;
+  real            mgmt_stretch = 0.0;
+  longint         cycle = 0;
+  longint         cycle_limit = 1000000;
+  bit             running = 1'b0;
+  bit             keep_going = 1'b0;
+  bit             trace = 1'b0;
+  bit             ready_low_trace = 1'b0;
+  int             failures = 0;
+
+  reference_model model;
+  counter_model   counters;
+  fabric_model    fabric;
+
+  // Host driver
+  typedef enum int {
+    HOST_IDLE,
+    HOST_UNIFORM,
+    HOST_HOT,
+    HOST_SWAP,
+    HOST_PAGES
+  } host_pattern_t;
+
+  host_pattern_t  host_pattern = HOST_IDLE;
+  int             host_busy_percent = 100;
+  int             read_percent = 60;
+  int             full_percent = 20;
+  int             partial_percent = 15;
+  page_t          hot_page = '0;
+  bit [14:0]      hot_line = '0;
+  int             hot_line_percent = 100;
+  int             swap_window_behind = 40;
+  int             swap_window_ahead = 8;
+  int             swap_elsewhere_percent = 5;
+  int             swap_hot_percent = 0;
+  int             swap_outgoing_percent = 50;
+  page_t          host_pages [$];
+  int             host_page_index = 0;
+  bit [63:0]      directed_headers [$];
+  bit [23:0]      request_number = '0;
+  int             fab_ready_percent = 100;
+  longint         fab_stall_until = 0;
+
+  // Headers in the engine, oldest first
+  bit [63:0]      flight_header [$];
+  longint         flight_taken [$];
+  longint         previous_leave = 0;
+  longint         fab_not_ready_cycle = 0;
+  longint         first_take_cycle = 0;
+  int             ack_allowance = 0;
+  realtime        reset_time = 0;
+  realtime        core_fall_time = 0;
+  bit             previous_fab_valid = 1'b0;
+  bit             previous_fab_ready = 1'b0;
+  bit [63:0]      previous_fab_header = '0;
+
+  // Reset and initialization tracking
+  bit             core_resetting = 1'b1;
+  int             core_fall_edges = 0;
+  longint         core_rise_cycle = 0;
+  bit             core_waiting_init = 1'b0;
+  bit             init_seen = 1'b0;
+  longint         init_cycle = 0;
+  int             mgmt_fall_edges = 0;
+  int             mgmt_core_low_edges = 0;
+  int             mgmt_rise_edges = 3;
+  int             mgmt_core_rise_edges = 3;
+  int             mgmt_quiet_edges = 0;
+  bit             mgmt_previous_req = 1'b0;
+  bit             mgmt_previous_ack = 1'b0;
+
+  // Copy channel driving
+  bit             response_presented = 1'b0;
+  bit [5:0]       presented_tag = '0;
+  line_t          presented_data = '0;
+  bit [14:0]      last_read_line = '0;
+
+  // Counts and figures
+  longint         headers_taken = 0;
+  longint         reads_checked = 0;
+  longint         copy_reads = 0;
+  longint         copy_writes = 0;
+  longint         last_fab_cycle = 0;
+  longint         last_copy_cycle = 0;
+  bit             measuring = 1'b0;
+  longint         lost_cycles = 0;
+  longint         latency_checked = 0;
+  int             swaps_identified = 0;
+  int             swaps_finished = 0;
+  bit             counting_samples = 1'b0;
+  longint         uncorrectable_lookups = 0;
+  longint         ready_low_cycles = 0;
+  longint         table_writes_expected = 0;
+  longint         ratio_base = 0;
+  longint         tick_first = 0;
+  longint         tick_margin = 0;
+  bit             reset_started = 1'b0;
+
+  // Swaps a run expects, in order
+  bit [10:0]      expected_set [$];
+  bit [1:0]       expected_way [$];
+  bit [7:0]       expected_new [$];
+  bit             swaps_forbidden = 1'b0;
+  bit             only_expected_swaps = 1'b0;
+  bit             end_with_open_swap = 1'b0;
+
+  // ==========================================================================
+  // Failure and messages
+  // ==========================================================================
+  // With +keep_going a run reports every mismatch and fails at its end,
+  // which helps to tell one fault from its consequences
+  function automatic void fail(string reason);
+    $display("[%0d] error: %s", cycle, reason);
+    failures++;
+    if (keep_going && failures < 100000) begin
+      return;
+    end
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void check(string error);
+    if (error != "") begin
+      fail(error);
+    end
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'($urandom % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The management clock starts at an offset that is not a whole number of
+  // core periods, and a run may stretch one low phase to move the alignment
+  initial begin
+    wait (running);
+    #(mgmt_offset);
+    forever begin
+      mgmt_clk = 1'b1;
+      #5.0;
+      mgmt_clk = 1'b0;
+      #5.0;
+      if (mgmt_stretch > 0.0) begin
+        #(mgmt_stretch);
+        mgmt_stretch = 0.0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core cycle: observe, perform, then drive the next cycle
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    bit        next_host_valid;
+    bit [63:0] next_host_header;
+    bit        next_fab_ready;
+    bit        next_read_credit;
+    bit        next_write_credit;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run did not end within %0d cycles", cycle_limit));
+    end
+
+    track_core_reset();
+    if (!core_resetting) begin
+      take_host();
+      copy_read_channel();
+      copy_write_channel();
+      take_response();
+      leave_fabric();
+      check(model.exposed_error());
+      watch_progress();
+      count_lost_cycle();
+    end
+
+    // Credits sampled now belong to the engine from this edge
+    if (!core_resetting && copy_rd_req_credit) begin
+      fabric.read_credit_sampled();
+    end
+    if (!core_resetting && copy_wr_credit) begin
+      fabric.write_credit_sampled();
+    end
+
+    // Next cycle
+    next_host_valid = host_req_valid;
+    next_host_header = host_req_header;
+    drive_host(next_host_valid, next_host_header);
+    next_fab_ready = 1'b1;
+    if (fab_ready_percent < 100) begin
+      next_fab_ready = chance(fab_ready_percent);
+    end
+    if (cycle < fab_stall_until) begin
+      next_fab_ready = 1'b0;
+    end
+    next_read_credit = 1'b0;
+    next_write_credit = 1'b0;
+    if (!core_resetting) begin
+      next_read_credit = fabric.read_credit_pulse(cycle + 1);
+      next_write_credit = fabric.write_credit_pulse(cycle + 1);
+      present_response();
+    end
+
+    host_req_valid <= next_host_valid;
+    host_req_header <= next_host_header;
+    fab_req_ready <= next_fab_ready;
+    copy_rd_req_credit <= next_read_credit;
+    copy_wr_credit <= next_write_credit;
+    copy_rd_rsp_valid <= response_presented;
+    copy_rd_rsp_tag <= presented_tag;
+    copy_rd_rsp_data <= presented_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+  // A core reset wipes the engine and leaves the media undefined, so the
+  // bench clears its headers in flight, table, media and copy channels
+  function automatic void track_core_reset();
+    if (!core_rst_n) begin
+      if (!core_resetting || core_fall_edges == 0) begin
+        core_resetting = 1'b1;
+        core_fall_edges = 0;
+        flush_core();
+      end
+      core_fall_edges++;
+      init_seen = 1'b0;
+      core_waiting_init = 1'b0;
+      if (core_fall_edges > ENTER_RESET_EDGES) begin
+        check_core_quiet("in reset");
+      end
+      return;
+    end
+    if (core_resetting) begin
+      core_resetting = 1'b0;
+      core_rise_cycle = cycle;
+      core_waiting_init = 1'b1;
+    end
+    if (core_waiting_init) begin
+      if (host_req_ready === 1'b1) begin
+        if (cycle - core_rise_cycle + 1 < INIT_EARLIEST + 1 || cycle - core_rise_cycle + 1 > INIT_LATEST + 1) begin
+          fail($sformatf("host_req_ready rose %0d cycles after core_rst_n, expected %0d to %0d", cycle - core_rise_cycle, INIT_EARLIEST, INIT_LATEST));
+        end
+        core_waiting_init = 1'b0;
+        init_seen = 1'b1;
+        init_cycle = cycle;
+      end else begin
+        check_core_quiet("in initialization");
+        if (cycle - core_rise_cycle > INIT_LATEST + 2) begin
+          fail($sformatf("host_req_ready still low %0d cycles after core_rst_n rose", cycle - core_rise_cycle));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_core_quiet(string phase);
+    if (host_req_ready !== 1'b0) begin
+      fail($sformatf("host_req_ready is %b %s", host_req_ready, phase));
+    end
+    if (copy_rd_rsp_ready !== 1'b0) begin
+      fail($sformatf("copy_rd_rsp_ready is %b %s", copy_rd_rsp_ready, phase));
+    end
+    if (fab_req_valid !== 1'b0) begin
+      fail($sformatf("fab_req_valid is %b %s", fab_req_valid, phase));
+    end
+    if (copy_rd_req_valid !== 1'b0) begin
+      fail($sformatf("copy_rd_req_valid is %b %s", copy_rd_req_valid, phase));
+    end
+    if (copy_wr_valid !== 1'b0) begin
+      fail($sformatf("copy_wr_valid is %b %s", copy_wr_valid, phase));
+    end
+  endfunction
+
+  function automatic void flush_core();
+    flight_header.delete();
+    flight_taken.delete();
+    model.reset();
+    counters.clear();
+    fabric.clear_memory();
+    fabric.reset_channels();
+    response_presented = 1'b0;
+    previous_fab_valid = 1'b0;
+    previous_leave = 0;
+    headers_taken = 0;
+    expected_set.delete();
+    expected_way.delete();
+    expected_new.delete();
+    swaps_identified = swaps_finished;
+    ready_low_cycles = 0;
+    table_writes_expected = 0;
+    uncorrectable_lookups = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host side
+  // --------------------------------------------------------------------------
+  function automatic void take_host();
+    if (host_req_valid && host_req_ready === 1'b1) begin
+      flight_header.push_back(host_req_header);
+      flight_taken.push_back(cycle);
+      if (headers_taken == 0) begin
+        first_take_cycle = cycle;
+      end
+      headers_taken++;
+      if (model.set_has_double_error(host_req_header[31:21])) begin
+        uncorrectable_lookups++;
+      end
+      if (counting_samples) begin
+        counters.sample(host_req_header[39:21]);
+      end
+    end
+    if (init_seen && host_req_ready !== 1'b0 && host_req_ready !== 1'b1) begin
+      fail("host_req_ready is unknown");
+    end
+  endfunction
+
+  function automatic bit [3:0] random_opcode();
+    int draw;
+    draw = random_below(100);
+    if (draw < read_percent) begin
+      return 4'd0;
+    end
+    if (draw < read_percent + full_percent) begin
+      return 4'd1;
+    end
+    if (draw < read_percent + full_percent + partial_percent) begin
+      return 4'd2;
+    end
+    return 4'(3 + random_below(13));
+  endfunction
+
+  function automatic host_line_t next_line();
+    page_t     page;
+    bit [14:0] line;
+    int        offset;
+    case (host_pattern)
+      HOST_UNIFORM: begin
+        return host_line_t'({$urandom, $urandom});
+      end
+      HOST_HOT: begin
+        line = chance(hot_line_percent) ? hot_line : 15'($urandom);
+        return {hot_page, line};
+      end
+      HOST_SWAP: begin
+        if (chance(swap_elsewhere_percent)) begin
+          return host_line_t'({$urandom, $urandom});
+        end
+        if (!model.swap_identified || chance(swap_hot_percent)) begin
+          line = chance(hot_line_percent) ? hot_line : 15'($urandom);
+          return {hot_page, line};
+        end
+        page = chance(swap_outgoing_percent) ? model.outgoing_page : model.incoming_page;
+        offset = random_below(swap_window_behind + swap_window_ahead + 1) - swap_window_behind;
+        line = 15'(int'(last_read_line) + offset);
+        return {page, line};
+      end
+      HOST_PAGES: begin
+        page = host_pages[host_page_index];
+        host_page_index = (host_page_index + 1) % host_pages.size();
+        return {page, 15'(hot_line)};
+      end
+      default: begin
+        return '0;
+      end
+    endcase
+  endfunction
+
+  // A header not yet taken may be replaced, since the engine samples it only
+  // at a transfer; the bench keeps it until it is taken to avoid churn
+  function automatic void drive_host(inout bit valid, inout bit [63:0] header);
+    bit taken;
+    taken = valid && host_req_ready === 1'b1 && !core_resetting;
+    if (valid && !taken && !core_resetting) begin
+      return;
+    end
+    valid = 1'b0;
+    if (directed_headers.size() > 0) begin
+      valid = 1'b1;
+      header = directed_headers.pop_front();
+      return;
+    end
+    if (host_pattern == HOST_IDLE || (host_pattern == HOST_PAGES && host_pages.size() == 0)) begin
+      return;
+    end
+    if (!chance(host_busy_percent)) begin
+      return;
+    end
+    request_number++;
+    valid = 1'b1;
+    header = make_header(random_opcode(), next_line(), request_number);
+  endfunction
+
+  function automatic bit [63:0] directed(bit [3:0] opcode, host_line_t line);
+    request_number++;
+    return make_header(opcode, line, request_number);
+  endfunction
+
+  function automatic void count_lost_cycle();
+    if (measuring && init_seen && host_req_valid && host_req_ready === 1'b0) begin
+      lost_cycles++;
+    end
+    if (init_seen && host_req_ready === 1'b0) begin
+      ready_low_cycles++;
+      if (trace) begin
+        note("host_req_ready low");
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Fabric request side
+  // --------------------------------------------------------------------------
+  function automatic void leave_fabric();
+    bit [63:0]  expected_header;
+    longint     taken;
+    host_line_t line;
+    media_t     media;
+    media_t     home;
+    bit         poison;
+    bit         expect_poison;
+    operation_t operation;
+    line_t      data;
+    string      error;
+
+    // A header on offer stays until taken
+    if (previous_fab_valid && !previous_fab_ready) begin
+      if (fab_req_valid !== 1'b1) begin
+        fail("fab_req_valid fell before the header was taken");
+      end
+      if (fab_req_header !== previous_fab_header) begin
+        fail($sformatf("fab_req_header changed from %016h to %016h while waiting", previous_fab_header, fab_req_header));
+      end
+    end
+    if (!fab_req_ready) begin
+      fab_not_ready_cycle = cycle;
+    end
+    previous_fab_valid = (fab_req_valid === 1'b1);
+    previous_fab_ready = fab_req_ready;
+    previous_fab_header = fab_req_header;
+    if (fab_req_valid !== 1'b0 && fab_req_valid !== 1'b1) begin
+      fail("fab_req_valid is unknown");
+    end
+    if (!(fab_req_valid && fab_req_ready)) begin
+      return;
+    end
+
+    if (flight_header.size() == 0) begin
+      fail($sformatf("fab_req_ header %016h with no host request taken", fab_req_header));
+    end
+    expected_header = flight_header.pop_front();
+    taken = flight_taken.pop_front();
+    last_fab_cycle = cycle;
+
+    // Order and passed-through fields
+    if (fab_req_header[63:42] !== expected_header[63:42] || fab_req_header[5:0] !== expected_header[5:0]) begin
+      fail($sformatf("fab_req_header %016h does not carry the fields of the oldest request %016h (lost, duplicated or reordered)", fab_req_header, expected_header));
+    end
+    if ($isunknown(fab_req_header)) begin
+      fail($sformatf("fab_req_header %016h has unknown bits", fab_req_header));
+    end
+
+    // Latency when nothing ahead of it waited and the line is not in a swap
+    line = expected_header[39:6];
+    media = fab_req_header[40:6];
+    poison = fab_req_header[41];
+    operation = header_operation(expected_header);
+    if (cycle < taken + TRANSLATE_LATENCY) begin
+      fail($sformatf("header taken at %0d left at %0d, before the pipeline latency", taken, cycle));
+    end
+    if (previous_leave < taken + TRANSLATE_LATENCY && !model.swap_open && fab_not_ready_cycle < taken + TRANSLATE_LATENCY) begin
+      if (cycle != taken + TRANSLATE_LATENCY) begin
+        fail($sformatf("header taken at %0d left at %0d with the fabric ready and nothing ahead of it", taken, cycle));
+      end
+      latency_checked++;
+    end
+    previous_leave = cycle;
+
+    if (trace && (model.swap_open || header_operation(expected_header) != OPERATION_READ || ready_low_trace)) begin
+      note($sformatf("header %0h %s line %0d opcode %0d taken %0d to %s", header_request(expected_header), page_text(line[33:15]), line[14:0], expected_header[63:60], taken, media_text(media)));
+    end
+
+    // Location and poison
+    expect_poison = 1'b0;
+    if (model.set_has_double_error(line[25:15])) begin
+      expect_poison = 1'b1;
+      for (int way = 0; way < WAYS; way++) begin
+        if (model.entry_error[line[25:15]][way] != 2 && model.occupant[line[25:15]][way] == line[33:26]) begin
+          expect_poison = 1'b0;
+        end
+      end
+    end
+    if (poison !== expect_poison) begin
+      fail($sformatf("%s line %0d left with poison %b, expected %b", page_text(line[33:15]), line[14:0], poison, expect_poison));
+    end
+    if (expect_poison) begin
+      home = model.home_location(line);
+      if (media !== home) begin
+        fail($sformatf("poisoned %s line %0d went to %s, expected its home %s", page_text(line[33:15]), line[14:0], media_text(media), media_text(home)));
+      end
+    end else begin
+      check(model.check_translation(line, media, operation == OPERATION_FULL_WRITE));
+    end
+
+    // Perform it on the media
+    case (operation)
+      OPERATION_READ: begin
+        data = fabric.read(media);
+        if (!expect_poison && data != model.expected(line)) begin
+          fail($sformatf("read of %s line %0d at %s returns %0h..., expected %0h...", page_text(line[33:15]), line[14:0], media_text(media), data[63:0], model.expected(line) >> 448));
+        end
+        reads_checked++;
+      end
+      OPERATION_FULL_WRITE: begin
+        fabric.write(media, full_write_content(header_request(expected_header)));
+        model.host_write(line, operation, header_request(expected_header));
+      end
+      default: begin
+        fabric.write(media, partial_write_merge(fabric.read(media), header_request(expected_header)));
+        model.host_write(line, operation, header_request(expected_header));
+      end
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Copy channels
+  // --------------------------------------------------------------------------
+  function automatic void copy_read_channel();
+    bit opened;
+    if (copy_rd_req_valid !== 1'b0 && copy_rd_req_valid !== 1'b1) begin
+      fail("copy_rd_req_valid is unknown");
+    end
+    if (!copy_rd_req_valid) begin
+      return;
+    end
+    if (!init_seen) begin
+      fail("copy read issued during initialization");
+    end
+    if (swaps_forbidden) begin
+      fail($sformatf("copy read of %s while this run expects no swap", media_text(copy_rd_req_addr)));
+    end
+    opened = !model.swap_open;
+
+    // A swap starts only when every header taken before the previous swap's
+    // last copy write has left
+    if (opened && flight_taken.size() > 0 && model.last_copy_write_cycle >= 0 && flight_taken[0] < model.last_copy_write_cycle) begin
+      fail($sformatf("swap started while a header taken at %0d, before the previous swap's last copy write at %0d, is still in the engine", flight_taken[0], model.last_copy_write_cycle));
+    end
+    if (trace) begin
+      note($sformatf("copy read %s tag %0d", media_text(copy_rd_req_addr), copy_rd_req_tag));
+    end
+    check(fabric.issue_read(copy_rd_req_tag, copy_rd_req_addr, cycle));
+    check(model.copy_read(copy_rd_req_addr));
+    if (opened) begin
+      note($sformatf("swap opens with a read of %s", media_text(copy_rd_req_addr)));
+    end
+    copy_reads++;
+    last_copy_cycle = cycle;
+    last_read_line = copy_rd_req_addr[14:0];
+    note_identification();
+  endfunction
+
+  function automatic void copy_write_channel();
+    bit finished;
+    if (copy_wr_valid !== 1'b0 && copy_wr_valid !== 1'b1) begin
+      fail("copy_wr_valid is unknown");
+    end
+    if (!copy_wr_valid) begin
+      return;
+    end
+    if (trace) begin
+      note($sformatf("copy write %s", media_text(copy_wr_addr)));
+    end
+    check(fabric.issue_write(copy_wr_addr, copy_wr_data, cycle));
+    check(model.copy_write(copy_wr_addr, copy_wr_data, cycle, finished));
+    copy_writes++;
+    last_copy_cycle = cycle;
+    note_identification();
+    if (finished) begin
+      swaps_finished++;
+      note($sformatf("swap %0d complete: set %0d way %0d now holds tag %0d", swaps_finished, model.completed_set[$], model.completed_way[$], model.completed_new[$]));
+    end
+  endfunction
+
+  // Compare an identified swap with the one the run expects
+  function automatic void note_identification();
+    if (!model.swap_identified || swaps_identified > swaps_finished) begin
+      return;
+    end
+    swaps_identified++;
+    note($sformatf("swap %0d: set %0d way %0d, %s in, %s out", swaps_identified, model.swap_set, model.swap_way, page_text(model.incoming_page), page_text(model.outgoing_page)));
+    if (expected_set.size() == 0 && only_expected_swaps) begin
+      fail($sformatf("unexpected swap of set %0d way %0d to tag %0d", model.swap_set, model.swap_way, model.swap_new_occupant));
+    end
+    if (expected_set.size() > 0) begin
+      if (model.swap_set != expected_set[0] || model.swap_way != expected_way[0] || model.swap_new_occupant != expected_new[0]) begin
+        fail($sformatf("swap of set %0d way %0d to tag %0d, expected set %0d way %0d to tag %0d", model.swap_set, model.swap_way, model.swap_new_occupant, expected_set[0], expected_way[0], expected_new[0]));
+      end
+      void'(expected_set.pop_front());
+      void'(expected_way.pop_front());
+      void'(expected_new.pop_front());
+    end
+  endfunction
+
+  function automatic void take_response();
+    if (init_seen && copy_rd_rsp_ready !== 1'b1) begin
+      fail($sformatf("copy_rd_rsp_ready is %b after initialization", copy_rd_rsp_ready));
+    end
+    if (response_presented && copy_rd_rsp_ready === 1'b1) begin
+      fabric.response_taken(presented_tag);
+      response_presented = 1'b0;
+    end
+  endfunction
+
+  function automatic void present_response();
+    if (!response_presented) begin
+      response_presented = fabric.pick_response(cycle + 1, presented_tag, presented_data);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Progress
+  // --------------------------------------------------------------------------
+  function automatic void watch_progress();
+    if (flight_header.size() > 0 && cycle - last_fab_cycle > STALL_LIMIT && cycle - flight_taken[0] > STALL_LIMIT) begin
+      fail($sformatf("no header has left for %0d cycles with %0d in the engine", cycle - last_fab_cycle, flight_header.size()));
+    end
+    if (model.swap_open && cycle - last_copy_cycle > STALL_LIMIT && cycle > fabric.credit_hold_until + STALL_LIMIT) begin
+      fail($sformatf("swap has issued no copy request for %0d cycles (%0d of %0d lines done)", cycle - last_copy_cycle, model.lines_done, PAGE_LINES));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Management side
+  // ==========================================================================
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  // Acknowledge against resets, then the four-phase rules outside them. A
+  // management reset reaches its half within four edges of its fall, a core
+  // reset within 33 ns, and either lets go two or three edges after it rises.
+  always @(posedge mgmt_clk) begin
+    if (!core_rst_n && $realtime - core_fall_time > CORE_RESET_ACK_NS && mgmt_ack !== 1'b0) begin
+      fail($sformatf("mgmt_ack is high %0.1f ns into a core reset", $realtime - core_fall_time));
+    end
+    count_reset_edges(mgmt_rst_n, mgmt_fall_edges, mgmt_rise_edges);
+    count_reset_edges(core_rst_n, mgmt_core_low_edges, mgmt_core_rise_edges);
+    if ((mgmt_fall_edges > ENTER_RESET_EDGES && mgmt_rise_edges <= 2) || (mgmt_core_low_edges > ENTER_RESET_EDGES && mgmt_core_rise_edges <= 2)) begin
+      if (mgmt_ack !== 1'b0) begin
+        fail("mgmt_ack is high while a domain is in reset");
+      end
+    end
+    if (!mgmt_rst_n || !core_rst_n) begin
+      mgmt_quiet_edges = 0;
+    end else if (mgmt_quiet_edges < 8) begin
+      mgmt_quiet_edges++;
+    end
+    if (mgmt_quiet_edges >= 8 && mgmt_ack !== mgmt_previous_ack) begin
+      if (mgmt_ack === 1'b1 && !mgmt_previous_req) begin
+        fail("mgmt_ack rose while mgmt_req was low");
+      end
+      if (mgmt_ack === 1'b0 && mgmt_previous_req) begin
+        fail("mgmt_ack fell while mgmt_req was high");
+      end
+      if (mgmt_ack !== 1'b0 && mgmt_ack !== 1'b1) begin
+        fail("mgmt_ack is unknown");
+      end
+    end
+    mgmt_previous_req = mgmt_req;
+    mgmt_previous_ack = (mgmt_ack === 1'b1);
+  end
+
+  // Edges since a reset input fell, kept until it has been high for three
+  function automatic void count_reset_edges(input logic reset_n, inout int since_fall, inout int since_rise);
+    if (!reset_n) begin
+      if (since_rise > 2) begin
+        since_fall = 0;
+      end
+      since_fall++;
+      since_rise = 0;
+    end else begin
+      since_rise++;
+      if (since_fall > 0 && since_rise <= 3) begin
+        since_fall++;
+      end
+      if (since_rise > 3) begin
+        since_fall = 0;
+      end
+    end
+  endfunction
+
+  // One access; the caller decides what an error means
+  task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] read_data, output bit error);
+    int waited;
+    @(posedge mgmt_clk);
+    mgmt_write <= write;
+    mgmt_addr <= address;
+    mgmt_wdata <= data;
+    mgmt_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge mgmt_clk);
+      waited++;
+      if (waited > ACK_LIMIT + 1 + ack_allowance) begin
+        fail($sformatf("no mgmt_ack within %0d mgmt_clk periods for %s of 0x%04h", ACK_LIMIT + ack_allowance, write ? "write" : "read", address));
+      end
+    end while (mgmt_ack !== 1'b1);
+    read_data = mgmt_rdata;
+    error = mgmt_error;
+    if ($isunknown(mgmt_rdata) || $isunknown(mgmt_error)) begin
+      fail($sformatf("mgmt_rdata or mgmt_error unknown for 0x%04h", address));
+    end
+    mgmt_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge mgmt_clk);
+      waited++;
+      if (waited > ACK_LIMIT + 1) begin
+        fail($sformatf("mgmt_ack still high %0d mgmt_clk periods after mgmt_req fell", ACK_LIMIT));
+      end
+    end while (mgmt_ack !== 1'b0);
+  endtask
+
+  task automatic register_read(input bit [15:0] address, output bit [31:0] data);
+    bit error;
+    register_access(1'b0, address, 32'h0, data, error);
+    if (error) begin
+      fail($sformatf("read of 0x%04h refused", address));
+    end
+  endtask
+
+  task automatic register_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    bit        error;
+    register_access(1'b1, address, data, ignored, error);
+    if (error) begin
+      fail($sformatf("write of 0x%08h to 0x%04h refused", data, address));
+    end
+  endtask
+
+  task automatic register_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask);
+    bit [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic register_refused(input bit write, input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] read_data;
+    bit        error;
+    register_access(write, address, data, read_data, error);
+    if (!error) begin
+      fail($sformatf("%s of 0x%04h was not refused", write ? "write" : "read", address));
+    end
+    if (read_data !== 32'h0) begin
+      fail($sformatf("refused %s of 0x%04h returned 0x%08h, expected 0", write ? "write" : "read", address, read_data));
+    end
+  endtask
+
+  // Counter read through the register window
+  task automatic counter_read(input page_t page, output bit [4:0] tag, output int count);
+    bit [31:0] result;
+    int        tries;
+    register_write(REG_COUNT_PAGE, {13'd0, page});
+    tries = 0;
+    do begin
+      register_read(REG_COUNT_RESULT, result);
+      tries++;
+      if (tries > 20) begin
+        fail($sformatf("COUNT_RESULT not done for %s", page_text(page)));
+      end
+    end while (!result[31]);
+    tag = result[14:10];
+    count = result[9:0];
+  endtask
+
+  task automatic counter_expect(input page_t page);
+    bit [4:0] tag;
+    int       count;
+    counter_read(page, tag, count);
+    check(counters.check_read(page, tag, count));
+  endtask
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_init();
+    int waited;
+    waited = 0;
+    while (!init_seen) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3 * INIT_LATEST) begin
+        fail("initialization did not end");
+      end
+    end
+  endtask
+
+  // Both resets from the start, released at fractional times
+  task automatic start_run();
+    real core_low;
+    real mgmt_low;
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    core_low = RESET_MINIMUM_NS + 3.0 + 0.01 * random_below(1000);
+    mgmt_low = RESET_MINIMUM_NS + 3.0 + 0.01 * random_below(1000);
+    fork
+      begin
+        #(core_low);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(mgmt_low);
+        mgmt_rst_n = 1'b1;
+      end
+    join
+    wait_init();
+  endtask
+
+  // Let every header leave and any open swap end
+  task automatic drain(input int limit);
+    int waited;
+    host_pattern = HOST_IDLE;
+    waited = 0;
+    while (flight_header.size() > 0 || host_req_valid || directed_headers.size() > 0 || (model.swap_open && !end_with_open_swap)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("engine did not drain within %0d cycles (%0d headers, swap open %0b)", limit, flight_header.size(), model.swap_open));
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic send(input bit [3:0] opcode, input host_line_t line);
+    directed_headers.push_back(directed(opcode, line));
+  endtask
+
+  task automatic wait_sent();
+    int waited;
+    waited = 0;
+    while (directed_headers.size() > 0 || host_req_valid) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail("directed headers were not taken");
+      end
+    end
+  endtask
+
+  task automatic wait_swaps_finished(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (swaps_finished < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d swaps finished within %0d cycles", swaps_finished, count, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_swap_identified(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (swaps_identified < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("swap %0d did not start within %0d cycles", count, limit));
+      end
+    end
+  endtask
+
+  // Wait until STATUS[1] falls after the last remap update
+  task automatic wait_promotion_idle(input int limit);
+    bit [31:0] status;
+    int        tries;
+    tries = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      tries++;
+      if (tries > limit) begin
+        fail("STATUS[1] swap_active did not fall");
+      end
+    end while (status[1]);
+  endtask
+
+  // Every line written by the host and every line of a moved page must sit
+  // at the location the table gives it
+  task automatic audit_memory();
+    host_line_t line;
+    media_t     media;
+    longint     checked;
+    checked = 0;
+    foreach (model.written[line_key]) begin
+      line = line_key;
+      if (model.set_has_double_error(line[25:15]) || model.page_in_swap(line[33:15])) begin
+        continue;
+      end
+      media = model.location(line);
+      if (fabric.read(media) != model.written[line_key]) begin
+        fail($sformatf("audit: %s line %0d at %s holds %0h..., expected %0h...", page_text(line[33:15]), line[14:0], media_text(media), fabric.read(media) >> 448, model.written[line_key] >> 448));
+      end
+      checked++;
+    end
+    foreach (model.moved_pages[index]) begin
+      if (model.page_in_swap(model.moved_pages[index])) begin
+        continue;
+      end
+      for (int offset = 0; offset < PAGE_LINES; offset++) begin
+        line = {model.moved_pages[index], 15'(offset)};
+        media = model.location(line);
+        if (fabric.read(media) != model.expected(line)) begin
+          fail($sformatf("audit: moved %s line %0d at %s holds %0h..., expected %0h...", page_text(line[33:15]), offset, media_text(media), fabric.read(media) >> 448, model.expected(line) >> 448));
+        end
+      end
+      checked += PAGE_LINES;
+    end
+    note($sformatf("audit: %0d lines at their locations", checked));
+  endtask
+
+  // Statistics against the bench's own counts
+  task automatic check_statistics(input bit exact_samples);
+    bit [31:0] value;
+    register_read(REG_STAT_REQUESTS, value);
+    if (value != 32'(headers_taken)) begin
+      fail($sformatf("STAT_REQUESTS reads %0d, %0d headers were taken", value, headers_taken));
+    end
+    if (exact_samples) begin
+      register_expect(REG_STAT_SAMPLES, 32'(headers_taken), 32'hFFFF_FFFF);
+    end
+    register_expect(REG_STAT_REMAP_UPDATES, 32'(model.swaps_completed), 32'hFFFF_FFFF);
+  endtask
+
+  function automatic void expect_swap(bit [10:0] set, bit [1:0] way, bit [7:0] new_occupant);
+    expected_set.push_back(set);
+    expected_way.push_back(way);
+    expected_new.push_back(new_occupant);
+  endfunction
+
+  // Sorted list as the window shows it: packed at the head, ordered by
+  // count, no page twice, and nothing beyond the depth
+  task automatic check_sorter_structure();
+    bit [31:0] entry;
+    page_t     listed [$];
+    int        previous;
+    bit        ended;
+    previous = 1024;
+    ended = 1'b0;
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      register_write(REG_SORTER_INDEX, 32'(index));
+      register_read(REG_SORTER_ENTRY, entry);
+      if (!entry[31]) begin
+        ended = 1'b1;
+        continue;
+      end
+      if (ended) begin
+        fail($sformatf("sorted list entry %0d is valid after an empty entry", index));
+      end
+      if (int'(entry[9:0]) > previous) begin
+        fail($sformatf("sorted list entry %0d has count %0d above the %0d before it", index, entry[9:0], previous));
+      end
+      foreach (listed[other]) begin
+        if (listed[other] == entry[28:10]) begin
+          fail($sformatf("sorted list holds %s twice", page_text(entry[28:10])));
+        end
+      end
+      if (model.swaps_completed == 0 && model.page_is_fast(entry[28:10])) begin
+        fail($sformatf("sorted list holds fast-tier %s", page_text(entry[28:10])));
+      end
+      listed.push_back(entry[28:10]);
+      previous = entry[9:0];
+    end
+    register_write(REG_SORTER_INDEX, 32'(LIST_DEPTH));
+    register_expect(REG_SORTER_ENTRY, 32'h0, 32'hFFFF_FFFF);
+    register_write(REG_SORTER_INDEX, 32'd63);
+    register_expect(REG_SORTER_ENTRY, 32'h0, 32'hFFFF_FFFF);
+    note($sformatf("sorted list holds %0d pages in order", listed.size()));
+  endtask
+
+  task automatic finish_run();
+    drain(200000);
+    audit_memory();
+    note($sformatf("%0d headers taken, %0d reads checked, %0d copy reads, %0d copy writes, %0d swaps, %0d latencies checked", headers_taken, reads_checked, copy_reads, copy_writes, swaps_finished, latency_checked));
+    $display("FIGURE cycles %0d", cycle);
+    if (failures > 0) begin
+      $display("BENCH FAIL %s: %0d mismatches", test_name, failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // uniform: sustained uniform traffic at 1:1 sampling
+  // --------------------------------------------------------------------------
+  task automatic run_uniform();
+    bit [31:0] drops;
+    bit [31:0] updates;
+    longint    lost;
+    int        length;
+    length = 20000;
+    void'($value$plusargs("cycles=%d", length));
+    host_pattern = HOST_UNIFORM;
+    host_busy_percent = 100;
+    read_percent = 60;
+    full_percent = 25;
+    partial_percent = 15;
+    measuring = 1'b1;
+    start_run();
+    wait_cycles(length);
+    measuring = 1'b0;
+    drain(2000);
+    register_read(REG_STAT_DROPS, drops);
+    register_read(REG_STAT_REMAP_UPDATES, updates);
+    check_statistics(1'b1);
+    check_sorter_structure();
+    lost = lost_cycles - updates;
+    $display("FIGURE uniform_lost_cycles %0d", lost);
+    $display("FIGURE uniform_dropped %0d", drops);
+    if (lost != 0) begin
+      fail($sformatf("%0d cycles lost on uniform traffic with the fabric ready", lost));
+    end
+    if (drops != 0) begin
+      fail($sformatf("%0d samples dropped on uniform traffic", drops));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hotpage: one slow page hit every cycle, shortest epoch, promotion running
+  // --------------------------------------------------------------------------
+  // Reads and full-line writes only, so that no header can wait on the swap
+  task automatic run_hotpage();
+    bit [31:0] drops;
+    bit [31:0] updates;
+    longint    lost;
+    hot_page = {8'(4 + random_below(252)), 11'($urandom)};
+    hot_line = 15'(PAGE_LINES - 1 - random_below(32));
+    hot_line_percent = 75;
+    read_percent = 70;
+    full_percent = 30;
+    partial_percent = 0;
+    fabric.credit_delay_low = 1;
+    fabric.credit_delay_high = 3;
+    fabric.response_delay_low = 2;
+    fabric.response_delay_high = 10;
+    start_run();
+    counters.ticks_followed = 1'b0;
+    register_write(REG_EPOCH_LENGTH, 32'd4096);
+    register_write(REG_CONTROL, 32'h3);
+    expect_swap(hot_page[10:0], 2'd0, hot_page[18:11]);
+    host_pattern = HOST_HOT;
+    host_busy_percent = 100;
+    measuring = 1'b1;
+    wait_swaps_finished(1, 300000);
+    wait_cycles(3000);
+    measuring = 1'b0;
+    drain(2000);
+    wait_promotion_idle(50);
+    register_read(REG_STAT_DROPS, drops);
+    register_read(REG_STAT_REMAP_UPDATES, updates);
+    register_expect(REG_STAT_PROMOTIONS, 32'd1, 32'hFFFF_FFFF);
+    check_statistics(1'b1);
+    lost = lost_cycles - updates;
+    $display("FIGURE hotpage_lost_cycles %0d", lost);
+    $display("FIGURE hotpage_dropped %0d", drops);
+    if (lost != 0) begin
+      fail($sformatf("%0d cycles lost with one page hit every cycle", lost));
+    end
+    if (drops != 0) begin
+      fail($sformatf("%0d samples dropped with one page hit every cycle", drops));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // swap_traffic: random accesses to both pages in every phase of a swap
+  // --------------------------------------------------------------------------
+  task automatic run_swap_traffic();
+    hot_page = {8'(4 + random_below(252)), 11'($urandom)};
+    hot_line = 15'($urandom);
+    hot_line_percent = 50;
+    start_run();
+    register_write(REG_PROMOTE_THRESHOLD, 32'd48);
+    register_write(REG_CONTROL, 32'h3);
+    expect_swap(hot_page[10:0], 2'd0, hot_page[18:11]);
+    fabric.credit_delay_low = 1;
+    fabric.credit_delay_high = 4;
+    fabric.credit_long_percent = 8;
+    fabric.credit_long_high = 40;
+    fabric.response_delay_low = 1;
+    fabric.response_delay_high = 30;
+    fab_ready_percent = 70;
+    read_percent = 45;
+    full_percent = 25;
+    partial_percent = 25;
+    swap_window_behind = 40;
+    swap_window_ahead = 8;
+    swap_elsewhere_percent = 5;
+    host_busy_percent = 85;
+    host_pattern = HOST_SWAP;
+    wait_swaps_finished(1, 400000);
+    wait_cycles(500);
+    drain(5000);
+    wait_promotion_idle(50);
+    check_statistics(1'b0);
+    register_expect(REG_STAT_PROMOTIONS, 32'd1, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Steps common to several runs
+  // --------------------------------------------------------------------------
+  function automatic page_t counter_page(int bank, int word, int slot, int tag);
+    page_t page;
+    page[3:0] = 4'(bank);
+    page[11:4] = 8'(word);
+    page[13:12] = 2'(slot);
+    page[18:14] = 5'(tag);
+    return page;
+  endfunction
+
+  function automatic page_t set_page(bit [10:0] set, int tag);
+    return {8'(tag), set};
+  endfunction
+
+  task automatic send_many(input bit [3:0] opcode, input page_t page, input int count);
+    for (int index = 0; index < count; index++) begin
+      send(opcode, {page, 15'($urandom)});
+    end
+  endtask
+
+  // Error test access. The table changes without moving data, so the bench
+  // moves its view of the set's pages to what their new locations hold.
+  task automatic test_write(input bit [10:0] set, input bit [1:0] way, input bit [7:0] occupant, input bit [38:0] mask);
+    media_t located [256];
+    int     weight;
+    for (int tag = 0; tag < 256; tag++) begin
+      located[tag] = model.page_location(set_page(set, tag), 15'd0);
+    end
+    test_write_prepare(set, way, occupant, mask);
+    register_write(REG_TEST_COMMAND, 32'd1);
+    weight = $countones(mask);
+    model.occupant[set][way] = occupant;
+    model.entry_error[set][way] = (weight >= 2) ? 2 : weight;
+    table_writes_expected++;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (model.page_location(set_page(set, tag), 15'd0) != located[tag]) begin
+        rebase_page(set_page(set, tag));
+      end
+    end
+  endtask
+
+  task automatic test_write_prepare(input bit [10:0] set, input bit [1:0] way, input bit [7:0] occupant, input bit [38:0] mask);
+    register_write(REG_TEST_LOCATION, {19'd0, way, set});
+    register_write(REG_TEST_OCCUPANT, {24'd0, occupant});
+    register_write(REG_TEST_MASK_LOW, mask[31:0]);
+    register_write(REG_TEST_MASK_HIGH, {25'd0, mask[38:32]});
+  endtask
+
+  // Table view after a test command sent on its own
+  function automatic void test_written(bit [10:0] set, bit [1:0] way, bit [7:0] occupant);
+    media_t located [256];
+    for (int tag = 0; tag < 256; tag++) begin
+      located[tag] = model.page_location(set_page(set, tag), 15'd0);
+    end
+    model.occupant[set][way] = occupant;
+    model.entry_error[set][way] = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (model.page_location(set_page(set, tag), 15'd0) != located[tag]) begin
+        rebase_page(set_page(set, tag));
+      end
+    end
+  endfunction
+
+  function automatic void rebase_page(page_t page);
+    media_t     base;
+    host_line_t line;
+    base = model.page_location(page, 15'd0);
+    foreach (model.written[line_key]) begin
+      line = line_key;
+      if (line[33:15] == page) begin
+        model.written.delete(line_key);
+      end
+    end
+    foreach (fabric.memory[address]) begin
+      if (address[34:15] == base[34:15]) begin
+        model.written[{page, address[14:0]}] = fabric.memory[address];
+      end
+    end
+    model.retarget_page(page, base);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // registers: every register, refused accesses, counter read and window
+  // --------------------------------------------------------------------------
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] samples;
+    page_t     first;
+    page_t     rival;
+    page_t     second;
+    int        first_count;
+    int        rival_count;
+    int        second_count;
+    bit [15:0] undefined [$];
+    start_run();
+
+    // Reset values
+    register_expect(REG_ID, 32'h5445_0001, 32'hFFFF_FFFF);
+    register_expect(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
+    register_expect(REG_SAMPLE_RATIO, 32'h0000_0001, 32'hFFFF_FFFF);
+    register_expect(REG_EPOCH_LENGTH, 32'h0010_0000, 32'hFFFF_FFFF);
+    register_expect(REG_PROMOTE_THRESHOLD, 32'h0000_0200, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    register_expect(REG_ERROR_SET, 32'h0, 32'hFFFF_FFFF);
+    for (int address = REG_STAT_REQUESTS; address <= REG_STAT_ABANDONED; address += 4) begin
+      register_expect(16'(address), 32'h0, 32'hFFFF_FFFF);
+    end
+    register_expect(REG_SORTER_INDEX, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_SORTER_ENTRY, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_TEST_LOCATION, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_TEST_OCCUPANT, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_TEST_MASK_LOW, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_TEST_MASK_HIGH, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_TEST_COMMAND, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_COUNT_PAGE, 32'h0, 32'hFFFF_FFFF);
+    register_expect(REG_COUNT_RESULT, 32'h0, 32'hFFFF_FFFF);
+
+    // Writable bits
+    check_writable(REG_SAMPLE_RATIO, 32'h0000_FFFF);
+    check_writable(REG_EPOCH_LENGTH, 32'hFFFF_FFFF);
+    check_writable(REG_PROMOTE_THRESHOLD, 32'h0000_03FF);
+    check_writable(REG_SORTER_INDEX, 32'h0000_003F);
+    check_writable(REG_TEST_LOCATION, 32'h0000_1FFF);
+    check_writable(REG_TEST_OCCUPANT, 32'h0000_00FF);
+    check_writable(REG_TEST_MASK_LOW, 32'hFFFF_FFFF);
+    check_writable(REG_TEST_MASK_HIGH, 32'h0000_007F);
+    register_write(REG_CONTROL, 32'hFFFF_FFFF);
+    register_expect(REG_CONTROL, 32'h0000_0003, 32'hFFFF_FFFF);
+    register_write(REG_CONTROL, 32'h0000_0000);
+    register_expect(REG_CONTROL, 32'h0000_0000, 32'hFFFF_FFFF);
+    register_write(REG_CONTROL, 32'h0000_0002);
+    register_write(REG_SAMPLE_RATIO, 32'h0);
+    register_expect(REG_SAMPLE_RATIO, 32'h0, 32'hFFFF_FFFF);
+    register_write(REG_EPOCH_LENGTH, 32'd100);
+    register_expect(REG_EPOCH_LENGTH, 32'd100, 32'hFFFF_FFFF);
+    register_write(REG_EPOCH_LENGTH, 32'h0010_0000);
+    register_write(REG_SAMPLE_RATIO, 32'd1);
+    register_write(REG_SORTER_INDEX, 32'd0);
+    register_write(REG_TEST_MASK_LOW, 32'h0);
+    register_write(REG_TEST_MASK_HIGH, 32'h0);
+
+    // Read-only registers refuse writes and keep their value
+    register_refused(1'b1, REG_ID, 32'h0);
+    register_expect(REG_ID, 32'h5445_0001, 32'hFFFF_FFFF);
+    register_refused(1'b1, REG_ERROR_SET, 32'hFFFF_FFFF);
+    for (int address = REG_STAT_REQUESTS; address <= REG_STAT_ABANDONED; address += 4) begin
+      register_refused(1'b1, 16'(address), 32'hFFFF_FFFF);
+      register_expect(16'(address), 32'h0, 32'hFFFF_FFFF);
+    end
+    register_refused(1'b1, REG_SORTER_ENTRY, 32'hFFFF_FFFF);
+    register_refused(1'b1, REG_COUNT_RESULT, 32'hFFFF_FFFF);
+    register_expect(REG_COUNT_RESULT, 32'h0, 32'hFFFF_FFFF);
+
+    // STATUS takes writes on its W1C bits only
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // Addresses outside the map, read and write
+    undefined = '{16'h001C, 16'h0048, 16'h004C, 16'h0064, 16'h0068, 16'h006C, 16'h0078, 16'h007C, 16'h0080, 16'h0100, 16'h1004, 16'h8004, 16'hFFFC, 16'h0006};
+    foreach (undefined[index]) begin
+      register_refused(1'b0, undefined[index], 32'h0);
+      register_refused(1'b1, undefined[index], 32'h0000_0001);
+    end
+    register_expect(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
+
+    // Test command: refused with promotion enabled, ignored when 0
+    register_write(REG_CONTROL, 32'h0000_0003);
+    register_refused(1'b1, REG_TEST_COMMAND, 32'h1);
+    register_write(REG_CONTROL, 32'h0000_0002);
+    register_write(REG_TEST_COMMAND, 32'h0);
+    test_write(11'd5, 2'd1, 8'd1, 39'h0);
+    test_write(11'd2047, 2'd3, 8'd3, 39'h0);
+
+    // Counters: a page counted up, a rival in the same slot, another slot
+    counting_samples = 1'b1;
+    first = counter_page(random_below(16), random_below(256), random_below(4), 1 + random_below(31));
+    rival = first;
+    rival[18:14] = first[18:14] ^ 5'd1;
+    if (rival[18:11] < 4) begin
+      rival[18:14] = 5'd2;
+    end
+    second = counter_page(first[3:0] ^ 4'd1, random_below(256), random_below(4), 1 + random_below(31));
+    first_count = 30 + random_below(20);
+    rival_count = 3 + random_below(5);
+    second_count = 5 + random_below(16);
+    send_many(4'd0, first, first_count);
+    send_many(4'd0, rival, rival_count);
+    send_many(4'd1, second, second_count);
+    wait_sent();
+    drain(1000);
+    counter_expect(first);
+    counter_expect(rival);
+    counter_expect(second);
+    counter_expect(counter_page(random_below(16), random_below(256), random_below(4), random_below(32)));
+    check_window_entry(0, first, first_count - rival_count);
+    check_window_entry(1, second, second_count);
+    check_window_entry(2, '0, -1);
+    check_statistics(1'b1);
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+
+    // One page hit every cycle, one bank after another, drops nothing
+    for (int bank = 0; bank < 8; bank++) begin
+      send_many(4'd0, counter_page(bank, random_below(256), random_below(4), 1 + random_below(31)), 24 + random_below(40));
+    end
+    wait_sent();
+    drain(1000);
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+
+    // Sampling ratio: one in four, then 0 acting as 1, then disabled
+    counting_samples = 1'b0;
+    register_write(REG_SAMPLE_RATIO, 32'd4);
+    register_read(REG_STAT_SAMPLES, samples);
+    ratio_base = headers_taken;
+    host_pattern = HOST_UNIFORM;
+    host_busy_percent = 50;
+    wait_cycles(4000);
+    drain(1000);
+    register_read(REG_STAT_SAMPLES, value);
+    check_ratio(value - samples, 4);
+    register_write(REG_SAMPLE_RATIO, 32'd0);
+    register_read(REG_STAT_SAMPLES, samples);
+    run_uniform_burst(2000);
+    register_read(REG_STAT_SAMPLES, value);
+    check_ratio(value - samples, 1);
+    register_write(REG_CONTROL, 32'h0);
+    register_read(REG_STAT_SAMPLES, samples);
+    run_uniform_burst(2000);
+    register_expect(REG_STAT_SAMPLES, samples, 32'hFFFF_FFFF);
+    register_write(REG_CONTROL, 32'h2);
+    register_write(REG_SAMPLE_RATIO, 32'd1);
+    check_statistics(1'b0);
+    check_sorter_structure();
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    check_table_write_cycles();
+  endtask
+
+  task automatic check_writable(input bit [15:0] address, input bit [31:0] mask);
+    register_write(address, 32'hFFFF_FFFF);
+    register_expect(address, mask, 32'hFFFF_FFFF);
+    register_write(address, 32'hA5A5_5A5A);
+    register_expect(address, 32'hA5A5_5A5A & mask, 32'hFFFF_FFFF);
+    register_write(address, 32'h0);
+    register_expect(address, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_window_entry(input int index, input page_t page, input int count);
+    bit [31:0] entry;
+    register_write(REG_SORTER_INDEX, 32'(index));
+    register_read(REG_SORTER_ENTRY, entry);
+    if (count < 0) begin
+      if (entry[31]) begin
+        fail($sformatf("sorted list entry %0d holds %s, expected empty", index, page_text(entry[28:10])));
+      end
+      return;
+    end
+    if (!entry[31] || entry[28:10] != page || int'(entry[9:0]) != count) begin
+      fail($sformatf("sorted list entry %0d reads 0x%08h, expected %s at count %0d", index, entry, page_text(page), count));
+    end
+  endtask
+
+  // One access in N is sampled at a phase that is not specified
+  function automatic void check_ratio(bit [31:0] samples, int ratio);
+    longint taken;
+    taken = headers_taken - ratio_base;
+    ratio_base = headers_taken;
+    if (longint'(samples) < taken / ratio || longint'(samples) > taken / ratio + 1) begin
+      fail($sformatf("%0d samples for %0d headers at a ratio of %0d", samples, taken, ratio));
+    end
+  endfunction
+
+  task automatic run_uniform_burst(input int length);
+    ratio_base = headers_taken;
+    host_pattern = HOST_UNIFORM;
+    host_busy_percent = 100;
+    wait_cycles(length);
+    drain(1000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: single and double errors, scrub, poison, abandoned candidate
+  // --------------------------------------------------------------------------
+  task automatic run_errors();
+    bit [10:0] set;
+    bit [10:0] candidate_set;
+    page_t     candidate;
+    bit [38:0] mask;
+    int        corrected;
+    bit [31:0] value;
+    start_run();
+    set = 11'($urandom);
+    corrected = 0;
+
+    // Single error on an identity entry: corrected, then scrubbed once
+    test_write(set, 2'd1, 8'd1, single_bit_mask());
+    lookup_spaced(set_page(set, 1));
+    scrub_expected(set, 2'd1);
+    corrected++;
+    lookup_spaced(set_page(set, 1));
+    lookup_spaced(set_page(set, 0));
+    register_expect(REG_STAT_CORRECTED, 32'(corrected), 32'hFFFF_FFFF);
+
+    // Single error on a displaced entry: page 0x20 takes frame 2
+    test_write(set, 2'd2, 8'h20, single_bit_mask());
+    lookup_spaced(set_page(set, 8'h20));
+    scrub_expected(set, 2'd2);
+    corrected++;
+    lookup_spaced(set_page(set, 2));
+    lookup_spaced(set_page(set, 8'h20));
+    register_expect(REG_STAT_CORRECTED, 32'(corrected), 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // Double error on way 3: a correct match is trusted, anything else is
+    // sent home with poison
+    test_write(set, 2'd3, 8'd3, double_bit_mask());
+    lookup_spaced(set_page(set, 3));
+    lookup_spaced(set_page(set, 8'h20));
+    lookup_spaced(set_page(set, 8'h41));
+    lookup_spaced(set_page(set, 2));
+    lookup_spaced(set_page(set, 1));
+    lookup_spaced(set_page(set, 0));
+    register_expect(REG_STAT_UNCORRECTABLE, 32'(uncorrectable_lookups), 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0201, 32'hFFFF_FFFF);
+    register_expect(REG_ERROR_SET, {1'b1, 20'd0, set}, 32'hFFFF_FFFF);
+    register_expect(REG_STAT_CORRECTED, 32'(corrected), 32'hFFFF_FFFF);
+
+    // One lookup that meets a corrected and an uncorrectable entry
+    test_write(set, 2'd0, 8'd0, single_bit_mask());
+    lookup_spaced(set_page(set, 0));
+    scrub_expected(set, 2'd0);
+    corrected++;
+    register_expect(REG_STAT_CORRECTED, 32'(corrected), 32'hFFFF_FFFF);
+    register_expect(REG_STAT_UNCORRECTABLE, 32'(uncorrectable_lookups), 32'hFFFF_FFFF);
+
+    // STATUS[9] and ERROR_SET clear together and set again
+    register_write(REG_STATUS, 32'h0000_0200);
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    register_expect(REG_ERROR_SET, 32'h0, 32'hFFFF_FFFF);
+    lookup_spaced(set_page(set, 8'h77));
+    register_expect(REG_STATUS, 32'h0000_0201, 32'hFFFF_FFFF);
+    register_expect(REG_ERROR_SET, {1'b1, 20'd0, set}, 32'hFFFF_FFFF);
+    register_write(REG_STATUS, 32'h0000_0200);
+
+    // Repair the set
+    test_write(set, 2'd3, 8'd3, 39'h0);
+    test_write(set, 2'd2, 8'd2, 39'h0);
+    lookup_spaced(set_page(set, 3));
+    lookup_spaced(set_page(set, 8'h20));
+    register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // Double error in a candidate's set: the candidate is abandoned and no
+    // swap starts there
+    candidate_set = set ^ 11'h400;
+    candidate = set_page(candidate_set, 8'h50 + random_below(64));
+    test_write(candidate_set, 2'd1, 8'd1, double_bit_mask());
+    register_write(REG_PROMOTE_THRESHOLD, 32'd40);
+    register_write(REG_CONTROL, 32'h3);
+    register_refused(1'b1, REG_TEST_COMMAND, 32'h1);
+    swaps_forbidden = 1'b1;
+    read_percent = 100;
+    full_percent = 0;
+    partial_percent = 0;
+    hot_page = candidate;
+    hot_line_percent = 0;
+    host_busy_percent = 50;
+    host_pattern = HOST_HOT;
+    wait_cycles(600);
+    host_pattern = HOST_IDLE;
+    drain(2000);
+    wait_cycles(2000);
+    register_read(REG_STAT_ABANDONED, value);
+    if (value == 0) begin
+      fail("no candidate was abandoned in a set with an uncorrectable entry");
+    end
+    register_expect(REG_STATUS, 32'h0000_0301, 32'hFFFF_FFFF);
+    register_write(REG_STATUS, 32'h0000_0100);
+    register_expect(REG_STATUS, 32'h0000_0201, 32'hFFFF_FFFF);
+    register_expect(REG_STAT_UNCORRECTABLE, 32'(uncorrectable_lookups), 32'hFFFF_FFFF);
+    register_expect(REG_STAT_PROMOTIONS, 32'h0, 32'hFFFF_FFFF);
+    register_write(REG_CONTROL, 32'h2);
+    check_statistics(1'b1);
+    check_table_write_cycles();
+  endtask
+
+  function automatic bit [38:0] single_bit_mask();
+    return 39'(1) << random_below(39);
+  endfunction
+
+  function automatic bit [38:0] double_bit_mask();
+    int first;
+    int second;
+    first = random_below(39);
+    second = (first + 1 + random_below(38)) % 39;
+    return (39'(1) << first) | (39'(1) << second);
+  endfunction
+
+  // One read, alone in the pipeline, so that its scrub lands before the next
+  task automatic lookup_spaced(input page_t page);
+    send(4'd0, {page, 15'($urandom)});
+    wait_sent();
+    wait_cycles(40);
+  endtask
+
+  function automatic void scrub_expected(bit [10:0] set, bit [1:0] way);
+    model.entry_error[set][way] = 0;
+    table_writes_expected++;
+  endfunction
+
+  // Every table write costs exactly one host_req_ready cycle
+  function automatic void check_table_write_cycles();
+    if (ready_low_cycles != table_writes_expected) begin
+      fail($sformatf("host_req_ready was low for %0d cycles after initialization, expected %0d table writes", ready_low_cycles, table_writes_expected));
+    end
+    note($sformatf("host_req_ready low for %0d cycles, one per table write", ready_low_cycles));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // epoch: shortest epoch with one bank saturated by two alternating words
+  // --------------------------------------------------------------------------
+  task automatic run_epoch();
+    int        bank;
+    int        clock_bank;
+    int        other_bank;
+    int        first_word;
+    int        second_word;
+    int        first_slot;
+    int        second_slot;
+    int        word;
+    page_t     clock_page;
+    page_t     hot_first;
+    page_t     hot_second;
+    page_t     probes [$];
+    int        probe_counts [$];
+    page_t     empty_pages [$];
+    bit [4:0]  tag;
+    int        count;
+    int        previous;
+    longint    poll_start;
+    longint    previous_start;
+    longint    preload_end;
+    bit [31:0] entry;
+    start_run();
+    register_write(REG_EPOCH_LENGTH, 32'd1000);
+    register_expect(REG_EPOCH_LENGTH, 32'd1000, 32'hFFFF_FFFF);
+
+    // Slots: two hot words in one bank, probes around them and elsewhere
+    bank = random_below(16);
+    clock_bank = bank ^ 8;
+    first_word = random_below(256);
+    second_word = (first_word + 1 + random_below(254)) % 256;
+    first_slot = random_below(4);
+    second_slot = random_below(4);
+    clock_page = counter_page(clock_bank, random_below(256), random_below(4), 1 + random_below(31));
+    hot_first = counter_page(bank, first_word, first_slot, 1 + random_below(31));
+    hot_second = counter_page(bank, second_word, second_slot, 1 + random_below(31));
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot != first_slot) begin
+        probes.push_back(counter_page(bank, first_word, slot, 1 + random_below(31)));
+      end
+      if (slot != second_slot) begin
+        probes.push_back(counter_page(bank, second_word, slot, 1 + random_below(31)));
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      word = (second_word + 1 + 7 * index) % 256;
+      if (word == first_word) begin
+        word = (word + 3) % 256;
+      end
+      probes.push_back(counter_page(bank, word, random_below(4), 1 + random_below(31)));
+      empty_pages.push_back(counter_page(bank, (word + 128) % 256 == first_word ? (word + 129) % 256 : (word + 128) % 256, random_below(4), 1 + random_below(31)));
+    end
+    // Every probe, the clock page and both hot pages fit in the list
+    for (int index = 0; index < LIST_DEPTH - 12 && index < 5; index++) begin
+      other_bank = (bank + 1 + index) % 16;
+      if (other_bank == clock_bank) begin
+        other_bank = (bank + 7) % 16;
+      end
+      probes.push_back(counter_page(other_bank, random_below(256), random_below(4), 1 + random_below(31)));
+    end
+    foreach (probes[index]) begin
+      probe_counts.push_back(10 + random_below(150));
+    end
+    read_percent = 100;
+    full_percent = 0;
+    partial_percent = 0;
+
+    // Find the tick from the clock page's count
+    send_many(4'd0, clock_page, 600);
+    wait_sent();
+    wait_cycles(20);
+    previous_start = cycle;
+    counter_read(clock_page, tag, previous);
+    while (1) begin
+      poll_start = cycle;
+      counter_read(clock_page, tag, count);
+      if (count < previous) begin
+        break;
+      end
+      previous = count;
+      previous_start = poll_start;
+      if (cycle > init_cycle + 5 * EPOCH_MINIMUM) begin
+        fail("no epoch tick seen after EPOCH_LENGTH was set to its minimum");
+      end
+    end
+    // The first tick falls one epoch after ready rose, and the length written
+    // early in that epoch applies to it
+    tick_first = init_cycle + EPOCH_MINIMUM;
+    tick_margin = TICK_TOLERANCE;
+    if (tick_first + tick_margin < previous_start || tick_first - tick_margin > cycle) begin
+      fail($sformatf("counts halved between cycles %0d and %0d, the first tick is due at %0d", previous_start, cycle, tick_first));
+    end
+    note($sformatf("epoch tick at cycle %0d, seen between %0d and %0d", tick_first, previous_start, cycle));
+
+    // Preload the probes between two ticks, clear of the sample path
+    wait_cycles(int'(tick_first + 40 - cycle));
+    foreach (probes[index]) begin
+      send_many(4'd0, probes[index], probe_counts[index]);
+    end
+    wait_sent();
+    wait_cycles(12);
+    preload_end = cycle;
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+    if (preload_end + 40 > tick_first + EPOCH_MINIMUM) begin
+      fail("bench: probe preload did not fit between two ticks");
+    end
+
+    // Saturate the bank over three ticks
+    host_pages.delete();
+    host_pages.push_back(hot_first);
+    host_pages.push_back(hot_second);
+    host_page_index = 0;
+    hot_line = 15'($urandom);
+    host_busy_percent = 100;
+    host_pattern = HOST_PAGES;
+    wait_cycles(3 * EPOCH_MINIMUM + random_below(1000));
+    host_pattern = HOST_IDLE;
+    drain(2000);
+
+    // Every probe halved once per tick since the preload
+    foreach (probes[index]) begin
+      poll_start = cycle;
+      counter_read(probes[index], tag, count);
+      check_halved(probes[index], tag, count, probe_counts[index], preload_end, poll_start, cycle);
+    end
+    foreach (empty_pages[index]) begin
+      counter_read(empty_pages[index], tag, count);
+      if (tag != 0 || count != 0) begin
+        fail($sformatf("untouched counter slot of %s reads tag %0d count %0d", page_text(empty_pages[index]), tag, count));
+      end
+    end
+    counter_read(hot_first, tag, count);
+    if (tag != hot_first[18:14] || count == 0) begin
+      fail($sformatf("hot %s reads tag %0d count %0d", page_text(hot_first), tag, count));
+    end
+    counter_read(hot_second, tag, count);
+    if (tag != hot_second[18:14] || count == 0) begin
+      fail($sformatf("hot %s reads tag %0d count %0d", page_text(hot_second), tag, count));
+    end
+
+    // The list halves with the counters
+    check_sorter_structure();
+    for (int position = 0; position < LIST_DEPTH; position++) begin
+      poll_start = cycle;
+      register_write(REG_SORTER_INDEX, 32'(position));
+      register_read(REG_SORTER_ENTRY, entry);
+      foreach (probes[index]) begin
+        if (entry[31] && entry[28:10] == probes[index]) begin
+          check_halved(probes[index], probes[index][18:14], entry[9:0], probe_counts[index], preload_end, poll_start, cycle);
+          probe_counts[index] = -1;
+        end
+      end
+    end
+    foreach (probes[index]) begin
+      if (probe_counts[index] >= 0) begin
+        fail($sformatf("probe %s is missing from the sorted list", page_text(probes[index])));
+      end
+    end
+    check_statistics(1'b1);
+    register_read(REG_STAT_DROPS, entry);
+    note($sformatf("%0d samples dropped in the saturated bank", entry));
+  endtask
+
+  // A count preloaded before a tick and read later is halved once per tick
+  function automatic void check_halved(page_t page, bit [4:0] tag, int count, int preload, longint loaded, longint read_start, longint read_end);
+    int fewest;
+    int most;
+    longint tick;
+    fewest = 0;
+    most = 0;
+    tick = tick_first + EPOCH_MINIMUM;
+    while (tick - tick_margin <= read_end) begin
+      if (tick > loaded) begin
+        most++;
+        if (tick + tick_margin < read_start) begin
+          fewest++;
+        end
+      end
+      tick += EPOCH_MINIMUM;
+    end
+    if (trace) begin
+      note($sformatf("%s count %0d from %0d, %0d to %0d ticks", page_text(page), count, preload, fewest, most));
+    end
+    if (tag != page[18:14]) begin
+      fail($sformatf("counter of %s reads tag %0d, expected %0d", page_text(page), tag, page[18:14]));
+    end
+    for (int ticks = fewest; ticks <= most; ticks++) begin
+      if (count == (preload >> ticks)) begin
+        return;
+      end
+    end
+    fail($sformatf("count of %s is %0d; %0d halved %0d to %0d times gives %0d to %0d", page_text(page), count, preload, fewest, most, preload >> most, preload >> fewest));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // promotion_low_tag: candidates below 4 and displaced victims
+  // --------------------------------------------------------------------------
+  task automatic run_promotion_low_tag();
+    bit [10:0] set;
+    bit [10:0] second_set;
+    fast_fabric();
+    start_run();
+    counting_samples = 1'b1;
+    set = 11'($urandom);
+
+    // Occupants (0x09, 1, 2, 3) with 0x09 hot and ways 1 to 3 cold: page 0
+    // returns to its own frame and 0x09 then displaces the coldest way
+    test_write(set, 2'd0, 8'h09, 39'h0);
+    send_many(4'd0, set_page(set, 8'h09), 900);
+    wait_sent();
+    register_write(REG_PROMOTE_THRESHOLD, 32'd600);
+    register_write(REG_CONTROL, 32'h3);
+    expect_victim(set, 1);
+    expect_swap(set, 2'd0, 8'd0);
+    expect_swap(set, 2'd1, 8'h09);
+    send_mixed(set_page(set, 0), 700);
+    wait_swaps_finished(2, 450000);
+    wait_promotion_idle(100);
+    check_occupants(set, '{8'd0, 8'h09, 8'd2, 8'd3});
+    register_expect(REG_STAT_PROMOTIONS, 32'd1, 32'hFFFF_FFFF);
+
+    // Candidate page 0 again, its frame held by 0x0C, and the coldest way 2
+    // displaced by 0x2A: way 0 is restored, way 2 is restored, then 0x0C
+    // moves into way 2. The tags keep every occupant in a slot of its own.
+    second_set = set ^ 11'h155;
+    register_write(REG_CONTROL, 32'h2);
+    test_write(second_set, 2'd0, 8'h0C, 39'h0);
+    test_write(second_set, 2'd2, 8'h2A, 39'h0);
+    send_many(4'd0, set_page(second_set, 8'h0C), 600);
+    send_many(4'd0, set_page(second_set, 1), 40);
+    send_many(4'd0, set_page(second_set, 3), 50);
+    wait_sent();
+    register_write(REG_CONTROL, 32'h3);
+    expect_victim(second_set, 2);
+    expect_swap(second_set, 2'd0, 8'd0);
+    expect_swap(second_set, 2'd2, 8'd2);
+    expect_swap(second_set, 2'd2, 8'h0C);
+    send_mixed(set_page(second_set, 0), 700);
+    wait_swaps_finished(5, 700000);
+    wait_promotion_idle(100);
+    check_occupants(second_set, '{8'd0, 8'd1, 8'h0C, 8'd3});
+    register_expect(REG_STAT_PROMOTIONS, 32'd2, 32'hFFFF_FFFF);
+
+    check_statistics(1'b1);
+  endtask
+
+  function automatic void fast_fabric();
+    fabric.credit_delay_low = 1;
+    fabric.credit_delay_high = 2;
+    fabric.credit_long_percent = 0;
+    fabric.response_delay_low = 2;
+    fabric.response_delay_high = 6;
+  endfunction
+
+  task automatic send_mixed(input page_t page, input int count);
+    for (int index = 0; index < count; index++) begin
+      send(random_opcode(), {page, 15'($urandom)});
+    end
+  endtask
+
+  // The victim is the way whose occupant has the lowest count, ties to the
+  // lowest way, as the bench's counters see it before the promotion
+  function automatic void expect_victim(bit [10:0] set, int way);
+    int lowest;
+    int victim;
+    lowest = COUNT_MAX + 1;
+    victim = 0;
+    for (int index = 0; index < WAYS; index++) begin
+      if (counters.occupant_count(set_page(set, model.occupant[set][index])) < lowest) begin
+        lowest = counters.occupant_count(set_page(set, model.occupant[set][index]));
+        victim = index;
+      end
+    end
+    if (victim != way) begin
+      fail($sformatf("bench: counters give victim way %0d in set %0d, the run expects %0d", victim, set, way));
+    end
+  endfunction
+
+  function automatic void check_occupants(bit [10:0] set, bit [7:0] expected [4]);
+    for (int way = 0; way < WAYS; way++) begin
+      if (model.occupant[set][way] != expected[way]) begin
+        fail($sformatf("set %0d way %0d holds tag %0d after the promotion, expected %0d", set, way, model.occupant[set][way], expected[way]));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // resets: each reset alone and together, against register transfers and
+  // a swap, each followed by an access in its first cycle
+  // --------------------------------------------------------------------------
+  task automatic run_resets();
+    page_t     hot;
+    int        target;
+    start_run();
+
+    // Management reset alone in mid-traffic leaves the core untouched
+    register_write(REG_PROMOTE_THRESHOLD, 32'd77);
+    host_pattern = HOST_UNIFORM;
+    host_busy_percent = 80;
+    wait_cycles(300 + random_below(100));
+    pulse_reset(1'b0, 1'b1, 40.0, 0.0, 32'd77);
+    wait_cycles(200);
+
+    // Core reset alone at its minimum length, host valid held across it
+    host_busy_percent = 100;
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    check_first_take();
+
+    // Both together, in either order
+    register_write(REG_PROMOTE_THRESHOLD, 32'd91);
+    wait_cycles(200);
+    pulse_reset(1'b1, 1'b1, 40.0 + 0.01 * random_below(500), 0.01 * random_below(2000) - 10.0);
+    check_first_take();
+
+    // A reset in every part of a register transfer
+    host_busy_percent = 50;
+    for (int step = 0; step < 36; step++) begin
+      transfer_against_reset(1'b0, 0.137 + 3.3 * step, step % 2 == 0, 32'(300 + step));
+    end
+    for (int step = 0; step < 12; step++) begin
+      transfer_against_reset(1'b1, 0.413 + 9.7 * step, step % 3 != 0, 32'(400 + step));
+    end
+
+    // Core reset in the middle of a chunk of a swap, then a new swap
+    fast_fabric();
+    fabric.response_delay_high = 20;
+    register_write(REG_PROMOTE_THRESHOLD, 32'd40);
+    register_write(REG_CONTROL, 32'h3);
+    hot = {8'(4 + random_below(124)), 11'($urandom)};
+    hot_page = hot;
+    hot_line = 15'($urandom);
+    hot_line_percent = 30;
+    read_percent = 60;
+    full_percent = 25;
+    partial_percent = 15;
+    host_busy_percent = 90;
+    host_pattern = HOST_HOT;
+    wait_swap_identified(swaps_identified + 1, 20000);
+    target = 40 + random_below(20);
+    while (model.lines_done < target) begin
+      @(posedge core_clk);
+    end
+    pulse_reset(1'b1, 1'b0, 40.0 + 0.01 * random_below(300), 0.0);
+    register_write(REG_PROMOTE_THRESHOLD, 32'd40);
+    register_write(REG_CONTROL, 32'h3);
+    hot_page = {hot[18:11] ^ 8'h80, hot[10:0] ^ 11'h2AA};
+    expect_swap(hot_page[10:0], 2'd0, hot_page[18:11]);
+    wait_swaps_finished(swaps_finished + 1, 300000);
+    drain(5000);
+    wait_promotion_idle(100);
+    register_expect(REG_STAT_PROMOTIONS, 32'd1, 32'hFFFF_FFFF);
+    check_statistics(1'b0);
+  endtask
+
+  // Assert one or both resets for a length; a negative skew makes the
+  // management reset fall first
+  task automatic pulse_reset(input bit core, input bit management, input real length, input real skew, input bit [31:0] expected_threshold = 32'h200);
+    wait_cycles(1 + random_below(5));
+    #(0.01 * random_below(90));
+    if (core && management && skew < 0.0) begin
+      mgmt_rst_n = 1'b0;
+      #(-skew);
+      core_rst_n = 1'b0;
+      #(length);
+      mgmt_rst_n = 1'b1;
+      #(-skew);
+      core_rst_n = 1'b1;
+    end else if (core && management) begin
+      core_rst_n = 1'b0;
+      #(skew);
+      mgmt_rst_n = 1'b0;
+      #(length);
+      core_rst_n = 1'b1;
+      #(skew);
+      mgmt_rst_n = 1'b1;
+    end else begin
+      if (core) begin
+        core_rst_n = 1'b0;
+      end
+      if (management) begin
+        mgmt_rst_n = 1'b0;
+      end
+      #(length);
+      core_rst_n = 1'b1;
+      mgmt_rst_n = 1'b1;
+    end
+    first_access_after_reset(core ? 32'h200 : expected_threshold);
+    if (core) begin
+      wait_init();
+    end
+  endtask
+
+  // The host held valid through the reset, so the first ready cycle takes
+  // a header
+  function automatic void check_first_take();
+    if (headers_taken == 0 || first_take_cycle != init_cycle) begin
+      fail($sformatf("first header after the core reset was taken at %0d, ready rose at %0d", first_take_cycle, init_cycle));
+    end
+  endfunction
+
+  // A register read raised in the first management cycle after a reset
+  // Each half of the bridge waits for the other to leave reset, so the first
+  // acknowledge may come up to 15 periods after the later reset rises
+  task automatic first_access_after_reset(input bit [31:0] threshold);
+    bit [31:0] data;
+    bit        error;
+    ack_allowance = RESET_ACK_LIMIT - ACK_LIMIT;
+    register_access(1'b0, REG_PROMOTE_THRESHOLD, 32'h0, data, error);
+    ack_allowance = 0;
+    if (error || data != threshold) begin
+      fail($sformatf("first access after the reset reads 0x%08h (error %0b), expected 0x%08h", data, error, threshold));
+    end
+  endtask
+
+  // A write of PROMOTE_THRESHOLD with a reset falling delay ns after the
+  // request; the requester keeps or drops its request through the reset
+  task automatic transfer_against_reset(input bit core, input real delay, input bit hold, input bit [31:0] value);
+    bit [31:0] earlier;
+    bit [31:0] after;
+    bit        acknowledged;
+    bit        acknowledged_after;
+    realtime   acknowledge_time;
+    realtime   release_time;
+    bit        dropped;
+    bit        finished;
+    int        waited;
+    mgmt_stretch = 0.01 * random_below(400);
+    register_read(REG_PROMOTE_THRESHOLD, earlier);
+    acknowledged = 1'b0;
+    acknowledged_after = 1'b0;
+    dropped = 1'b0;
+    finished = 1'b0;
+    reset_started = 1'b0;
+    @(posedge mgmt_clk);
+    mgmt_write <= 1'b1;
+    mgmt_addr <= REG_PROMOTE_THRESHOLD;
+    mgmt_wdata <= value;
+    mgmt_req <= 1'b1;
+    fork
+      begin
+        #(delay);
+        reset_started = 1'b1;
+        reset_time = $realtime;
+        if (core) begin
+          core_rst_n = 1'b0;
+        end else begin
+          mgmt_rst_n = 1'b0;
+        end
+        #(40.0 + 0.01 * random_below(200));
+        core_rst_n = 1'b1;
+        mgmt_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        waited = 0;
+        while (!finished) begin
+          @(posedge mgmt_clk);
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("register transfer against a %s reset did not end", core ? "core" : "management"));
+          end
+          if (!hold && reset_started && mgmt_req && !acknowledged) begin
+            mgmt_req <= 1'b0;
+            dropped = 1'b1;
+          end
+          if (mgmt_req && mgmt_ack === 1'b1 && !acknowledged) begin
+            acknowledged = 1'b1;
+            acknowledged_after = reset_started;
+            acknowledge_time = $realtime;
+            if (trace) begin
+              note($sformatf("acknowledge %0.3f ns after the reset fell, core_rst_n %b mgmt_rst_n %b", acknowledge_time - reset_time, core_rst_n, mgmt_rst_n));
+            end
+            if (mgmt_error) begin
+              fail("write of PROMOTE_THRESHOLD refused");
+            end
+            mgmt_req <= 1'b0;
+          end
+          if (!mgmt_req && mgmt_ack === 1'b0 && (acknowledged || dropped) && reset_started && core_rst_n && mgmt_rst_n) begin
+            finished = 1'b1;
+          end
+        end
+      end
+    join
+    if (core) begin
+      wait_init();
+    end
+    wait_cycles(100);
+    register_read(REG_PROMOTE_THRESHOLD, after);
+    // An acknowledge while the core reset crosses into the management half
+    // can belong to a write performed just before the core entered reset
+    if (acknowledged_after && core && acknowledge_time - reset_time <= CORE_RESET_ACK_NS && after == 32'h200) begin
+      return;
+    end
+    if (acknowledged_after && acknowledge_time - reset_time > CORE_RESET_ACK_NS && acknowledge_time - release_time > RESET_ACK_LIMIT * 10.0 + 10.0) begin
+      fail($sformatf("repeated access acknowledged %0.1f ns after the resets ended", acknowledge_time - release_time));
+    end
+    if (acknowledged_after && after != value) begin
+      fail($sformatf("write repeated after a %s reset left PROMOTE_THRESHOLD at %0d, expected %0d", core ? "core" : "management", after, value));
+    end
+    if (!acknowledged_after && core && after != 32'h200) begin
+      fail($sformatf("PROMOTE_THRESHOLD reads %0d after a core reset, expected its reset value", after));
+    end
+    if (!acknowledged_after && !core && after != value && !(dropped && after == earlier)) begin
+      fail($sformatf("PROMOTE_THRESHOLD reads %0d after a management reset, expected %0d%s", after, value, dropped ? " or the old value" : ""));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // review_cases: the second review's cases S1 to S6 and findings R3, R5
+  // --------------------------------------------------------------------------
+  task automatic run_review_cases();
+    bit [10:0] set;
+    page_t     candidate;
+    page_t     idle_page;
+    page_t     busy_page;
+    bit [31:0] entry;
+    int        lines_before;
+    start_run();
+
+    // Scrub against a test write of the same entry (S4)
+    scrub_race();
+    counting_samples = 1'b1;
+
+    // A displaced victim gives two successive swaps: way 0 is restored from
+    // 0x60, then the candidate moves in
+    set = 11'($urandom);
+    test_write(set, 2'd0, 8'h60, 39'h0);
+    send_many(4'd0, set_page(set, 1), 20);
+    send_many(4'd0, set_page(set, 2), 30);
+    send_many(4'd0, set_page(set, 3), 40);
+    wait_sent();
+    candidate = set_page(set, 8'h74 + random_below(4));
+    register_write(REG_PROMOTE_THRESHOLD, 32'd300);
+    register_write(REG_CONTROL, 32'h3);
+    expect_victim(set, 0);
+    expect_swap(set, 2'd0, 8'd0);
+    expect_swap(set, 2'd0, candidate[18:11]);
+    only_expected_swaps = 1'b1;
+
+    // Copy credits come back late at random (S2), the fabric stalls at random
+    fabric.credit_delay_low = 1;
+    fabric.credit_delay_high = 4;
+    fabric.credit_long_percent = 10;
+    fabric.credit_long_high = 30;
+    fabric.response_delay_low = 1;
+    fabric.response_delay_high = 24;
+    fab_ready_percent = 85;
+    hot_page = candidate;
+    hot_line = 15'(PAGE_LINES - 1 - random_below(32));
+    hot_line_percent = 80;
+    read_percent = 45;
+    full_percent = 30;
+    partial_percent = 20;
+    swap_hot_percent = 30;
+    swap_outgoing_percent = 60;
+    swap_window_behind = 34;
+    swap_window_ahead = 6;
+    host_busy_percent = 90;
+    host_pattern = HOST_SWAP;
+    wait_swap_identified(1, 20000);
+
+    // Later candidates stay out; the sequence runs to its end
+    register_write(REG_CONTROL, 32'h2);
+
+    // First swap: writes to staged outgoing lines (S1), full then partial
+    // writes to one staged incoming line (S5), and a fabric stall across its
+    // remap update (S3)
+    while (swaps_finished < 1) begin
+      wait_cycles(120);
+      staged_incoming_pair();
+      if (model.swap_open && model.lines_done > PAGE_LINES - 40 && fab_stall_until < cycle) begin
+        fab_stall_until = cycle + 400;
+      end
+    end
+
+    // Second swap: one incoming line hit every cycle must not hold the copy
+    // back (R3), then the mixed traffic again for a while
+    wait_swap_identified(2, 20000);
+    hot_line = 15'(3 + random_below(8));
+    hot_line_percent = 100;
+    host_busy_percent = 100;
+    host_pattern = HOST_HOT;
+    lines_before = model.lines_done;
+    wait_cycles(3000);
+    if (model.lines_done < lines_before + 200) begin
+      fail($sformatf("swap moved %0d lines in 3000 cycles with one incoming line hit every cycle", model.lines_done - lines_before));
+    end
+    hot_line = 15'(PAGE_LINES - 1 - random_below(32));
+    hot_line_percent = 80;
+    host_busy_percent = 90;
+    host_pattern = HOST_SWAP;
+    repeat (40) begin
+      wait_cycles(120);
+      staged_incoming_pair();
+    end
+    register_expect(REG_STAT_REMAP_UPDATES, 32'd1, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
+    host_pattern = HOST_IDLE;
+    fab_ready_percent = 100;
+
+    // A candidate whose set goes idle must not stall promotion (S6); a core
+    // reset in the second swap starts it from a clean list
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    fast_fabric();
+    idle_page = {8'(8 + random_below(120)), 11'($urandom)};
+    busy_page = {8'(136 + random_below(120)), idle_page[10:0] ^ 11'h3C3};
+    register_write(REG_PROMOTE_THRESHOLD, 32'd100);
+    register_write(REG_CONTROL, 32'h3);
+    send_many(4'd0, idle_page, 100);
+    wait_sent();
+    wait_cycles(300);
+    register_write(REG_SORTER_INDEX, 32'd0);
+    register_read(REG_SORTER_ENTRY, entry);
+    if (!entry[31] || entry[28:10] != idle_page || entry[9:0] != 10'd100) begin
+      fail($sformatf("head of the list reads 0x%08h, expected %s at count 100", entry, page_text(idle_page)));
+    end
+    expect_swap(busy_page[10:0], 2'd0, busy_page[18:11]);
+    send_many(4'd0, busy_page, 300);
+    wait_swap_identified(swaps_identified + 1, 20000);
+
+    // The swap itself is covered above, so the run ends while it copies
+    wait_cycles(2000);
+    end_with_open_swap = 1'b1;
+    check_statistics(1'b1);
+  endtask
+
+  // Full-line write then partial write to the incoming line just staged
+  task automatic staged_incoming_pair();
+    host_line_t line;
+    if (!model.swap_identified) begin
+      return;
+    end
+    line = {model.incoming_page, last_read_line};
+    send(4'd1, line);
+    send(4'd2, line);
+  endtask
+
+  // A lookup reads an entry with a single-bit error while a test write of
+  // the same entry is on its way; its scrub must not undo the test write.
+  // The lookup is swept across the test write's arrival in the core.
+  task automatic scrub_race();
+    bit [10:0] set;
+    bit [7:0]  occupant;
+    set = 11'($urandom);
+    for (int delay = 0; delay < 48; delay += 2) begin
+      occupant = (delay % 4 == 0) ? 8'h31 : 8'h32;
+      test_write(set, 2'd1, occupant ^ 8'h03, single_bit_mask());
+      test_write_prepare(set, 2'd1, occupant, 39'h0);
+      fork
+        begin
+          register_write(REG_TEST_COMMAND, 32'd1);
+        end
+        begin
+          wait_cycles(delay);
+          directed_headers.push_back(directed(4'd0, {set_page(set, 0), 15'($urandom)}));
+        end
+      join
+      wait_sent();
+      wait_cycles(40);
+      test_written(set, 2'd1, occupant);
+      lookup_spaced(set_page(set, occupant));
+      lookup_spaced(set_page(set, occupant ^ 8'h03));
+      lookup_spaced(set_page(set, 1));
+    end
+    test_write(set, 2'd1, 8'd1, 39'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // model_cases: the swap models' own setting on the real design
+  // --------------------------------------------------------------------------
+  // The pipeline model's sequence: way w holds a slow tag X, so the way is
+  // restored and the candidate C then moves in. Host traffic stays on the
+  // lines next to the copy pointer on all three pages, every cycle, with
+  // tight credits, late responses and a fabric that stalls half the time.
+  task automatic run_model_cases();
+    bit [10:0] set;
+    page_t     candidate;
+    bit [7:0]  displaced;
+    int        way;
+    start_run();
+    counting_samples = 1'b1;
+    set = 11'($urandom);
+    way = 1 + random_below(3);
+    displaced = 8'h48 + 8'(random_below(8));
+    test_write(set, 2'(way), displaced, 39'h0);
+    for (int other = 0; other < WAYS; other++) begin
+      if (other != way) begin
+        send_many(4'd0, set_page(set, model.occupant[set][other]), 30 + 10 * other);
+      end
+    end
+    wait_sent();
+    candidate = set_page(set, 8'hE4 + random_below(4));
+    register_write(REG_PROMOTE_THRESHOLD, 32'd200);
+    register_write(REG_CONTROL, 32'h3);
+    expect_victim(set, way);
+    expect_swap(set, 2'(way), 8'(way));
+    expect_swap(set, 2'(way), candidate[18:11]);
+    only_expected_swaps = 1'b1;
+    fabric.credit_delay_low = 1;
+    fabric.credit_delay_high = 8;
+    fabric.credit_long_percent = 0;
+    fabric.response_delay_low = 1;
+    fabric.response_delay_high = 10;
+    fab_ready_percent = 50;
+    hot_page = candidate;
+    hot_line = 15'($urandom);
+    hot_line_percent = 50;
+    read_percent = 40;
+    full_percent = 30;
+    partial_percent = 25;
+    swap_hot_percent = 0;
+    swap_outgoing_percent = 50;
+    swap_window_behind = 6;
+    swap_window_ahead = 4;
+    swap_elsewhere_percent = 0;
+    host_busy_percent = 100;
+    host_pattern = HOST_SWAP;
+    wait_swap_identified(1, 20000);
+    register_write(REG_CONTROL, 32'h2);
+
+    // The boundary between the two swaps is the model's last step; the run
+    // ends a little way into the second swap
+    wait_swap_identified(2, 400000);
+    wait_cycles(20000);
+    host_pattern = HOST_IDLE;
+    end_with_open_swap = 1'b1;
+    drain(5000);
+    check_statistics(1'b1);
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    mgmt_offset = 0.137 + 0.731 * ((seed * 7) % 13) + 0.013 * (seed % 5);
+    model = new();
+    counters = new();
+    fabric = new();
+    note($sformatf("run %s, seed %0d, management clock offset %0.3f ns", test_name, seed, mgmt_offset));
+    running = 1'b1;
+    case (test_name)
+      "uniform":           run_uniform();
+      "hotpage":           run_hotpage();
+      "swap_traffic":      run_swap_traffic();
+      "resets":            run_resets();
+      "registers":         run_registers();
+      "errors":            run_errors();
+      "epoch":             run_epoch();
+      "promotion_low_tag": run_promotion_low_tag();
+      "review_cases":      run_review_cases();
+      "model_cases":       run_model_cases();
+      default:             fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
