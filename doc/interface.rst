@@ -350,10 +350,15 @@ remap update that writes the new occupant into way ``w``.
 
 Host accesses to the incoming and outgoing pages of a swap are redirected per
 line. The state of a line is formed by the copy operations issued on the copy
-channels. Each header is taken to follow every copy operation issued in an
-earlier cycle or in its own issue cycle, and to precede every later one. The
-location that a header names is the one given below for the state at that
-point.
+channels. The location of a header is decided as it enters the output
+register, and it is kept while the header waits for ``fab_req_ready``. A
+header is taken to follow every copy operation issued up to and including the
+cycle in which it first appears on ``fab_req_``, and to precede every later
+one, because the copy unit announces each operation one cycle before issuing
+it. An operation on a media line that a preceding header names is held back
+until that header has been accepted, so the fabric performs them in the order
+that the decision assumed. The location that a header names is the one given
+below for the line state in its first cycle on ``fab_req_``.
 
 A line is in one of three states:
 
@@ -386,13 +391,18 @@ Partial write, after an earlier one                  waits      Goes to ``A_i`` 
                                                                 write has been issued
 ==================================================== ========== ======================================
 
+A host full-line write counts as sent from its first cycle on ``fab_req_``,
+whether or not the fabric has accepted it yet.
+
 7.3 Staged Outgoing Line
 ------------------------
 
 An access to a staged line of the outgoing page (old ``A_i``, new ``B_i``) is
 directed as listed in the following table. ``A_i`` counts as overwritten once
-the incoming write or a host full-line write of the incoming line has been
-issued to it.
+the incoming write has been issued to it, or a host full-line write of the
+incoming line has first appeared on ``fab_req_`` with ``A_i`` as its location.
+The outgoing write can therefore be issued while that host write still waits
+for ``fab_req_ready``, since the fabric performs the host write first.
 
 ==================================================== ========== ======================================
 Line condition and access                            Goes to    Side effect
