@@ -487,12 +487,24 @@ module counter_bank
   // Order: clear, write-back of a load, sweep write, late sweep read, fetch,
   // sweep read, counter read. A load or sweep write always follows its read,
   // so the read data is never taken after an idle cycle.
-  logic port_reserved;
-  logic fetch_wants;
-  logic grant_fetch;
+  logic       port_reserved;
+  logic       fetch_wants;
+  logic       grant_fetch;
+  logic [7:0] head_word;
+  logic       op_fetch;
+  logic       head_fetch;
+
+  // A sample to a new word is fetched as it moves into the operation
+  // register, so a change of word costs no cycle. Bursts to different words
+  // of one bank would otherwise lose a cycle at each change and fill the
+  // queue. A fetch ahead that is not granted is made from the operation
+  // register in the next cycle as before.
+  assign head_word     = queue_head[7:0];
+  assign op_fetch      = op_valid & ~op_hit & ~loading;
+  assign head_fetch    = queue_pop & ~loading & ~(held_valid & (head_word == held_word));
 
   assign port_reserved = clearing | loading | walk_writing;
-  assign fetch_wants   = op_valid & ~op_hit & ~loading;
+  assign fetch_wants   = op_fetch | head_fetch;
   assign grant_walk    = ~port_reserved & walk_wants & (walk_behind | ~fetch_wants);
   assign grant_fetch   = ~port_reserved & fetch_wants & ~(walk_wants & walk_behind) & ~epoch_flip;
   assign grant_query   = ~port_reserved & query_pending & ~query_hit & ~walk_wants & ~fetch_wants;
@@ -523,8 +535,10 @@ module counter_bank
       ram_address = walk_write_address;
     end else if (grant_walk) begin
       ram_address = walk_address;
-    end else if (grant_fetch) begin
+    end else if (grant_fetch & op_fetch) begin
       ram_address = op_word;
+    end else if (grant_fetch) begin
+      ram_address = head_word;
     end else begin
       ram_address = query_word_held;
     end

@@ -180,27 +180,39 @@ module counter_collect
     end
   end
 
-  // The lane passes to the bank just served once its own slot has been empty
-  // for seven cycles. A hot page that shares its bank with other traffic
-  // arrives about every other cycle, and a lane that left at every gap held
-  // that bank to one offer in two cycles.
-  logic [2:0] lane_idle;
-  logic       lane_free;
-
-  assign lane_free = (lane_idle == 3'd7);
-  assign lane_next = (lane_busy | ~lane_free | (round_robin == '0)) ? lane : round_robin;
+  // A bank outside the lane that streams is refused every other cycle while
+  // its offer stays valid. After a second such refusal it is streaming, and
+  // the lane passes to it in the first cycle that the lane slot is empty, so
+  // a new hot bank runs at half rate for only a few cycles. A single refusal
+  // is not enough, because a uniform bank often has two offers close
+  // together and must not pull the lane off a hot page that shares its bank
+  // with other traffic.
+  logic [BANKS-1:0] pressure;
+  logic [BANKS-1:0] streaming;
+  logic [BANKS-1:0] lane_candidates;
+  logic [BANKS-1:0] lane_pick;
+  logic             lane_move;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane      <= BANKS'(1);
-      lane_idle <= '0;
+      pressure  <= '0;
+      streaming <= '0;
+    end else begin
+      pressure  <= bank_offer_valid & (pressure | ~bank_offer_ready);
+      streaming <= bank_offer_valid & (streaming | (pressure & ~bank_offer_ready));
+    end
+  end
+
+  assign lane_candidates = streaming & ~lane;
+  assign lane_pick       = lane_candidates & ~any_below(lane_candidates);
+  assign lane_move       = ~lane_busy & (lane_candidates != '0);
+  assign lane_next       = lane_move ? lane_pick : lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane <= BANKS'(1);
     end else begin
       lane <= lane_next;
-      if (lane_busy) begin
-        lane_idle <= '0;
-      end else if (~lane_free) begin
-        lane_idle <= lane_idle + 3'd1;
-      end
     end
   end
 
