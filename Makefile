@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/tiering_engine.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all ci bench function model
+.PHONY: all ci bench function model unit
 
 all: place
 
@@ -32,3 +32,19 @@ model:
 # ----------------------------------------------------------------------------
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+UNIT_BUILD := build/unit
+
+unit:
+	mkdir -p $(UNIT_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lookup_tb -Mdir $(UNIT_BUILD)/lookup \
+	  rtl/tiering_pkg.sv rtl/remap_code_pkg.sv rtl/secded_encode.sv \
+	  rtl/secded_decode.sv rtl/remap_ram.sv models/fakeram7_2048x39.sv \
+	  rtl/remap_table.sv rtl/host_translate.sv tests/unit/lookup_tb.sv \
+	  > $(UNIT_BUILD)/lookup_build.log 2>&1
+	$(UNIT_BUILD)/lookup/Vlookup_tb +verilator+seed+1 > $(UNIT_BUILD)/lookup.log
+	grep -x -e PASS -e 'FAIL.*' $(UNIT_BUILD)/lookup.log | tail -1 | grep -qx PASS

@@ -29,6 +29,7 @@ step() {
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
 
+step unit make unit
 step place make place
 step floorplan_targets make check-floorplan
 step early make early-place
