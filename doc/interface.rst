@@ -437,7 +437,9 @@ tables above:
 A waiting header waits at the head of the output queue, never in the output
 register, and every later header waits behind it. The operation that ends a
 wait needs the line's read data and a credit of its channel. With credits in
-hand the wait is at most the fabric's read latency plus two cycles. Every
+hand the wait is at most twice the fabric's read latency plus ten cycles,
+because a stale outgoing copy is read again only after its first read has
+returned. Every
 other header keeps the latency of section 4.5 while the fabric is ready. A
 copy operation is never held up by a line that is hit every cycle, so a swap
 always completes.

@@ -675,9 +675,46 @@ returns the last write, that each line has one current location, that no tag
 is held by two ways, and that nothing deadlocks or starves. ``make model``
 runs them outside CI.
 
-The findings of the models, the decisions their writer had to take and what
-each model leaves out will be given here once the model runs are complete.
-Each counterexample becomes a case of the ``review_cases`` testbench run.
+Both models pass. The message model (3 lines a page, 2 staging pairs, 2
+credits a channel) reaches 133,986 states in about 30 s, and the pipeline
+model (2 lines, 1 pair, 2 credits, a queue of one entry and its head register,
+a restore followed by a swap) reaches 614,638 states in about 150 s, both on
+four threads.
+
+Writing the models settled the following rules, which the RTL follows:
+
+- The redirect is decided from the registered state of the copy unit only,
+  as a header enters the output register, and a copy operation is announced
+  one cycle before it can be issued.
+- A host write to a staged outgoing line marks the outgoing copy stale and
+  dirty, and a second write to that line waits, so that a line written every
+  cycle cannot hold the pair back.
+- A full-line write to a staged incoming line waits while the outgoing copy
+  of its pair is stale, until that copy has been read again.
+- A pair write is reserved in one cycle and confirmed in the next, only with
+  two write credits in hand and no new stale mark.
+- Read responses enter a three-entry FIFO in front of the single-port
+  staging buffer.
+- ``swap_copied`` rises only when every pair has both writes issued and no
+  copy operation is pending.
+
+The models found three faults of the plan and one of the check itself. The
+output queue overflowed while its head header waited with the output
+register empty (P1), so the queue has a head register in front of its
+``OUTPUT_QUEUE_DEPTH`` entries. A second write to a staged outgoing line
+waits up to two read round trips, twice the fabric's read latency plus ten
+cycles (P2). One write credit deadlocks a pair write, so ``COPY_CREDITS``
+must be at least 2 (P3). The default deadlock check took the finished swap
+for a deadlock (M1), and the model uses a liveness property instead. Each of
+these is a directed case of the ``model_cases`` run.
+
+The pipeline model leaves out two staging pairs, partial writes to the
+outgoing page, delayed credit return, ``fab_req_ready`` low for two cycles in
+a row, traffic to other pages, the promotion list, scrub writes and the
+staging read latency. At its size no header of the old generation outlives
+the drain of a remap update, so that rule rests on the testbench. Swap
+Protocol Models, sections 3 to 5, gives the rules, sizes and counterexamples
+in full.
 
 17 Verification
 ===============
@@ -701,8 +738,8 @@ errors              Single and double errors through the test access, scrub, poi
                     abandoned candidates
 epoch               Shortest epoch with one bank saturated by two alternating words
 promotion_low_tag   Promotion of a candidate with a tag below 4
-review_cases        One case for each finding of the design review and each model
-                    counterexample
+review_cases        One directed case for each finding of the second review
+model_cases         One directed case for each counterexample of the swap models
 =================== ======================================================================
 
 The bench prints ``FIGURE uniform_lost_cycles``, ``FIGURE uniform_dropped``,

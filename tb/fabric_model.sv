@@ -31,6 +31,10 @@ package fabric_model_pkg;
     int         response_delay_high;
     longint     credit_hold_until;
 
+    // Write credits alone can be made slow and spaced apart
+    int         write_credit_delay;
+    int         write_credit_spacing;
+
     // Operation counts
     longint     reads_issued;
     longint     writes_issued;
@@ -43,6 +47,8 @@ package fabric_model_pkg;
       response_delay_low = 2;
       response_delay_high = 6;
       credit_hold_until = 0;
+      write_credit_delay = 0;
+      write_credit_spacing = 1;
       clear_memory();
       reset_channels();
     endfunction
@@ -98,15 +104,15 @@ package fabric_model_pkg;
       return random_between(credit_delay_low, credit_delay_high);
     endfunction
 
-    // Credits of one channel come back in order, at most one per cycle
-    function void schedule_credit(ref longint due [$], input longint cycle);
+    // Credits of one channel come back in order, at most one per spacing
+    function void schedule_credit(ref longint due [$], input longint cycle, input int delay, input int spacing);
       longint when;
-      when = cycle + credit_delay();
+      when = cycle + delay;
       if (when < credit_hold_until) begin
         when = credit_hold_until;
       end
-      if (due.size() > 0 && when <= due[$]) begin
-        when = due[$] + 1;
+      if (due.size() > 0 && when < due[$] + spacing) begin
+        when = due[$] + spacing;
       end
       due.push_back(when);
     endfunction
@@ -127,7 +133,7 @@ package fabric_model_pkg;
       response_tag.push_back(tag);
       response_data.push_back(read(address));
       response_due.push_back(cycle + random_between(response_delay_low, response_delay_high));
-      schedule_credit(read_credit_due, cycle);
+      schedule_credit(read_credit_due, cycle, credit_delay(), 1);
       return "";
     endfunction
 
@@ -138,7 +144,7 @@ package fabric_model_pkg;
       write_credits--;
       writes_issued++;
       write(address, data);
-      schedule_credit(write_credit_due, cycle);
+      schedule_credit(write_credit_due, cycle, write_credit_delay > 0 ? write_credit_delay : credit_delay(), write_credit_spacing);
       return "";
     endfunction
 

@@ -255,13 +255,20 @@ package reference_model_pkg;
     bit         slow_read [PAGE_LINES];
     bit         incoming_landed [PAGE_LINES];
     bit         outgoing_landed [PAGE_LINES];
+    bit         incoming_partial_sent [PAGE_LINES];
+    bit         outgoing_write_sent [PAGE_LINES];
+    bit         outgoing_stale [PAGE_LINES];
     int         lines_done;
     int         lines_staged;
+
+    // Headers judged in each line state, so that a directed case can tell
+    // that it reached the state it aims at
+    int         judged [string];
 
     // Headers to the swap's set that arrived before the swap was identified
     host_line_t deferred_line [$];
     media_t     deferred_media [$];
-    bit         deferred_full_write [$];
+    operation_t deferred_operation [$];
     bit         deferred_staged [$];
     bit         deferred_slow_read [$];
     longint     last_copy_write_cycle;
@@ -293,7 +300,7 @@ package reference_model_pkg;
       swap_identified = 0;
       deferred_line.delete();
       deferred_media.delete();
-      deferred_full_write.delete();
+      deferred_operation.delete();
       deferred_staged.delete();
       deferred_slow_read.delete();
       last_copy_write_cycle = -1;
@@ -412,12 +419,15 @@ package reference_model_pkg;
         slow_read[line] = 0;
         incoming_landed[line] = 0;
         outgoing_landed[line] = 0;
+        incoming_partial_sent[line] = 0;
+        outgoing_write_sent[line] = 0;
+        outgoing_stale[line] = 0;
       end
       lines_done = 0;
       lines_staged = 0;
       deferred_line.delete();
       deferred_media.delete();
-      deferred_full_write.delete();
+      deferred_operation.delete();
       deferred_staged.delete();
       deferred_slow_read.delete();
       exposed_lines.delete();
@@ -484,7 +494,7 @@ package reference_model_pkg;
       // Headers to the set that left while the pair was still unknown; only
       // reads had been issued, so the state of each line is its read flag
       while (deferred_line.size() > 0) begin
-        error = check_deferred(deferred_line.pop_front(), deferred_media.pop_front(), deferred_full_write.pop_front(), deferred_staged.pop_front(), deferred_slow_read.pop_front());
+        error = check_deferred(deferred_line.pop_front(), deferred_media.pop_front(), deferred_operation.pop_front(), deferred_staged.pop_front(), deferred_slow_read.pop_front());
         if (error != "") begin
           return error;
         end
@@ -510,6 +520,8 @@ package reference_model_pkg;
       line_read[address[14:0]] = 1;
       if (!is_fast(address)) begin
         slow_read[address[14:0]] = 1;
+      end else begin
+        outgoing_stale[address[14:0]] = 0;
       end
       return "";
     endfunction
@@ -585,25 +597,37 @@ package reference_model_pkg;
     endfunction
 
     // Location that the line states of the swap allow for one header
-    function string check_swap_header(host_line_t line, media_t media, bit full_write);
+    function string check_swap_header(host_line_t line, media_t media, operation_t operation);
       bit [14:0] index;
       index = line[14:0];
-      return check_line_state(line, media, full_write, line_read[index], slow_read[index]);
+      return check_line_state(line, media, operation, line_read[index], slow_read[index]);
     endfunction
 
-    function string check_deferred(host_line_t line, media_t media, bit full_write, bit staged, bit incoming_staged);
+    function string check_deferred(host_line_t line, media_t media, operation_t operation, bit staged, bit incoming_staged);
       if (line[33:15] != incoming_page && line[33:15] != outgoing_page) begin
         if (media != location(line)) begin
           return $sformatf("%s line %0d went to %s, expected %s", page_text(line[33:15]), line[14:0], media_text(media), media_text(location(line)));
         end
         return "";
       end
-      return check_line_state(line, media, full_write, staged, incoming_staged);
+      return check_line_state(line, media, operation, staged, incoming_staged);
     endfunction
 
-    // A line is staged from its first read, but for the incoming page only
-    // from the read of B, its incoming location
-    function string check_line_state(host_line_t line, media_t media, bit full_write, bit any_read, bit incoming_read);
+    function void count_judged(string state);
+      if (!judged.exists(state)) begin
+        judged[state] = 0;
+      end
+      judged[state]++;
+    endfunction
+
+    function int judged_count(string state);
+      return judged.exists(state) ? judged[state] : 0;
+    endfunction
+
+    // The state is the one at the header's first cycle on fab_req_. A line
+    // is staged from its first read, but for the incoming page only from the
+    // read of B, its incoming location.
+    function string check_line_state(host_line_t line, media_t media, operation_t operation, bit any_read, bit incoming_read);
       bit [14:0] index;
       media_t    old_location;
       media_t    new_location;
@@ -611,9 +635,11 @@ package reference_model_pkg;
       bit        incoming;
       bit        staged;
       string     state;
+      string     side;
       index = line[14:0];
       incoming = (line[33:15] == incoming_page);
       staged = incoming ? incoming_read : any_read;
+      side = incoming ? "incoming" : "outgoing";
       if (incoming) begin
         old_location = slow_address(swap_slow_tag, swap_set, index);
         new_location = fast_address(swap_set, swap_way, index);
@@ -622,32 +648,64 @@ package reference_model_pkg;
         new_location = slow_address(swap_slow_tag, swap_set, index);
       end
 
-      // Line states of the interface's swap tables
+      // Not staged and written lines, every opcode
       if (outgoing_landed[index]) begin
         allowed = new_location;
         state = "written";
       end else if (!staged) begin
         allowed = old_location;
         state = "not staged";
+
+      // Staged incoming line
       end else if (incoming) begin
-        if (incoming_landed[index] || full_write) begin
+        if (incoming_landed[index]) begin
           allowed = new_location;
-        end else begin
+          state = "staged, A overwritten";
+        end else if (operation == OPERATION_READ) begin
           allowed = old_location;
+          state = "staged, read";
+        end else if (operation == OPERATION_FULL_WRITE) begin
+          if (outgoing_stale[index]) begin
+            return $sformatf("full-line write to incoming %s line %0d left for %s while the staged outgoing copy was stale", page_text(line[33:15]), index, media_text(media));
+          end
+          allowed = new_location;
+          state = "staged, full-line write";
+        end else begin
+          if (incoming_partial_sent[index]) begin
+            return $sformatf("second partial write to incoming %s line %0d left for %s before the incoming write", page_text(line[33:15]), index, media_text(media));
+          end
+          allowed = old_location;
+          state = "staged, partial write";
         end
-        state = incoming_landed[index] ? "staged, incoming placed" : "staged";
+
+      // Staged outgoing line
       end else begin
         if (incoming_landed[index]) begin
           return $sformatf("outgoing %s line %0d left for %s while its old location was overwritten and its outgoing write not issued", page_text(line[33:15]), index, media_text(media));
         end
+        if (operation != OPERATION_READ && outgoing_write_sent[index]) begin
+          return $sformatf("second write to outgoing %s line %0d left for %s before the outgoing write", page_text(line[33:15]), index, media_text(media));
+        end
         allowed = old_location;
-        state = "staged";
+        state = (operation == OPERATION_READ) ? "staged, read" : "staged, write";
       end
       if (media != allowed) begin
-        return $sformatf("%s %s line %0d (%s) went to %s, expected %s", incoming ? "incoming" : "outgoing", page_text(line[33:15]), index, state, media_text(media), media_text(allowed));
+        return $sformatf("%s %s line %0d (%s) went to %s, expected %s", side, page_text(line[33:15]), index, state, media_text(media), media_text(allowed));
       end
-      if (incoming && full_write && media == new_location) begin
-        incoming_landed[index] = 1;
+      count_judged({side, " ", state});
+
+      // Marks that the header leaves
+      if (staged && !outgoing_landed[index]) begin
+        if (incoming && operation == OPERATION_FULL_WRITE) begin
+          incoming_landed[index] = 1;
+        end
+        if (incoming && operation == OPERATION_PARTIAL_WRITE && !incoming_landed[index]) begin
+          incoming_partial_sent[index] = 1;
+        end
+        if (!incoming && operation != OPERATION_READ) begin
+          outgoing_write_sent[index] = 1;
+          outgoing_stale[index] = 1;
+        end
       end
       return "";
     endfunction
@@ -665,24 +723,21 @@ package reference_model_pkg;
     endfunction
 
     // Returns an error text, empty when the location is allowed
-    function string check_translation(host_line_t line, media_t media, bit full_write);
+    function string check_translation(host_line_t line, media_t media, operation_t operation);
       page_t page;
       page = line[33:15];
       if (page_in_swap(page)) begin
-        return check_swap_header(line, media, full_write);
+        return check_swap_header(line, media, operation);
       end
       if (swap_open && !swap_identified && page[10:0] == swap_set) begin
         deferred_line.push_back(line);
         deferred_media.push_back(media);
-        deferred_full_write.push_back(full_write);
+        deferred_operation.push_back(operation);
         deferred_staged.push_back(line_read[line[14:0]]);
         deferred_slow_read.push_back(slow_read[line[14:0]]);
         return "";
       end
       if (media == location(line)) begin
-        if (full_write && page == incoming_page) begin
-          incoming_landed[line[14:0]] = 1;
-        end
         return "";
       end
       return $sformatf("%s line %0d went to %s, expected %s", page_text(page), line[14:0], media_text(media), media_text(location(line)));

@@ -197,18 +197,30 @@ module tiering_engine_tb;
   bit             init_seen = 1'b0;
   longint         init_cycle = 0;
   int             mgmt_fall_edges = 0;
-  int             mgmt_core_low_edges = 0;
   int             mgmt_rise_edges = 3;
   int             mgmt_core_rise_edges = 3;
   int             mgmt_quiet_edges = 0;
   bit             mgmt_previous_req = 1'b0;
   bit             mgmt_previous_ack = 1'b0;
+  realtime        mgmt_previous_edge = 0;
+  bit             core_ack_quiet = 1'b0;
 
   // Copy channel driving
   bit             response_presented = 1'b0;
   bit [5:0]       presented_tag = '0;
   line_t          presented_data = '0;
   bit [14:0]      last_read_line = '0;
+
+  // Copy reads that directed cases wait for
+  event           copy_read_event;
+  bit             read_seen = 1'b0;
+  bit             read_first = 1'b0;
+  media_t         read_address = '0;
+
+  // Queue-head waits of the requests that a case watches, and the most
+  // headers held at once
+  longint         watched_wait [bit [23:0]];
+  int             flight_peak = 0;
 
   // Counts and figures
   longint         headers_taken = 0;
@@ -322,6 +334,9 @@ module tiering_engine_tb;
     if (!core_resetting) begin
       take_host();
       copy_read_channel();
+      if (read_seen) begin
+        -> copy_read_event;
+      end
       copy_write_channel();
       take_response();
       leave_fabric();
@@ -454,6 +469,9 @@ module tiering_engine_tb;
     if (host_req_valid && host_req_ready === 1'b1) begin
       flight_header.push_back(host_req_header);
       flight_taken.push_back(cycle);
+      if (flight_header.size() > flight_peak) begin
+        flight_peak = flight_header.size();
+      end
       if (headers_taken == 0) begin
         first_take_cycle = cycle;
       end
@@ -571,12 +589,10 @@ module tiering_engine_tb;
     longint     taken;
     host_line_t line;
     media_t     media;
-    media_t     home;
     bit         poison;
-    bit         expect_poison;
+    bit         first_cycle;
     operation_t operation;
     line_t      data;
-    string      error;
 
     // A header on offer stays until taken
     if (previous_fab_valid && !previous_fab_ready) begin
@@ -587,6 +603,7 @@ module tiering_engine_tb;
         fail($sformatf("fab_req_header changed from %016h to %016h while waiting", previous_fab_header, fab_req_header));
       end
     end
+    first_cycle = (fab_req_valid === 1'b1) && !(previous_fab_valid && !previous_fab_ready);
     if (!fab_req_ready) begin
       fab_not_ready_cycle = cycle;
     end
@@ -596,12 +613,15 @@ module tiering_engine_tb;
     if (fab_req_valid !== 1'b0 && fab_req_valid !== 1'b1) begin
       fail("fab_req_valid is unknown");
     end
+    if (first_cycle) begin
+      present_header();
+    end
     if (!(fab_req_valid && fab_req_ready)) begin
       return;
     end
 
     if (flight_header.size() == 0) begin
-      fail($sformatf("fab_req_ header %016h with no host request taken", fab_req_header));
+      return;
     end
     expected_header = flight_header.pop_front();
     taken = flight_taken.pop_front();
@@ -631,11 +651,63 @@ module tiering_engine_tb;
     end
     previous_leave = cycle;
 
-    if (trace && (model.swap_open || header_operation(expected_header) != OPERATION_READ || ready_low_trace)) begin
+    // Perform it on the media
+    case (operation)
+      OPERATION_READ: begin
+        data = fabric.read(media);
+        if (!poison && data != model.expected(line)) begin
+          fail($sformatf("read of %s line %0d at %s returns %0h..., expected %0h...", page_text(line[33:15]), line[14:0], media_text(media), data[63:0], model.expected(line) >> 448));
+        end
+        reads_checked++;
+      end
+      OPERATION_FULL_WRITE: begin
+        fabric.write(media, full_write_content(header_request(expected_header)));
+        model.host_write(line, operation, header_request(expected_header));
+      end
+      default: begin
+        fabric.write(media, partial_write_merge(fabric.read(media), header_request(expected_header)));
+        model.host_write(line, operation, header_request(expected_header));
+      end
+    endcase
+  endfunction
+
+  // Location and poison of the header in its first cycle on fab_req_, where
+  // it is decided against the copy operations issued up to this cycle
+  function automatic void present_header();
+    bit [63:0]  expected_header;
+    longint     taken;
+    longint     earliest;
+    host_line_t line;
+    media_t     media;
+    media_t     home;
+    bit         poison;
+    bit         expect_poison;
+    operation_t operation;
+
+    if (flight_header.size() == 0) begin
+      fail($sformatf("fab_req_ header %016h with no host request taken", fab_req_header));
+      return;
+    end
+    expected_header = flight_header[0];
+    taken = flight_taken[0];
+    line = expected_header[39:6];
+    media = fab_req_header[40:6];
+    poison = fab_req_header[41];
+    operation = header_operation(expected_header);
+
+    // Cycles spent at the queue head after the output register was free
+    earliest = taken + TRANSLATE_LATENCY;
+    if (previous_leave + 1 > earliest) begin
+      earliest = previous_leave + 1;
+    end
+    if (watched_wait.exists(header_request(expected_header))) begin
+      watched_wait[header_request(expected_header)] = cycle - earliest;
+    end
+
+    if (trace && (model.swap_open || operation != OPERATION_READ || ready_low_trace)) begin
       note($sformatf("header %0h %s line %0d opcode %0d taken %0d to %s", header_request(expected_header), page_text(line[33:15]), line[14:0], expected_header[63:60], taken, media_text(media)));
     end
 
-    // Location and poison
     expect_poison = 1'b0;
     if (model.set_has_double_error(line[25:15])) begin
       expect_poison = 1'b1;
@@ -654,27 +726,16 @@ module tiering_engine_tb;
         fail($sformatf("poisoned %s line %0d went to %s, expected its home %s", page_text(line[33:15]), line[14:0], media_text(media), media_text(home)));
       end
     end else begin
-      check(model.check_translation(line, media, operation == OPERATION_FULL_WRITE));
+      check(model.check_translation(line, media, operation));
     end
+  endfunction
 
-    // Perform it on the media
-    case (operation)
-      OPERATION_READ: begin
-        data = fabric.read(media);
-        if (!expect_poison && data != model.expected(line)) begin
-          fail($sformatf("read of %s line %0d at %s returns %0h..., expected %0h...", page_text(line[33:15]), line[14:0], media_text(media), data[63:0], model.expected(line) >> 448));
-        end
-        reads_checked++;
-      end
-      OPERATION_FULL_WRITE: begin
-        fabric.write(media, full_write_content(header_request(expected_header)));
-        model.host_write(line, operation, header_request(expected_header));
-      end
-      default: begin
-        fabric.write(media, partial_write_merge(fabric.read(media), header_request(expected_header)));
-        model.host_write(line, operation, header_request(expected_header));
-      end
-    endcase
+  // A copy operation on a media line must wait for a header to that line
+  // that was decided before it and still waits for fab_req_ready
+  function automatic void check_hold_back(string kind, media_t address);
+    if (previous_fab_valid && !previous_fab_ready && previous_fab_header[40:6] == address) begin
+      fail($sformatf("copy %s of %s issued while header %0h, decided before it, still waited on fab_req_", kind, media_text(address), header_request(previous_fab_header)));
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -682,6 +743,7 @@ module tiering_engine_tb;
   // --------------------------------------------------------------------------
   function automatic void copy_read_channel();
     bit opened;
+    read_seen = 1'b0;
     if (copy_rd_req_valid !== 1'b0 && copy_rd_req_valid !== 1'b1) begin
       fail("copy_rd_req_valid is unknown");
     end
@@ -704,8 +766,12 @@ module tiering_engine_tb;
     if (trace) begin
       note($sformatf("copy read %s tag %0d", media_text(copy_rd_req_addr), copy_rd_req_tag));
     end
+    check_hold_back("read", copy_rd_req_addr);
+    read_first = opened || (copy_rd_req_addr[34] ? !model.line_read[copy_rd_req_addr[14:0]] : !model.slow_read[copy_rd_req_addr[14:0]]);
     check(fabric.issue_read(copy_rd_req_tag, copy_rd_req_addr, cycle));
     check(model.copy_read(copy_rd_req_addr));
+    read_seen = model.swap_identified;
+    read_address = copy_rd_req_addr;
     if (opened) begin
       note($sformatf("swap opens with a read of %s", media_text(copy_rd_req_addr)));
     end
@@ -726,6 +792,7 @@ module tiering_engine_tb;
     if (trace) begin
       note($sformatf("copy write %s", media_text(copy_wr_addr)));
     end
+    check_hold_back("write", copy_wr_addr);
     check(fabric.issue_write(copy_wr_addr, copy_wr_data, cycle));
     check(model.copy_write(copy_wr_addr, copy_wr_data, cycle, finished));
     copy_writes++;
@@ -795,17 +862,40 @@ module tiering_engine_tb;
   // Acknowledge against resets, then the four-phase rules outside them. A
   // management reset reaches its half within four edges of its fall, a core
   // reset within 33 ns, and either lets go two or three edges after it rises.
+  // The acknowledge seen at an edge was driven at the edge before, so the
+  // rules are applied to the edge that drove it.
   always @(posedge mgmt_clk) begin
-    if (!core_rst_n && $realtime - core_fall_time > CORE_RESET_ACK_NS && mgmt_ack !== 1'b0) begin
-      fail($sformatf("mgmt_ack is high %0.1f ns into a core reset", $realtime - core_fall_time));
+    if (core_ack_quiet && mgmt_ack !== 1'b0) begin
+      fail($sformatf("mgmt_ack is high, driven %0.1f ns after core_rst_n fell", mgmt_previous_edge - core_fall_time));
     end
-    count_reset_edges(mgmt_rst_n, mgmt_fall_edges, mgmt_rise_edges);
-    count_reset_edges(core_rst_n, mgmt_core_low_edges, mgmt_core_rise_edges);
-    if ((mgmt_fall_edges > ENTER_RESET_EDGES && mgmt_rise_edges <= 2) || (mgmt_core_low_edges > ENTER_RESET_EDGES && mgmt_core_rise_edges <= 2)) begin
-      if (mgmt_ack !== 1'b0) begin
-        fail("mgmt_ack is high while a domain is in reset");
+    // Edges since each reset input fell, kept until it has been high for
+    // three. They are counted here rather than in a function, because the
+    // simulator loses inout arguments that name module variables.
+    if (!mgmt_rst_n) begin
+      if (mgmt_rise_edges > 2) begin
+        mgmt_fall_edges = 0;
+      end
+      mgmt_fall_edges++;
+      mgmt_rise_edges = 0;
+    end else begin
+      mgmt_rise_edges++;
+      if (mgmt_fall_edges > 0 && mgmt_rise_edges <= 3) begin
+        mgmt_fall_edges++;
+      end
+      if (mgmt_rise_edges > 3) begin
+        mgmt_fall_edges = 0;
       end
     end
+    if (!core_rst_n) begin
+      mgmt_core_rise_edges = 0;
+    end else if (mgmt_core_rise_edges < 3) begin
+      mgmt_core_rise_edges++;
+    end
+    if (mgmt_fall_edges > ENTER_RESET_EDGES && mgmt_rise_edges <= 2 && mgmt_ack !== 1'b0) begin
+      fail("mgmt_ack is high while the management domain is in reset");
+    end
+    core_ack_quiet = (!core_rst_n && $realtime - core_fall_time > CORE_RESET_ACK_NS) || (core_ack_quiet && (!core_rst_n || mgmt_core_rise_edges <= 2));
+    mgmt_previous_edge = $realtime;
     if (!mgmt_rst_n || !core_rst_n) begin
       mgmt_quiet_edges = 0;
     end else if (mgmt_quiet_edges < 8) begin
@@ -825,25 +915,6 @@ module tiering_engine_tb;
     mgmt_previous_req = mgmt_req;
     mgmt_previous_ack = (mgmt_ack === 1'b1);
   end
-
-  // Edges since a reset input fell, kept until it has been high for three
-  function automatic void count_reset_edges(input logic reset_n, inout int since_fall, inout int since_rise);
-    if (!reset_n) begin
-      if (since_rise > 2) begin
-        since_fall = 0;
-      end
-      since_fall++;
-      since_rise = 0;
-    end else begin
-      since_rise++;
-      if (since_fall > 0 && since_rise <= 3) begin
-        since_fall++;
-      end
-      if (since_rise > 3) begin
-        since_fall = 0;
-      end
-    end
-  endfunction
 
   // One access; the caller decides what an error means
   task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] read_data, output bit error);
@@ -1145,6 +1216,9 @@ module tiering_engine_tb;
   task automatic finish_run();
     drain(200000);
     audit_memory();
+    foreach (model.judged[state]) begin
+      note($sformatf("%0d headers judged in state '%s'", model.judged[state], state));
+    end
     note($sformatf("%0d headers taken, %0d reads checked, %0d copy reads, %0d copy writes, %0d swaps, %0d latencies checked", headers_taken, reads_checked, copy_reads, copy_writes, swaps_finished, latency_checked));
     $display("FIGURE cycles %0d", cycle);
     if (failures > 0) begin
@@ -2115,6 +2189,8 @@ module tiering_engine_tb;
     bit        acknowledged;
     bit        acknowledged_after;
     realtime   acknowledge_time;
+    realtime   acknowledge_edge;
+    realtime   previous_edge;
     realtime   release_time;
     bit        dropped;
     bit        finished;
@@ -2127,6 +2203,7 @@ module tiering_engine_tb;
     finished = 1'b0;
     reset_started = 1'b0;
     @(posedge mgmt_clk);
+    previous_edge = $realtime;
     mgmt_write <= 1'b1;
     mgmt_addr <= REG_PROMOTE_THRESHOLD;
     mgmt_wdata <= value;
@@ -2162,6 +2239,7 @@ module tiering_engine_tb;
             acknowledged = 1'b1;
             acknowledged_after = reset_started;
             acknowledge_time = $realtime;
+            acknowledge_edge = previous_edge;
             if (trace) begin
               note($sformatf("acknowledge %0.3f ns after the reset fell, core_rst_n %b mgmt_rst_n %b", acknowledge_time - reset_time, core_rst_n, mgmt_rst_n));
             end
@@ -2173,6 +2251,7 @@ module tiering_engine_tb;
           if (!mgmt_req && mgmt_ack === 1'b0 && (acknowledged || dropped) && reset_started && core_rst_n && mgmt_rst_n) begin
             finished = 1'b1;
           end
+          previous_edge = $realtime;
         end
       end
     join
@@ -2181,12 +2260,12 @@ module tiering_engine_tb;
     end
     wait_cycles(100);
     register_read(REG_PROMOTE_THRESHOLD, after);
-    // An acknowledge while the core reset crosses into the management half
-    // can belong to a write performed just before the core entered reset
-    if (acknowledged_after && core && acknowledge_time - reset_time <= CORE_RESET_ACK_NS && after == 32'h200) begin
+    // An acknowledge driven while the core reset crosses into the management
+    // half can belong to a write performed just before the core entered reset
+    if (acknowledged_after && core && acknowledge_edge - reset_time <= CORE_RESET_ACK_NS && after == 32'h200) begin
       return;
     end
-    if (acknowledged_after && acknowledge_time - reset_time > CORE_RESET_ACK_NS && acknowledge_time - release_time > RESET_ACK_LIMIT * 10.0 + 10.0) begin
+    if (acknowledged_after && acknowledge_edge - reset_time > CORE_RESET_ACK_NS && acknowledge_time - release_time > RESET_ACK_LIMIT * 10.0 + 10.0) begin
       fail($sformatf("repeated access acknowledged %0.1f ns after the resets ended", acknowledge_time - release_time));
     end
     if (acknowledged_after && after != value) begin
@@ -2201,8 +2280,148 @@ module tiering_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // review_cases: the second review's cases S1 to S6 and findings R3, R5
+  // Directed swap cases
   // --------------------------------------------------------------------------
+  // First read of a line of the open swap, on the outgoing side (frame A)
+  // or the incoming side (slow page B)
+  task automatic wait_first_read(input bit outgoing, output bit [14:0] line);
+    do begin
+      @(copy_read_event);
+    end while (!read_first || read_address[34] != outgoing || !model.swap_open);
+    line = read_address[14:0];
+  endtask
+
+  // Wait until the last request sent has reached fab_req_
+  task automatic wait_last_presented(input int limit);
+    bit [23:0] last;
+    int        waited;
+    last = request_number;
+    watched_wait[last] = -1;
+    waited = 0;
+    while (watched_wait[last] < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request %0h did not reach fab_req_ within %0d cycles", last, limit));
+      end
+    end
+    watched_wait.delete(last);
+  endtask
+
+  function automatic void expect_reached(string state, int earlier, string scenario);
+    if (model.judged_count(state) <= earlier) begin
+      fail($sformatf("bench: %s never reached the state '%s'", scenario, state));
+    end
+  endfunction
+
+  // A write, a read and a second write to a staged outgoing line, then a
+  // read once the pair has moved
+  task automatic staged_outgoing_writes(input int count);
+    bit [14:0] line;
+    int        earlier;
+    earlier = model.judged_count("outgoing staged, write");
+    repeat (count) begin
+      wait_first_read(1'b1, line);
+      send(4'd1, {model.outgoing_page, line});
+      send(4'd0, {model.outgoing_page, line});
+      send(4'd2, {model.outgoing_page, line});
+      wait_sent();
+      wait_cycles(60);
+      send(4'd0, {model.outgoing_page, line});
+    end
+    wait_sent();
+    wait_last_presented(STALL_LIMIT);
+    expect_reached("outgoing staged, write", earlier, "staged_outgoing_writes");
+  endtask
+
+  // A full-line write, a partial write and a read to a staged incoming line
+  task automatic staged_incoming_writes(input int count);
+    bit [14:0] line;
+    int        earlier_full;
+    int        earlier_after;
+    earlier_full = model.judged_count("incoming staged, full-line write");
+    earlier_after = model.judged_count("incoming staged, A overwritten");
+    repeat (count) begin
+      wait_first_read(1'b0, line);
+      send(4'd1, {model.incoming_page, line});
+      send(4'd2, {model.incoming_page, line});
+      send(4'd0, {model.incoming_page, line});
+      wait_sent();
+    end
+    wait_last_presented(STALL_LIMIT);
+    expect_reached("incoming staged, full-line write", earlier_full, "staged_incoming_writes");
+    expect_reached("incoming staged, A overwritten", earlier_after, "staged_incoming_writes");
+  endtask
+
+  // Copy credits held back while host writes reach lines whose pair write
+  // is pending, then released
+  task automatic writes_against_held_credits(input int hold);
+    bit [14:0] line;
+    int        incoming_sent;
+    int        outgoing_sent;
+    fabric.credit_hold_until = cycle + hold;
+    wait_cycles(60);
+    incoming_sent = 0;
+    outgoing_sent = 0;
+    for (int back = 0; back < 2 * 32 && model.swap_open; back++) begin
+      line = last_read_line - 15'(back);
+      if (!model.line_read[line] || model.outgoing_landed[line] || model.incoming_landed[line]) begin
+        continue;
+      end
+      if (model.slow_read[line] && incoming_sent <= outgoing_sent) begin
+        send(4'd1, {model.incoming_page, line});
+        send(4'd0, {model.incoming_page, line});
+        incoming_sent++;
+      end else if (outgoing_sent < 4) begin
+        send(4'd2, {model.outgoing_page, line});
+        send(4'd0, {model.outgoing_page, line});
+        outgoing_sent++;
+      end
+    end
+    wait_sent();
+    if (incoming_sent == 0 || outgoing_sent == 0) begin
+      fail($sformatf("bench: %0d incoming and %0d outgoing staged lines written while the copy credits were held", incoming_sent, outgoing_sent));
+    end
+    while (cycle < fabric.credit_hold_until) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Fabric stalled across the end of a swap, with headers of both pages
+  // queued behind a header to a line already written
+  task automatic stall_across_remap_update(input int swap_number, input int stall);
+    int waited;
+    waited = 0;
+    while (!model.swap_open || model.lines_done < PAGE_LINES - 24) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400000) begin
+        fail("bench: swap did not reach its last lines");
+      end
+    end
+    host_pattern = HOST_IDLE;
+    fab_stall_until = cycle + stall;
+    send(4'd0, {model.incoming_page, 15'd0});
+    for (int index = 1; index < 4; index++) begin
+      send(4'd0, {model.incoming_page, 15'(PAGE_LINES - index)});
+      send(4'd1, {model.outgoing_page, 15'(PAGE_LINES - index)});
+      send(4'd2, {model.incoming_page, 15'(index)});
+    end
+    wait_swaps_finished(swap_number, stall);
+    if (flight_header.size() == 0 || cycle >= fab_stall_until) begin
+      fail("bench: no header was held across the end of the swap");
+    end
+    note($sformatf("%0d headers held across the end of swap %0d", flight_header.size(), swap_number));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // review_cases: the second review's cases S1 to S6, and R3
+  // --------------------------------------------------------------------------
+  // The half of S4 in which a scrub meets a remap update cannot be set up
+  // from the ports. A correctable error comes only from a test write, which
+  // is refused while promotion is enabled or a swap runs, and the capture
+  // lookup of the set scrubs it long before the swap's remap update. The run
+  // covers the same cancellation against a test write instead.
   task automatic run_review_cases();
     bit [10:0] set;
     page_t     candidate;
@@ -2210,13 +2429,14 @@ module tiering_engine_tb;
     page_t     busy_page;
     bit [31:0] entry;
     int        lines_before;
+    cycle_limit = 400000;
     start_run();
 
-    // Scrub against a test write of the same entry (S4)
+    // S4: scrub against a test write of the same entry
     scrub_race();
     counting_samples = 1'b1;
 
-    // A displaced victim gives two successive swaps: way 0 is restored from
+    // A displaced victim gives two swaps in a row: way 0 is restored from
     // 0x60, then the candidate moves in
     set = 11'($urandom);
     test_write(set, 2'd0, 8'h60, 39'h0);
@@ -2232,12 +2452,12 @@ module tiering_engine_tb;
     expect_swap(set, 2'd0, candidate[18:11]);
     only_expected_swaps = 1'b1;
 
-    // Copy credits come back late at random (S2), the fabric stalls at random
+    // Late credits and responses, a fabric that stalls at random
     fabric.credit_delay_low = 1;
     fabric.credit_delay_high = 4;
     fabric.credit_long_percent = 10;
     fabric.credit_long_high = 30;
-    fabric.response_delay_low = 1;
+    fabric.response_delay_low = 12;
     fabric.response_delay_high = 24;
     fab_ready_percent = 85;
     hot_page = candidate;
@@ -2250,27 +2470,29 @@ module tiering_engine_tb;
     swap_outgoing_percent = 60;
     swap_window_behind = 34;
     swap_window_ahead = 6;
-    host_busy_percent = 90;
+    host_busy_percent = 60;
     host_pattern = HOST_SWAP;
     wait_swap_identified(1, 20000);
 
     // Later candidates stay out; the sequence runs to its end
     register_write(REG_CONTROL, 32'h2);
 
-    // First swap: writes to staged outgoing lines (S1), full then partial
-    // writes to one staged incoming line (S5), and a fabric stall across its
-    // remap update (S3)
-    while (swaps_finished < 1) begin
-      wait_cycles(120);
-      staged_incoming_pair();
-      if (model.swap_open && model.lines_done > PAGE_LINES - 40 && fab_stall_until < cycle) begin
-        fab_stall_until = cycle + 400;
-      end
-    end
+    // S1: writes to staged outgoing lines
+    staged_outgoing_writes(4);
 
-    // Second swap: one incoming line hit every cycle must not hold the copy
-    // back (R3), then the mixed traffic again for a while
+    // S5: a full-line write, then a partial write, to one staged incoming line
+    staged_incoming_writes(4);
+
+    // S2: copy credits held while host writes reach lines with a pending
+    // pair write
+    writes_against_held_credits(300);
+    fabric.response_delay_low = 1;
+
+    // S3: fabric stalled across the remap update, then the next swap
+    stall_across_remap_update(1, 600);
     wait_swap_identified(2, 20000);
+
+    // R3: one incoming line hit every cycle must not hold the copy back
     hot_line = 15'(3 + random_below(8));
     hot_line_percent = 100;
     host_busy_percent = 100;
@@ -2280,21 +2502,16 @@ module tiering_engine_tb;
     if (model.lines_done < lines_before + 200) begin
       fail($sformatf("swap moved %0d lines in 3000 cycles with one incoming line hit every cycle", model.lines_done - lines_before));
     end
-    hot_line = 15'(PAGE_LINES - 1 - random_below(32));
-    hot_line_percent = 80;
-    host_busy_percent = 90;
-    host_pattern = HOST_SWAP;
-    repeat (40) begin
-      wait_cycles(120);
-      staged_incoming_pair();
-    end
+    host_pattern = HOST_IDLE;
+    fabric.response_delay_low = 12;
+    staged_outgoing_writes(2);
+    staged_incoming_writes(2);
     register_expect(REG_STAT_REMAP_UPDATES, 32'd1, 32'hFFFF_FFFF);
     register_expect(REG_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
-    host_pattern = HOST_IDLE;
     fab_ready_percent = 100;
 
-    // A candidate whose set goes idle must not stall promotion (S6); a core
-    // reset in the second swap starts it from a clean list
+    // S6: a candidate whose set goes idle must not stall promotion. A core
+    // reset in the second swap starts it from a clean list.
     pulse_reset(1'b1, 1'b0, 40.0, 0.0);
     fast_fabric();
     idle_page = {8'(8 + random_below(120)), 11'($urandom)};
@@ -2317,17 +2534,6 @@ module tiering_engine_tb;
     wait_cycles(2000);
     end_with_open_swap = 1'b1;
     check_statistics(1'b1);
-  endtask
-
-  // Full-line write then partial write to the incoming line just staged
-  task automatic staged_incoming_pair();
-    host_line_t line;
-    if (!model.swap_identified) begin
-      return;
-    end
-    line = {model.incoming_page, last_read_line};
-    send(4'd1, line);
-    send(4'd2, line);
   endtask
 
   // A lookup reads an entry with a single-bit error while a test write of
@@ -2361,22 +2567,28 @@ module tiering_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // model_cases: the swap models' own setting on the real design
+  // model_cases: the counterexamples of the two swap models
   // --------------------------------------------------------------------------
   // The pipeline model's sequence: way w holds a slow tag X, so the way is
-  // restored and the candidate C then moves in. Host traffic stays on the
-  // lines next to the copy pointer on all three pages, every cycle, with
+  // restored (W in, X out) and the candidate C then moves in (C in, W out).
+  // Host traffic stays next to the copy pointer on all three pages, with
   // tight credits, late responses and a fabric that stalls half the time.
   task automatic run_model_cases();
     bit [10:0] set;
     page_t     candidate;
+    page_t     restored;
+    page_t     displaced_page;
     bit [7:0]  displaced;
+    bit [7:0]  occupants [4];
     int        way;
+    cycle_limit = 500000;
     start_run();
     counting_samples = 1'b1;
     set = 11'($urandom);
     way = 1 + random_below(3);
     displaced = 8'h48 + 8'(random_below(8));
+    displaced_page = set_page(set, displaced);
+    restored = set_page(set, way);
     test_write(set, 2'(way), displaced, 39'h0);
     for (int other = 0; other < WAYS; other++) begin
       if (other != way) begin
@@ -2412,17 +2624,123 @@ module tiering_engine_tb;
     host_pattern = HOST_SWAP;
     wait_swap_identified(1, 20000);
     register_write(REG_CONTROL, 32'h2);
+    wait_cycles(2000);
 
-    // The boundary between the two swaps is the model's last step; the run
-    // ends a little way into the second swap
-    wait_swap_identified(2, 400000);
-    wait_cycles(20000);
+    // P2 and P1: a second write to a staged outgoing line waits at the
+    // queue head while the engine fills behind it
+    second_write_wait(24);
+    host_pattern = HOST_SWAP;
+    wait_cycles(2000);
+
+    // P3: write credits come back one at a time, late
+    spaced_write_credits(60, 3000);
+
+    // M1: both swaps end, and all three pages then behave as memory
+    wait_swaps_finished(1, 300000);
+    wait_swap_identified(2, 20000);
+    wait_swaps_finished(2, 300000);
     host_pattern = HOST_IDLE;
-    end_with_open_swap = 1'b1;
     drain(5000);
+    wait_promotion_idle(100);
+    occupants = '{8'd0, 8'd1, 8'd2, 8'd3};
+    occupants[way] = candidate[18:11];
+    check_occupants(set, occupants);
+    fab_ready_percent = 100;
+    pages_after_sequence('{displaced_page, restored, candidate});
     check_statistics(1'b1);
   endtask
 
+  // The second write waits for the stale outgoing line to be read again,
+  // which needs the first read's response and then a second round trip
+  task automatic second_write_wait(input int latency);
+    bit [14:0] line;
+    bit [23:0] second;
+    page_t     filler;
+    int        waited;
+    host_pattern = HOST_IDLE;
+    fab_ready_percent = 100;
+    fabric.response_delay_low = latency;
+    fabric.response_delay_high = latency;
+    wait_sent();
+    wait_cycles(2 * latency);
+    wait_first_read(1'b1, line);
+    send(4'd1, {model.outgoing_page, line});
+    send(4'd2, {model.outgoing_page, line});
+    second = request_number;
+    watched_wait[second] = -1;
+    flight_peak = 0;
+    filler = {8'(4 + random_below(252)), model.swap_set ^ 11'h400};
+    for (int index = 0; index < 2 * (tiering_pkg::OUTPUT_QUEUE_DEPTH + 1); index++) begin
+      send(4'd0, {filler, 15'($urandom)});
+    end
+    waited = 0;
+    while (watched_wait[second] < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20 * latency) begin
+        fail("bench: second write to the staged outgoing line did not leave");
+      end
+    end
+    note($sformatf("second write to outgoing line %0d waited %0d cycles at the queue head, %0d headers held", line, watched_wait[second], flight_peak));
+    if (watched_wait[second] == 0) begin
+      fail("second write to a staged outgoing line did not wait for the outgoing write");
+    end
+    if (watched_wait[second] > 2 * latency + 10) begin
+      fail($sformatf("second write to a staged outgoing line waited %0d cycles at a read latency of %0d", watched_wait[second], latency));
+    end
+    wait_sent();
+    if (flight_peak < tiering_pkg::OUTPUT_QUEUE_DEPTH + 1) begin
+      fail($sformatf("engine held at most %0d headers behind a waiting head, expected %0d", flight_peak, tiering_pkg::OUTPUT_QUEUE_DEPTH + 1));
+    end
+    watched_wait.delete();
+    fabric.response_delay_low = 1;
+    fabric.response_delay_high = 10;
+    fab_ready_percent = 50;
+  endtask
+
+  // Write credits returned one at a time after a long delay; pair writes
+  // need two, so the engine must keep the ones it has
+  task automatic spaced_write_credits(input int spacing, input int length);
+    int lines_before;
+    lines_before = model.lines_done;
+    fabric.write_credit_delay = spacing;
+    fabric.write_credit_spacing = spacing;
+    wait_cycles(length);
+    fabric.write_credit_delay = 0;
+    fabric.write_credit_spacing = 1;
+    note($sformatf("%0d line pairs moved in %0d cycles with one write credit every %0d cycles", model.lines_done - lines_before, length, spacing));
+    if (model.lines_done - lines_before < length / spacing / 4) begin
+      fail($sformatf("swap moved %0d line pairs in %0d cycles with write credits %0d cycles apart", model.lines_done - lines_before, length, spacing));
+    end
+  endtask
+
+  // Reads and writes to lines that the swaps moved, and to lines that the
+  // host wrote during them
+  task automatic pages_after_sequence(input page_t pages [3]);
+    host_line_t line;
+    int         found;
+    foreach (pages[index]) begin
+      found = 0;
+      foreach (model.written[line_key]) begin
+        line = line_key;
+        if (line[33:15] == pages[index] && found < 4) begin
+          send(4'd0, line);
+          found++;
+        end
+      end
+      for (int step = 0; step < 4; step++) begin
+        line = {pages[index], 15'($urandom)};
+        send(4'd0, line);
+        send(4'd2, line);
+        send(4'd0, line);
+        send(4'd1, line);
+        send(4'd2, line);
+        send(4'd0, line);
+      end
+    end
+    wait_sent();
+    drain(2000);
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
