@@ -2401,10 +2401,11 @@ module tiering_engine_tb;
     end
     host_pattern = HOST_IDLE;
     fab_stall_until = cycle + stall;
+    // Lines already written, so that no header holds back the last copies
     send(4'd0, {model.incoming_page, 15'd0});
     for (int index = 1; index < 4; index++) begin
-      send(4'd0, {model.incoming_page, 15'(PAGE_LINES - index)});
-      send(4'd1, {model.outgoing_page, 15'(PAGE_LINES - index)});
+      send(4'd0, {model.incoming_page, 15'(index + 4)});
+      send(4'd1, {model.outgoing_page, 15'(index + 8)});
       send(4'd2, {model.incoming_page, 15'(index)});
     end
     wait_swaps_finished(swap_number, stall);
