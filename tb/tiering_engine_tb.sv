@@ -2400,7 +2400,18 @@ module tiering_engine_tb;
       end
     end
     host_pattern = HOST_IDLE;
+
+    // Drain first, so that no earlier header can hold back a last copy
+    waited = 0;
+    while (flight_header.size() > 0 || host_req_valid) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail("bench: headers did not drain before the stall");
+      end
+    end
     fab_stall_until = cycle + stall;
+
     // Lines already written, so that no header holds back the last copies
     send(4'd0, {model.incoming_page, 15'd0});
     for (int index = 1; index < 4; index++) begin
