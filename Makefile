@@ -10,6 +10,7 @@ SIGNOFF_OUT    := build/signoff
 all: place
 
 include flow/Makefile.flow
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function

@@ -33,6 +33,8 @@ step unit make unit
 step place make place
 step floorplan_targets make check-floorplan
 step early make early-place
+step reset_simulation make check-reset
+step physical_targets make check-physical
 
 echo "=== function: make function"
 if wait "$function_pid"; then

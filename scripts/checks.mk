@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project checks beside the sign-off command
+# ----------------------------------------------------------------------------
+# Included by the top Makefile and run from the project root.
+
+FLOW_BUILD      ?= build/flow
+CHECKS_BUILD    ?= build/checks
+CHECKS_DB       ?= $(FLOW_BUILD)/3_2_detail_place.odb
+CHECKS_CHAINS   ?= $(FLOW_BUILD)/reports/scan_chains.txt
+CHECKS_TREE     ?= optional
+CHECKS_OPENROAD := openroad -no_init -exit
+
+.PHONY: check-scan check-reset check-physical check-bad-inputs
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-scan:
+	SCAN_SIM_OUT=$(CHECKS_BUILD)/scan scripts/scan_shift_sim.sh $(CHECKS_DB) $(CHECKS_CHAINS)
+
+check-reset:
+	RESET_SIM_OUT=$(CHECKS_BUILD)/reset scripts/reset_sim.sh
+
+check-physical:
+	PHYSICAL_DB=$(CHECKS_DB) PHYSICAL_TREE=$(CHECKS_TREE) \
+	  $(CHECKS_OPENROAD) scripts/check_physical.tcl
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each check must fail on its bad input, and with its own failure line, so
+# that a script that stops for another reason does not count.
+BAD := $(CHECKS_BUILD)/bad
+
+# $(1) case, $(2) failure line that must appear, $(3) command
+define expect_failure
+	@mkdir -p $(BAD)
+	@if $(3) > $(BAD)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1) passed its bad input"; \
+	  exit 1; \
+	elif grep -q -E '$(2)' $(BAD)/$(1).log; then \
+	  echo "pass  $(1) fails on its bad input"; \
+	else \
+	  tail -5 $(BAD)/$(1).log; \
+	  echo "FAIL  $(1) failed without the line '$(2)'"; \
+	  exit 1; \
+	fi
+endef
+
+# Databases edited by the cases
+$(BAD)/%.odb: tests/cases/%.tcl $(CHECKS_DB)
+	@mkdir -p $(BAD)
+	CASE_DB=$(CHECKS_DB) CASE_OUT=$@ $(CHECKS_OPENROAD) $< > $(BAD)/$*.edit.log 2>&1 \
+	  || { tail -5 $(BAD)/$*.edit.log; exit 1; }
+
+check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb
+	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
+	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
+	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
+	  SCAN_SIM_OUT=$(BAD)/scan scripts/scan_shift_sim.sh $(BAD)/scan_enable_open.odb)
+	$(call expect_failure,slvt_everywhere,^FAIL  SLVT share, \
+	  PHYSICAL_DB=$(BAD)/slvt_everywhere.odb $(CHECKS_OPENROAD) scripts/check_physical.tcl)
