@@ -223,8 +223,11 @@ module translate_output
     end
   end
 
+  // The slot at the write pointer is always free while a header arrives,
+  // because the credits cover the queue, so the data is written without
+  // waiting for the redirect decision and only the pointer follows push.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (entry_valid) begin
       queue_header[queue_write]     <= entry_header;
       queue_host_line[queue_write]  <= entry_host_line;
       queue_generation[queue_write] <= entry_generation;
@@ -254,8 +257,10 @@ module translate_output
     end
   end
 
+  // Data follows the register's free state, not the wait decision, to keep
+  // the redirect off the load enable; it is ignored while fab_req_valid is low.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (~fab_req_valid | fab_req_ready) begin
       fab_req_header    <= decided_header;
       output_generation <= candidate_generation;
     end
