@@ -612,8 +612,8 @@ be seen at the registers.
 ----------------
 
 The list holds up to ``SORTER_DEPTH`` pages, ordered by count with the
-highest first. The depth is 32, and the trial synthesis may set it between 16
-and 48. A sample of a slow-tier page offers the page with its new count after
+highest first. The depth is 16, set from the trial synthesis within the
+accepted range of 16 to 48. A sample of a slow-tier page offers the page with its new count after
 a match or a take-over. Among equal counts an entry already listed stays
 ahead of one inserted or moved later. A listed page that is offered again
 takes the offered count and moves to its new position. An unlisted page is

@@ -71,8 +71,8 @@ Interface, section 4.3.
 =======
 
 The units are listed in the following table with their first cell
-estimates. The cell count of each unit is to be measured at the trial
-synthesis (section 18).
+estimates. The whole design came out 34% above the planned 50,000 cells at
+the trial synthesis (section 18), mostly in the counter banks.
 
 ========================================= ======================================================= ===========
 Unit                                      Job                                                     Estimate
@@ -276,7 +276,7 @@ of the page in hold replaces it there, so back-to-back offers of one hot page
 take one sorter cycle. The lane stays with a bank while its offers arrive
 back to back. The sorter takes an offer every cycle and has no ready.
 
-``hot_sorter`` holds ``SORTER_DEPTH`` = 32 entries in registers, packed at the
+``hot_sorter`` holds ``SORTER_DEPTH`` = 16 entries in registers, packed at the
 head and ordered by count, with entry 0 the hottest. In one cycle it compares
 the offered page with every entry (duplicate match), ranks the offered count
 against every entry, deletes the matched or removed entries and places the
@@ -751,18 +751,20 @@ ready. Dropped counts the samples that were not counted.
 18 Trial Synthesis Figures
 ==========================
 
-The figures in the following table are filled in from the trial synthesis
-and placement. They set ``SORTER_DEPTH`` (32 planned, 16 to 48 accepted) and the fixed outline.
+The trial synthesis and placement of the RTL of commit 643d9f8 gave the
+figures in the following table. They set ``SORTER_DEPTH`` and the outline.
+The trial records in the runs folder give the details.
 
 ============================ ===========================================
 Figure                       Value
 ============================ ===========================================
-``logic_cells``              to be measured at the trial synthesis
-Cells per unit               to be measured at the trial synthesis
-Placed cells                 to be measured at the trial synthesis
-Cell area                    to be measured at the trial synthesis
-Flops, scan chain length     to be measured at the trial synthesis
-``SORTER_DEPTH``             32, to be confirmed at the trial synthesis
-Outline                      to be recomputed at the trial synthesis
-Densest region               to be measured at the trial placement
+``logic_cells``              67,068 (71,823 at ``SORTER_DEPTH`` 32)
+Cells, buffers included      74,159
+Cell area                    9,407 um2, with 27,896 um2 of macros
+Flops, scan chain length     11,778 scanned, chains of 1,460 or 1,461
+                             (eight core) and 91 (management)
+``SORTER_DEPTH``             16, nearest the planned 50,000 cells
+Outline                      222.264 x 333.396 um at 52.05%
+Placed utilization           53.6%
+Densest region               copy, 43.5% of its free area
 ============================ ===========================================
