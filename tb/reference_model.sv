@@ -151,6 +151,84 @@ package reference_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Sorted list model
+  // ==========================================================================
+  // Offers are applied in the order of the samples that caused them. Pages
+  // in different banks can reach the list in another order, so a run that
+  // reads the list back keeps its listed counts distinct or its offers apart.
+  class list_model;
+
+    page_t page [$];
+    int    count [$];
+    int    depth;
+
+    function new(int list_depth);
+      depth = list_depth;
+    endfunction
+
+    function void clear();
+      page.delete();
+      count.delete();
+    endfunction
+
+    function int position(page_t wanted);
+      foreach (page[index]) begin
+        if (page[index] == wanted) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Placed after every entry of equal count
+    function void place(page_t offered, int offered_count);
+      int index;
+      index = 0;
+      while (index < count.size() && count[index] >= offered_count) begin
+        index++;
+      end
+      page.insert(index, offered);
+      count.insert(index, offered_count);
+    endfunction
+
+    function void remove(page_t removed);
+      int index;
+      index = position(removed);
+      if (index >= 0) begin
+        page.delete(index);
+        count.delete(index);
+      end
+    endfunction
+
+    function void offer(page_t offered, int offered_count, bit update_only);
+      if (position(offered) >= 0) begin
+        remove(offered);
+        place(offered, offered_count);
+        return;
+      end
+      if (update_only) begin
+        return;
+      end
+      if (page.size() < depth) begin
+        place(offered, offered_count);
+      end else if (offered_count > count[depth - 1]) begin
+        void'(page.pop_back());
+        void'(count.pop_back());
+        place(offered, offered_count);
+      end
+    endfunction
+
+    // SORTER_ENTRY word of one index
+    function bit [31:0] entry(int index);
+      if (index >= page.size()) begin
+        return 32'h0;
+      end
+      return {1'b1, 2'b00, page[index], 10'(count[index])};
+    endfunction
+
+  endclass
+
+  // ==========================================================================
   // Counter model
   // ==========================================================================
   // Slots follow every sample that the bench sends at 1:1 sampling. A run at
@@ -192,6 +270,22 @@ package reference_model_pkg;
         count[bank][word][slot] = 1;
       end else begin
         count[bank][word][slot]--;
+      end
+    endfunction
+
+    // A sample and the offer it sends: the page after a match or a
+    // take-over if it is slow, else the owner, update only
+    function void sample_listed(page_t page, bit slow, list_model list);
+      page_t owner;
+      bit    owned;
+      owner = page;
+      owner[18:14] = slot_tag(page);
+      owned = (slot_tag(page) != page[18:14]) && (slot_count(page) != 0);
+      sample(page);
+      if (owned) begin
+        list.offer(owner, slot_count(page), 1'b1);
+      end else if (slow) begin
+        list.offer(page, slot_count(page), 1'b0);
       end
     endfunction
 

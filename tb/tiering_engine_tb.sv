@@ -145,6 +145,7 @@ module tiering_engine_tb;
 
   reference_model model;
   counter_model   counters;
+  list_model      sorted;
   fabric_model    fabric;
 
   // Host driver
@@ -235,6 +236,7 @@ module tiering_engine_tb;
   int             swaps_identified = 0;
   int             swaps_finished = 0;
   bit             counting_samples = 1'b0;
+  bit             listing = 1'b0;
   longint         uncorrectable_lookups = 0;
   longint         ready_low_cycles = 0;
   longint         table_writes_expected = 0;
@@ -447,6 +449,7 @@ module tiering_engine_tb;
     flight_taken.delete();
     model.reset();
     counters.clear();
+    sorted.clear();
     fabric.clear_memory();
     fabric.reset_channels();
     response_presented = 1'b0;
@@ -479,7 +482,9 @@ module tiering_engine_tb;
       if (model.set_has_double_error(host_req_header[31:21])) begin
         uncorrectable_lookups++;
       end
-      if (counting_samples) begin
+      if (counting_samples && listing) begin
+        counters.sample_listed(host_req_header[39:21], !model.page_is_fast(host_req_header[39:21]), sorted);
+      end else if (counting_samples) begin
         counters.sample(host_req_header[39:21]);
       end
     end
@@ -1431,7 +1436,8 @@ module tiering_engine_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // registers: every register, refused accesses, counter read and window
+  // registers: every register, refused accesses, counter reads and the
+  // sorted list
   // --------------------------------------------------------------------------
   task automatic run_registers();
     bit [31:0] value;
@@ -1508,6 +1514,11 @@ module tiering_engine_tb;
 
     // Addresses outside the map, read and write
     undefined = '{16'h001C, 16'h0048, 16'h004C, 16'h0064, 16'h0068, 16'h006C, 16'h0078, 16'h007C, 16'h0080, 16'h0100, 16'h1004, 16'h8004, 16'hFFFC, 16'h0006};
+    for (int position = 0; position < 16; position++) begin
+      if (!(position inside {[2:8]})) begin
+        undefined.push_back(16'(1) << position);
+      end
+    end
     foreach (undefined[index]) begin
       register_refused(1'b0, undefined[index], 32'h0);
       register_refused(1'b1, undefined[index], 32'h0000_0001);
@@ -1583,6 +1594,135 @@ module tiering_engine_tb;
     check_sorter_structure();
     register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
     check_table_write_cycles();
+    list_and_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sorted list against a removal, and every counter slot read back
+  // --------------------------------------------------------------------------
+  // Sweep pages use words 128 to 255 of their bank and the pages listed
+  // before them words below 128, so the sweep never displaces a listed page.
+  task automatic list_and_counters();
+    bit [10:0] set;
+    page_t     candidate;
+    page_t     page;
+    page_t     upper [$];
+    page_t     lower [$];
+    page_t     sweep [$];
+    page_t     listed [$];
+    int        word;
+    int        samples;
+
+    // A fresh core: empty list, clear counters and no counter read started
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    register_expect(REG_COUNT_RESULT, 32'h0, 32'hFFFF_FFFF);
+    counting_samples = 1'b1;
+    listing = 1'b1;
+    fast_fabric();
+
+    // Four pages listed below the candidate
+    set = 11'($urandom);
+    for (int index = 0; index < 4; index++) begin
+      lower.push_back(counter_page((set[3:0] + 1 + index) % 16, random_below(128), random_below(4), 1 + random_below(31)));
+      send_many(4'd0, lower[index], 100 + 20 * index);
+    end
+    wait_sent();
+
+    // The candidate reaches the threshold and its set is captured
+    candidate = set_page(set, 8'h40 + 2 * random_below(32));
+    register_write(REG_PROMOTE_THRESHOLD, 32'd300);
+    register_write(REG_CONTROL, 32'h3);
+    expect_swap(set, 2'd0, candidate[18:11]);
+    for (int index = 0; index < 308; index++) begin
+      send(4'd0, {candidate, 15'(PAGE_LINES - 1 - random_below(64))});
+    end
+    wait_sent();
+    wait_cycles(40);
+    send_many(4'd0, set_page(set, 3), 4);
+    expect_victim(set, 0);
+    wait_swap_identified(swaps_identified + 1, 20000);
+    register_write(REG_CONTROL, 32'h2);
+
+    // Eleven pages overtake it while it is copied, so that it is removed
+    // from index 11 with entries behind it
+    for (int index = 0; index < 11; index++) begin
+      upper.push_back(counter_page((set[3:0] + 5 + index) % 16, random_below(128), random_below(4), 1 + random_below(31)));
+      send_many(4'd0, upper[index], 320 + 7 * index);
+    end
+    wait_sent();
+    if (sorted.position(candidate) != 11) begin
+      fail($sformatf("bench: candidate %s is at index %0d of the model's list, expected 11", page_text(candidate), sorted.position(candidate)));
+    end
+    wait_swaps_finished(swaps_finished + 1, 300000);
+    drain(5000);
+    wait_promotion_idle(100);
+    sorted.remove(candidate);
+    check_list("after the promotion");
+    register_expect(REG_STAT_PROMOTIONS, 32'd1, 32'hFFFF_FFFF);
+
+    // Every slot of every bank, with counts that set and clear each bit. One
+    // slot of each bank leads: it saturates in banks 0 to 7 and ends just
+    // below 1,023 in banks 8 to 15.
+    for (int bank = 0; bank < 16; bank++) begin
+      word = 128 + random_below(128);
+      for (int slot = 0; slot < 4; slot++) begin
+        case ((bank + 4 - slot) % 4)
+          0:       samples = (bank < 8) ? COUNT_MAX + 3 : 992 + bank;
+          1:       samples = 682;
+          2:       samples = 341;
+          default: samples = 1 + random_below(30);
+        endcase
+        page = counter_page(bank, word, slot, 1 + random_below(31));
+        sweep.push_back(page);
+        send_many(4'(random_below(2)), page, samples);
+        wait_sent();
+      end
+    end
+    drain(2000);
+    foreach (sweep[index]) begin
+      counter_expect(sweep[index]);
+    end
+    check_list("after the counter sweep");
+
+    // The last entry loses a count to a rival of its slot, then moves up
+    page = sorted.page[LIST_DEPTH - 1];
+    page[18:14] = page[18:14] ^ 5'h10;
+    send_many(4'd0, page, 1);
+    wait_sent();
+    drain(200);
+    check_list("after a decrement of the last entry");
+    send_many(4'd0, sorted.page[LIST_DEPTH - 1], 3);
+    wait_sent();
+    drain(200);
+    check_list("after the last entry moved up");
+    counter_expect(page);
+
+    // One sample to the listed page of each bank, spaced so that each offer
+    // finds its bank idle. Offers of different banks in the same cycles may
+    // reach the list in either order, which would move pages of equal count.
+    listed = sorted.page;
+    foreach (listed[index]) begin
+      send_many(4'd0, listed[index], 1);
+      wait_sent();
+      wait_cycles(24);
+    end
+    check_list("after single offers from every bank");
+
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+    check_statistics(1'b1);
+    listing = 1'b0;
+  endtask
+
+  // Every index of the list against the model
+  task automatic check_list(input string phase);
+    bit [31:0] entry;
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      register_write(REG_SORTER_INDEX, 32'(index));
+      register_read(REG_SORTER_ENTRY, entry);
+      if (entry !== sorted.entry(index)) begin
+        fail($sformatf("sorted list entry %0d reads 0x%08h %s, expected 0x%08h", index, entry, phase, sorted.entry(index)));
+      end
+    end
   endtask
 
   task automatic check_writable(input bit [15:0] address, input bit [31:0] mask);
@@ -1781,6 +1921,9 @@ module tiering_engine_tb;
     page_t     hot_second;
     page_t     probes [$];
     int        probe_counts [$];
+    page_t     fast_probes [$];
+    int        fast_counts [$];
+    page_t     used [$];
     page_t     empty_pages [$];
     bit [4:0]  tag;
     int        count;
@@ -1830,6 +1973,24 @@ module tiering_engine_tb;
     foreach (probes[index]) begin
       probe_counts.push_back(10 + random_below(150));
     end
+
+    // A fast-tier probe in every bank, counted but never offered, in a word
+    // that no other page of its bank uses
+    used = probes;
+    used.push_back(clock_page);
+    used.push_back(hot_first);
+    used.push_back(hot_second);
+    foreach (empty_pages[index]) begin
+      used.push_back(empty_pages[index]);
+    end
+    for (int probe_bank = 0; probe_bank < 16; probe_bank++) begin
+      word = random_below(256);
+      while (word_used(counter_page(probe_bank, word, 0, 0), used)) begin
+        word = (word + 1) % 256;
+      end
+      fast_probes.push_back(counter_page(probe_bank, word, random_below(2), 0));
+      fast_counts.push_back(10 + random_below(100));
+    end
     read_percent = 100;
     full_percent = 0;
     partial_percent = 0;
@@ -1866,6 +2027,9 @@ module tiering_engine_tb;
     foreach (probes[index]) begin
       send_many(4'd0, probes[index], probe_counts[index]);
     end
+    foreach (fast_probes[index]) begin
+      send_many(4'd0, fast_probes[index], fast_counts[index]);
+    end
     wait_sent();
     wait_cycles(12);
     preload_end = cycle;
@@ -1891,6 +2055,11 @@ module tiering_engine_tb;
       poll_start = cycle;
       counter_read(probes[index], tag, count);
       check_halved(probes[index], tag, count, probe_counts[index], preload_end, poll_start, cycle);
+    end
+    foreach (fast_probes[index]) begin
+      poll_start = cycle;
+      counter_read(fast_probes[index], tag, count);
+      check_halved(fast_probes[index], tag, count, fast_counts[index], preload_end, poll_start, cycle);
     end
     foreach (empty_pages[index]) begin
       counter_read(empty_pages[index], tag, count);
@@ -1929,6 +2098,15 @@ module tiering_engine_tb;
     register_read(REG_STAT_DROPS, entry);
     note($sformatf("%0d samples dropped in the saturated bank", entry));
   endtask
+
+  function automatic bit word_used(page_t page, page_t pages [$]);
+    foreach (pages[index]) begin
+      if (pages[index][11:0] == page[11:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // A count preloaded before a tick and read later is halved once per tick
   function automatic void check_halved(page_t page, bit [4:0] tag, int count, int preload, longint loaded, longint read_start, longint read_end);
@@ -2763,6 +2941,7 @@ module tiering_engine_tb;
     mgmt_offset = 0.137 + 0.731 * ((seed * 7) % 13) + 0.013 * (seed % 5);
     model = new();
     counters = new();
+    sorted = new(LIST_DEPTH);
     fabric = new();
     note($sformatf("run %s, seed %0d, management clock offset %0.3f ns", test_name, seed, mgmt_offset));
     running = 1'b1;
