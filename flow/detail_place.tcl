@@ -5,6 +5,17 @@ source flow/settings.tcl
 open_stage [stage_db 3_1_global_place]
 
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair in the functional mode
+# ----------------------------------------------------------------------------
+# The few paths left after the RTL fixes are sized and swapped to faster Vt
+# here, at placement, so that the tree starts from met timing.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -18,7 +29,6 @@ save_stage 3_2_detail_place
 # Timing at the slow corner, ideal clocks, placement parasitics
 # ----------------------------------------------------------------------------
 # Reported as sign-off times the functional mode, with scan_en held at 0
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 set report $build_dir/reports/detail_place_timing.txt
