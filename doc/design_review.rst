@@ -147,10 +147,13 @@ page, and ``A_i`` is line ``i`` of A.
 |       | was redirected by the new swap's pointers and  |          | remains in the engine.                       |                                |
 |       | reached the wrong page.                        |          |                                              |                                |
 +-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| S4    | A lookup read an entry with a single-bit error | high     | A scrub is dropped when any write reaches    | review_cases, with a scrub of  |
-|       | just before a remap update of that entry. Its  |          | its entry after its lookup read the SRAM.    | the entry that a remap update  |
-|       | scrub was written after the update and         |          |                                              | writes.                        |
-|       | restored the old occupant.                     |          |                                              |                                |
+| S4    | A lookup read an entry with a single-bit error | high     | A scrub is dropped when any write reaches    | The lookup unit test (make     |
+|       | just before a remap update of that entry. Its  |          | its entry after its lookup read the SRAM.    | unit) sweeps an update against |
+|       | scrub was written after the update and         |          |                                              | a pending scrub. review_cases  |
+|       | restored the old occupant.                     |          |                                              | covers only a scrub against a  |
+|       |                                                |          |                                              | test write, because the ports  |
+|       |                                                |          |                                              | cannot put an error into an    |
+|       |                                                |          |                                              | entry during a swap.           |
 +-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | S5    | After a host full-line write had gone to the   | high     | Once a host full-line write has gone to the  | Message model. swap_traffic.   |
 |       | new location of a staged incoming line, a      |          | new location, every later access to that     | review_cases, with a full-line |
