@@ -628,6 +628,13 @@ Port group            External      Left inside (period less external and 30 ps)
 ``mgmt_``             4,000 ps      5,970 ps
 ===================== ============= ================================================
 
+``fab_req_ready`` is the exception to a register at every port. It enables
+the output register and, in the same cycle, releases a copy operation held
+behind the header there, so its 520 ps carry logic into the copy unit. At the
+trial placement that path met timing only after sizing and Vt swaps (7.7 ps
+of margin). Registering it in the copy unit delays the release by a cycle and
+breaks the order that the announcement assumes, so it stays combinational.
+
 Hold is met at the FF corner with 10 ps of uncertainty.
 
 14 Power
