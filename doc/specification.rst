@@ -632,8 +632,9 @@ Port group            External      Left inside (period less external and 30 ps)
 the output register and, in the same cycle, releases a copy operation held
 behind the header there, so its 520 ps carry logic into the copy unit. At the
 trial placement that path met timing only after sizing and Vt swaps (7.7 ps
-of margin). Registering it in the copy unit delays the release by a cycle and
-breaks the order that the announcement assumes, so it stays combinational.
+of margin). A trial that registered it in the copy unit, releasing the
+operation a cycle later, failed three testbench runs and the swap unit
+bench, so it stays combinational.
 
 Hold is met at the FF corner with 10 ps of uncertainty.
 
