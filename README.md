@@ -20,7 +20,7 @@ outline), the sorter (orange) and lookup (blue) below it, the output stage
 ## Targets and measured results
 
 The figures come from RTL commit b95c140 with the flow of commit 95dde02
-(run 5 in `runs/runs.rst`) and, for the testbench, from the sign-off run of
+(run 5 of the table of runs) and, for the testbench, from the sign-off run of
 commit 06c489b onwards. Placement figures are before the clock tree, with
 ideal clocks and placement parasitics.
 
