@@ -194,16 +194,15 @@ module copy_unit
     end
   end
 
-  // Wait only for a header decided before the announcement
-  always_comb begin
-    if (read_fresh) begin
-      read_block_next = output_valid & (output_line == copy_rd_req_addr) & ~header_sent;
-    end else begin
-      read_block_next = read_block & ~header_sent;
-    end
-  end
+  // Wait only for a header decided before the announcement. header_sent
+  // follows fab_req_ready, which arrives late in the cycle, so it is applied
+  // after the address compare.
+  logic read_block_kept;
 
-  assign read_issue = read_pending & ~read_block_next;
+  assign read_block_kept = read_fresh ? output_valid & (output_line == copy_rd_req_addr)
+                                      : read_block;
+  assign read_block_next = read_block_kept & ~header_sent;
+  assign read_issue      = read_pending & (~read_block_kept | header_sent);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -333,25 +332,31 @@ module copy_unit
   assign write_confirm = (write_phase == WRITE_RESERVED) & ~write_drop
                        & (write_credits >= CREDIT_BITS'(2)) & (response_count <= 2'd1);
 
+  // As for reads, header_sent is applied after the address compare
+  logic write_block_kept;
+  logic write_waiting;
+
   always_comb begin
-    write_block_next = 1'b0;
+    write_block_kept = 1'b0;
     if (write_phase == WRITE_IN_WAIT) begin
       if (write_fresh) begin
-        write_block_next = output_valid & (output_line == fast_address(write_line)) & ~header_sent;
+        write_block_kept = output_valid & (output_line == fast_address(write_line));
       end else begin
-        write_block_next = write_block & ~header_sent;
+        write_block_kept = write_block;
       end
     end else if (write_phase == WRITE_OUT_WAIT) begin
       if (write_fresh) begin
-        write_block_next = output_valid & (output_line == slow_address(write_line)) & ~header_sent;
+        write_block_kept = output_valid & (output_line == slow_address(write_line));
       end else begin
-        write_block_next = write_block & ~header_sent;
+        write_block_kept = write_block;
       end
     end
   end
 
-  assign write_issue = ((write_phase == WRITE_IN_WAIT) & ~skip[write_slot] & ~write_block_next)
-                     | ((write_phase == WRITE_OUT_WAIT) & ~write_block_next);
+  assign write_block_next = write_block_kept & ~header_sent;
+  assign write_waiting    = ((write_phase == WRITE_IN_WAIT) & ~skip[write_slot])
+                          | (write_phase == WRITE_OUT_WAIT);
+  assign write_issue      = write_waiting & (~write_block_kept | header_sent);
 
   // Staging is read in the confirm cycle and as the incoming line is sent
   assign write_ram_read = write_confirm | (write_phase == WRITE_IN_SENT);

@@ -68,6 +68,8 @@ module host_translate
 
   logic                   accept;
   logic [CREDIT_BITS-1:0] credit_count;
+  logic [CREDIT_BITS-1:0] credit_kept;
+  logic [CREDIT_BITS-1:0] credit_returned;
   logic [CREDIT_BITS-1:0] credit_next;
   logic                   write_claim;
   logic                   claim_outstanding;
@@ -75,15 +77,11 @@ module host_translate
 
   assign accept = host_req_valid & host_req_ready;
 
-  always_comb begin
-    credit_next = credit_count;
-    if (accept && !header_sent) begin
-      credit_next = credit_count - 1'b1;
-    end
-    if (!accept && header_sent) begin
-      credit_next = credit_count + 1'b1;
-    end
-  end
+  // header_sent follows fab_req_ready, which arrives late in the cycle, so
+  // both counts are formed ahead and it only selects between them.
+  assign credit_kept     = accept ? credit_count - 1'b1 : credit_count;
+  assign credit_returned = accept ? credit_count : credit_count + 1'b1;
+  assign credit_next     = header_sent ? credit_returned : credit_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -111,7 +109,8 @@ module host_translate
       end
       slot_hold      <= write_claim;
       write_slot     <= slot_hold;
-      host_req_ready <= init_done & ~write_claim & (credit_next != '0);
+      host_req_ready <= init_done & ~write_claim
+                      & (header_sent ? (credit_returned != '0) : (credit_kept != '0));
     end
   end
 
