@@ -11,6 +11,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The few paths left after the RTL fixes are sized and swapped to faster Vt
 # here, at placement, so that the tree starts from met timing.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_pin_swap

@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 
 # Outline at 2:3 whose core holds the synthesized area at the target
 # utilization. The width is kept on a 0.108 um grid, so that 1.5 times it
-# stays on the manufacturing grid.
+# stays on the manufacturing grid. It is recomputed here for the report;
+# the die takes the outline fixed at RTL freeze, which an ECO keeps.
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set a $aspect_ratio
 set m $core_margin
@@ -41,7 +42,10 @@ set c [expr {4.0 * $m * $m - $core_target}]
 set width  [expr {(($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a))}]
 set width  [expr {round($width / 0.108) * 0.108}]
 set height [expr {$width * $a}]
+set outline_computed [format "%.3f x %.3f" $width $height]
 
+set width  $die_width
+set height $die_height
 initialize_floorplan \
   -die_area  [list 0 0 $width $height] \
   -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]] \
@@ -65,6 +69,7 @@ puts $report [format "slvt_pct           %10.1f" [expr {100.0 * $slvt_cells / $c
 puts $report [format "cell_area_um2      %10.1f" $cell_area]
 puts $report [format "macro_area_um2     %10.1f" $macro_area]
 puts $report [format "die_um             %10.3f x %.3f" $width $height]
+puts $report [format "outline_52pct_um   %18s" $outline_computed]
 puts $report [format "core_area_um2      %10.1f" $core_area]
 puts $report [format "utilization_pct    %10.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $report

@@ -46,6 +46,10 @@ set aspect_ratio  1.5
 set core_margin   2.16
 set site_name     asap7sc7p5t
 
+# Fixed at RTL freeze: 2:3 at 52% of the frozen netlist's cell and macro area
+set die_width     222.480
+set die_height    333.720
+
 # Sensor keep-out, centre as fractions of the die width and height
 set keepout_size       30.0
 set keepout_centre     {0.40 0.50}

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl  Detailed routing on the global-route guides
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+read_db [stage_db 5_1_global_route]
+
+set reports $build_dir/reports
+file mkdir $reports
+
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $reports/detail_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+save_stage 5_2_detail_route
+
+# Markers left by the router are counted here and judged by sign-off's
+# routing check, so that a run with a few still reaches a verdict.
+set markers 0
+if {[file exists $reports/detail_route_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/detail_route_drc.rpt]]
+}
+puts "detailed route markers: $markers"
