@@ -5,11 +5,12 @@
 SIGNOFF_CONFIG := signoff/tiering_engine.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all ci bench function model unit
+.PHONY: all ci bench function model unit signoff
 
 all: place
 
 include flow/Makefile.flow
+include flow/Makefile.route
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -33,6 +34,14 @@ model:
 # ----------------------------------------------------------------------------
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout this rebuilds everything to GDS, which takes hours.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Unit tests

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh  Rebuild to GDS, sign off, and run the own checks
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/signoff_steps
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of build/signoff_steps/$name.log follow)"
+    tail -30 "build/signoff_steps/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# The design to GDS and its views. Nothing after it can run without them.
+step layout make gds final-report views
+if [ "$failed" -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# Sign-off, every check in both modes and at every corner
+step signoff signoff run signoff/tiering_engine.toml -j 8 ${SIGNOFF_ARGS:-}
+grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' build/signoff_steps/signoff.log
+
+# Own checks on the final database
+final="CHECKS_DB=build/flow/6_final.odb CHECKS_TREE=required"
+step scan_shift make check-scan $final
+step reset_simulation make check-reset
+step floorplan_targets env CHECK_DB=build/flow/6_final.odb \
+  CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+step physical_targets make check-physical $final
+step bad_inputs make check-bad-inputs $final
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
