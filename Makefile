@@ -20,7 +20,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(SIGNOFF_OUT)/function
 
 # ----------------------------------------------------------------------------

@@ -521,7 +521,7 @@ utilization. The macros take 27,896 um2 by their LEF outlines and the cells
 about 7,000 um2, so the core area is about 34,900 / 0.52 = 67,100 um2. With
 ``H = 1.5 W`` this gives ``W`` = 212 um and ``H`` = 317 um. The outline is
 recomputed in the same way from the cell area of the trial netlist (section
-18) and fixed at RTL freeze.
+18) and fixed at RTL freeze (section 19) at 222.480 x 333.720 um.
 
 12.2 Sensor Keep-Out
 --------------------
@@ -741,10 +741,14 @@ swap_traffic        Random host traffic to both pages of a swap in every phase, 
 resets              Each reset alone and together, in mid-traffic, at the minimum length, in
                     every cycle of a register transfer, with an access in the first cycle
                     after each reset
-registers           Every register, every refused access, the counter read and the window
+registers           Every register, every refused access, the counter read and the window,
+                    a counter read twice from the SRAM in each bank, and update-only
+                    offers that wait behind offers of other banks
 errors              Single and double errors through the test access, scrub, poison,
-                    abandoned candidates
-epoch               Shortest epoch with one bank saturated by two alternating words
+                    abandoned candidates, and a candidate in a set whose ways 0 and 1
+                    hold each other's page
+epoch               Shortest epoch with one bank saturated by two alternating words, with
+                    a second COUNT_PAGE write while the first read waits
 promotion_low_tag   Promotion of a candidate with a tag below 4
 review_cases        One directed case for each finding of the second review
 model_cases         One directed case for each counterexample of the swap models
@@ -755,6 +759,25 @@ The bench prints ``FIGURE uniform_lost_cycles``, ``FIGURE uniform_dropped``,
 limits hold to zero. Lost cycles are those with ``host_req_valid`` high and
 ``host_req_ready`` low, less one per table write, while the fabric is always
 ready. Dropped counts the samples that were not counted.
+
+CI runs the coverage check of sign-off with the bench and the mutants. The
+runs reach 99.6% of the lines and 99.3% of the branches of the RTL of commit
+d15d5bf. The branches that no run reaches are listed in the following table.
+
+=============================================== ================================================
+Branch                                          Reason
+=============================================== ================================================
+``counter_bank``, else of ``decrement_enable``  ``decrement_enable`` equals a mismatch with a
+                                                nonzero count, so the arm has no input until
+                                                the late change gates it
+``counter_bank``, ``walk_elapsed != 12'hfff``   The sweep takes priority once it falls behind
+                                                one word per 8 cycles, so it ends near cycle
+                                                2,050 and the count never reaches 4,095
+``promotion_control``, ``set_error`` arm        Only a test write makes an uncorrectable entry;
+                                                it is refused while STATUS[1] is set, and a
+                                                capture that finds one abandons before a swap
+``promotion_control``, ``default`` state        The state register holds only its nine codes
+=============================================== ================================================
 
 18 Trial Synthesis Figures
 ==========================
@@ -776,3 +799,22 @@ Outline                      222.264 x 333.396 um at 52.05%
 Placed utilization           53.6%
 Densest region               copy, 43.5% of its free area
 ============================ ===========================================
+
+19 RTL Freeze
+=============
+
+The RTL is frozen at commit d15d5bf. Later changes to the function are taken
+as ECOs on the closed database. The outline is recomputed from the frozen
+netlist at 2:3 and 52% as in section 12.1 and fixed in the flow's settings.
+The frozen figures are listed in the following table.
+
+============================ ===========================================
+Figure                       Value
+============================ ===========================================
+Synthesized cells            74,907, of which 67,671 ``logic_cells``
+Cell area                    9,487.6 um2, with 27,896 um2 of macros
+Die                          222.480 x 333.720 um (74,246.0 um2)
+Core                         218.160 x 329.400 um (71,861.9 um2)
+Starting utilization         52.02%
+============================ ===========================================
+

@@ -1595,6 +1595,7 @@ module tiering_engine_tb;
     register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
     check_table_write_cycles();
     list_and_counters();
+    offers_in_contention();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1684,6 +1685,18 @@ module tiering_engine_tb;
     end
     check_list("after the counter sweep");
 
+    // Each bank holds the neighbouring word while one of its counters is
+    // read twice from the SRAM, so the second read finds what the first left
+    for (int bank = 0; bank < 16; bank++) begin
+      page = sweep[4 * bank];
+      send_many(4'd0, counter_page(bank, page[11:4] ^ 8'd1, 0, 1 + random_below(31)), 1);
+      wait_sent();
+      drain(200);
+      counter_expect(page);
+      counter_expect(page);
+    end
+    check_list("after the second counter reads");
+
     // The last entry loses a count to a rival of its slot, then moves up
     page = sorted.page[LIST_DEPTH - 1];
     page[18:14] = page[18:14] ^ 5'h10;
@@ -1711,6 +1724,58 @@ module tiering_engine_tb;
     register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
     check_statistics(1'b1);
     listing = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Update-only offers that wait behind offers of other banks
+  // --------------------------------------------------------------------------
+  // A fast page owns a slot with a high count, and a slow rival of that slot
+  // decrements it. Each decrement is an update-only offer of the fast page,
+  // followed at once by a normal offer from the next slot of the same word.
+  // A third bank streams just before, so that the bank is outside the lane,
+  // and an offer of a fourth bank meets its first offer. The fast page must
+  // never enter the list.
+  task automatic offers_in_contention();
+    page_t owner;
+    page_t rival;
+    page_t neighbour;
+    page_t other;
+    page_t filler;
+    page_t streamer;
+    page_t owners [$];
+    int    other_bank;
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    counting_samples = 1'b1;
+    for (int bank = 0; bank < 16; bank++) begin
+      owner = counter_page(bank, random_below(256), 0, 0);
+      rival = counter_page(bank, owner[11:4], 0, 1 + random_below(31));
+      neighbour = counter_page(bank, owner[11:4], 1, 1 + random_below(31));
+      filler = counter_page((bank + 4) % 16, random_below(256), 1, 0);
+      streamer = counter_page((bank + 8) % 16, 200 + bank, 2, 1 + random_below(31));
+      owners.push_back(owner);
+      send_many(4'd0, owner, 80);
+      for (int round = 0; round < 16; round++) begin
+        other_bank = (bank + 1 + 3 * (round % 4) + round / 8) % 16;
+        other = counter_page(other_bank, random_below(256), random_below(4), 1 + random_below(31));
+        send_many(4'd0, streamer, 3);
+        send(4'd0, {other, 15'($urandom)});
+        for (int gap = 0; gap < (round / 4) % 4; gap++) begin
+          send(4'd0, {filler, 15'($urandom)});
+        end
+        send(4'd0, {rival, 15'($urandom)});
+        send(4'd0, {neighbour, 15'($urandom)});
+        send(4'd0, {rival, 15'($urandom)});
+        send(4'd0, {neighbour, 15'($urandom)});
+      end
+      wait_sent();
+    end
+    drain(1000);
+    check_sorter_structure();
+    foreach (owners[index]) begin
+      counter_expect(owners[index]);
+    end
+    check_statistics(1'b1);
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
   // Every index of the list against the model
@@ -1870,6 +1935,58 @@ module tiering_engine_tb;
     register_write(REG_CONTROL, 32'h2);
     check_statistics(1'b1);
     check_table_write_cycles();
+    broken_set_candidate(set ^ 11'h200, candidate_set);
+  endtask
+
+  // Ways 0 and 1 of a set hold each other's page, written by test commands.
+  // Every occupant is cold, so way 0 is the victim, and restoring it would
+  // put tag 0 in a second way. The check before the first swap must abandon
+  // the candidate with no copy request.
+  task automatic broken_set_candidate(input bit [10:0] set, input bit [10:0] damaged_set);
+    page_t     candidate;
+    bit [31:0] abandoned;
+    bit [31:0] value;
+    bit [31:0] entry;
+
+    // Abandon the earlier candidate once more, so that it leaves the list
+    register_write(REG_CONTROL, 32'h3);
+    lookup_spaced(set_page(damaged_set, 8'hC0));
+    register_write(REG_CONTROL, 32'h2);
+
+    test_write(set, 2'd0, 8'd1, 39'h0);
+    test_write(set, 2'd1, 8'd0, 39'h0);
+    register_write(REG_STATUS, 32'h0000_0100);
+    register_read(REG_STAT_ABANDONED, abandoned);
+
+    // Hot candidate, captured by its own lookups
+    candidate = set_page(set, 8'h50 + random_below(64));
+    register_write(REG_CONTROL, 32'h3);
+    hot_page = candidate;
+    host_pattern = HOST_HOT;
+    wait_cycles(600);
+    host_pattern = HOST_IDLE;
+    drain(2000);
+    wait_cycles(2000);
+
+    // One more lookup of the set removes the candidate if it was offered
+    // again after its last abandon
+    lookup_spaced(set_page(set, 8'hC0));
+    register_read(REG_STAT_ABANDONED, value);
+    if (value <= abandoned) begin
+      fail($sformatf("candidate %s in a set whose ways 0 and 1 are crossed was not abandoned", page_text(candidate)));
+    end
+    register_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0102);
+    register_expect(REG_STAT_PROMOTIONS, 32'h0, 32'hFFFF_FFFF);
+    for (int index = 0; index < LIST_DEPTH; index++) begin
+      register_write(REG_SORTER_INDEX, 32'(index));
+      register_read(REG_SORTER_ENTRY, entry);
+      if (entry[31] && entry[28:10] == candidate) begin
+        fail($sformatf("abandoned candidate %s is still listed at entry %0d", page_text(candidate), index));
+      end
+    end
+    register_write(REG_CONTROL, 32'h2);
+    check_statistics(1'b1);
+    check_table_write_cycles();
   endtask
 
   function automatic bit [38:0] single_bit_mask();
@@ -1920,6 +2037,7 @@ module tiering_engine_tb;
     page_t     hot_first;
     page_t     hot_second;
     page_t     probes [$];
+    int        word_probes [$];
     int        probe_counts [$];
     page_t     fast_probes [$];
     int        fast_counts [$];
@@ -1931,6 +2049,9 @@ module tiering_engine_tb;
     longint    poll_start;
     longint    previous_start;
     longint    preload_end;
+    longint    saturate_start;
+    longint    restart_start;
+    int        tries;
     bit [31:0] entry;
     start_run();
     register_write(REG_EPOCH_LENGTH, 32'd1000);
@@ -1960,6 +2081,7 @@ module tiering_engine_tb;
         word = (word + 3) % 256;
       end
       probes.push_back(counter_page(bank, word, random_below(4), 1 + random_below(31)));
+      word_probes.push_back(probes.size() - 1);
       empty_pages.push_back(counter_page(bank, (word + 128) % 256 == first_word ? (word + 129) % 256 : (word + 128) % 256, random_below(4), 1 + random_below(31)));
     end
     // Every probe, the clock page and both hot pages fit in the list
@@ -2046,9 +2168,28 @@ module tiering_engine_tb;
     hot_line = 15'($urandom);
     host_busy_percent = 100;
     host_pattern = HOST_PAGES;
-    wait_cycles(3 * EPOCH_MINIMUM + random_below(1000));
+    saturate_start = cycle;
+    wait_cycles(EPOCH_MINIMUM / 2);
+
+    // A counter read of the saturated bank waits for a free port cycle, so
+    // a second COUNT_PAGE write meets the first read still out
+    register_write(REG_COUNT_PAGE, {13'd0, probes[word_probes[0]]});
+    restart_start = cycle;
+    register_write(REG_COUNT_PAGE, {13'd0, probes[word_probes[1]]});
+    wait_cycles(int'(saturate_start + 3 * EPOCH_MINIMUM + random_below(1000) - cycle));
     host_pattern = HOST_IDLE;
     drain(2000);
+
+    // The answer belongs to the page written last
+    tries = 0;
+    do begin
+      register_read(REG_COUNT_RESULT, entry);
+      tries++;
+      if (tries > 20) begin
+        fail($sformatf("COUNT_RESULT not done for %s after a second COUNT_PAGE write", page_text(probes[word_probes[1]])));
+      end
+    end while (!entry[31]);
+    check_halved(probes[word_probes[1]], entry[14:10], entry[9:0], probe_counts[word_probes[1]], preload_end, restart_start, cycle);
 
     // Every probe halved once per tick since the preload
     foreach (probes[index]) begin
