@@ -590,6 +590,26 @@ tree, not on a separate macro tree. Flops and clock buffers use LVT. SLVT is
 allowed on at most 25% of the cells. ``mgmt_clk`` drives only the management
 half of the bridge and the management chain.
 
+Every level of the tree is a ``BUFx12`` buffer, and its wires are estimated
+on M5 before routing. The SRAM clock pins are taken off the net before the
+tree is built. Each SRAM then gets a buffer of its own beside its clock pin,
+driven from the net above the leaf buffer nearest that pin, so that it is
+clocked at the depth of the registers around it. The clock gates each head a
+subtree of their own.
+
+The bars of the tree are listed in the following table. Skew is the spread of
+the arrivals at the register and SRAM clock pins of one clock, taken late at
+SS and early at FF. With 5% OCV on about 450 ps of insertion, 100 ps of skew
+at SS leaves the hold and setup budgets of neighbouring registers to the
+repair of a few paths.
+
+=================== ========= ==============================================
+Figure              Bar       Held at
+=================== ========= ==============================================
+Insertion delay     500 ps    Every register and SRAM clock pin, SS and FF
+Skew                100 ps    Each clock, SS and FF, both modes
+=================== ========= ==============================================
+
 12.6 Layers
 -----------
 
@@ -630,11 +650,13 @@ Port group            External      Left inside (period less external and 30 ps)
 
 ``fab_req_ready`` is the exception to a register at every port. It enables
 the output register and, in the same cycle, releases a copy operation held
-behind the header there, so its 520 ps carry logic into the copy unit. At the
-trial placement that path met timing only after sizing and Vt swaps (7.7 ps
-of margin). A trial that registered it in the copy unit, releasing the
-operation a cycle later, failed three testbench runs and the swap unit
-bench, so it stays combinational.
+behind the header there and returns a credit to stage 1, so its 520 ps carry
+logic into the copy unit and the credit count. A trial that registered it in
+the copy unit, releasing the operation a cycle later, failed three testbench
+runs and the swap unit bench, so it stays combinational. The address
+compares and both credit sums are formed ahead of it, and ``header_sent``
+only gates or selects them in the last gates before the registers. Before
+that change these paths missed setup by 25 ps after the clock tree.
 
 Hold is met at the FF corner with 10 ps of uncertainty.
 

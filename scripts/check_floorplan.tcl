@@ -122,10 +122,14 @@ set start_utilization [expr {$start_area / $core_area}]
 check {[near $start_utilization 0.52 0.005]} \
   [format "starting utilization %.1f%% is 52%%" [expr {100 * $start_utilization}]]
 
+# Fillers and decaps of the routed design are left out
 set placed_area 0.0
 set macro_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {
@@ -428,7 +432,8 @@ check {$east_staging} "staging SRAMs east of the ways with pins facing east"
 # ----------------------------------------------------------------------------
 # Region densities
 # ----------------------------------------------------------------------------
-# Regions follow the placed macros. Cell area excludes taps and end caps.
+# Regions follow the placed macros. Cell area excludes taps, end caps,
+# fillers and decaps.
 # Every region is held below 60%, the bar that the bank channels must keep
 # for the late change.
 set way_columns   [lsort -integer -index {0 0} $way_columns]
@@ -463,7 +468,7 @@ dict for {region box} $regions {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set free [expr {$free - [overlap [$inst getBBox] $x1 $y1 $x2 $y2]}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set cells [expr {$cells + [overlap [$inst getBBox] $x1 $y1 $x2 $y2]}]
     }
   }

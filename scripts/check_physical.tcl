@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# check_physical.tcl  SLVT share, utilization and clock tree figures
+# check_physical.tcl  SLVT share, utilization, clock skew and insertion delay
 # ----------------------------------------------------------------------------
-# PHYSICAL_DB=... [PHYSICAL_TREE=required] openroad -no_init -exit scripts/check_physical.tcl
+# PHYSICAL_DB=... [PHYSICAL_TREE=required] [PHYSICAL_OUT=...] openroad -no_init -exit scripts/check_physical.tcl
 
 source flow/settings.tcl
 
@@ -31,22 +31,181 @@ if {[info exists ::env(PHYSICAL_DB)]} {
 if {![file readable $database]} {
   stop "database $database is missing"
 }
+if {[info exists ::env(PHYSICAL_OUT)]} {
+  set out $::env(PHYSICAL_OUT)
+} else {
+  set out build/checks/physical
+}
 
 set clocks      {core_clk mgmt_clk}
 set modes       {func shift}
 set corners     {SS FF}
 set slvt_limit  0.25
 
-# Clock network pins from a port: every input reached, with the outputs of
-# buffers, inverters and gates, up to the clock pins of registers and macros
-proc clock_tree_pins {port_name} {
+# Clock tree bars in ps, held at every corner
+set skew_limit      100
+set insertion_limit 500
+
+# ----------------------------------------------------------------------------
+# One mode: insertion delay and skew at each corner
+# ----------------------------------------------------------------------------
+# The run below starts this script again for each mode, with PHYSICAL_MODE
+# set, and reads back the scene lines.
+if {[info exists ::env(PHYSICAL_MODE)]} {
+  set mode $::env(PHYSICAL_MODE)
+
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/$mode.sdc
+  source $platform_dir/setRC.tcl
+
+  # Extracted parasitics once the nets are routed, estimates before
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    file mkdir $out
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$mode.spef
+    read_spef $out/$mode.spef
+    puts "scene parasitics extracted"
+  } else {
+    # Clock wires are estimated on M5, as in the clock tree stage, because
+    # the tree is routed on M4 and above.
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "scene parasitics estimated from placement"
+  }
+
+  # Lines of one clock in a report
+  proc clock_section {report clock} {
+    set start [string first "Clock $clock\n" $report]
+    if {$start < 0} {
+      return ""
+    }
+    set end [string first "\nClock " $report [expr {$start + 1}]]
+    return [string range $report $start [expr {$end < 0 ? "end" : $end}]]
+  }
+
+  # Skew is the spread of the arrivals at the register and macro clock
+  # pins, each taken with one derate: the late arrival at SS, where setup
+  # binds, and the early one at FF, where hold binds. Both corners are
+  # loaded, so these are the worst arrival over the corners of each kind.
+  # The clock gates' own pins are tree cells, not sinks. The worst skew
+  # between launch and capture on a path is reported beside it.
+  set number {(-?[0-9]+\.[0-9]+)}
+  set property(SS) arrival_max_rise
+  set property(FF) arrival_min_rise
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_clock_skew -setup -scenes $corner -digits 2
+    set skew_report [sta::redirect_string_end]
+
+    foreach clock $clocks {
+      # A pin that the mode's case analysis cuts off the clock has no
+      # arrival, and is named instead of counted.
+      set arrivals {}
+      set unclocked {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin $property($corner)]
+        if {$arrival eq "" || [string match -nocase *inf* $arrival]} {
+          lappend unclocked [get_full_name $pin]
+          continue
+        }
+        lappend arrivals $arrival
+      }
+      if {[llength $unclocked]} {
+        puts "scene-note $corner $clock [llength $unclocked] pins without an arrival: [lrange $unclocked 0 2]"
+      }
+      if {![llength $arrivals]} {
+        stop "no clock arrival of $clock in $mode at $corner"
+      }
+      set arrivals [lsort -real $arrivals]
+      set section [clock_section $skew_report $clock]
+      if {![regexp -line "^\\s*$number setup skew\$" $section -> total]} {
+        stop "no setup skew of $clock in $mode at $corner"
+      }
+      set uncertainty 0.0
+      regexp -line "^\\s*$number clock uncertainty\$" $section -> uncertainty
+      puts [format "scene %s %s %.2f %.2f %.2f %d" $corner $clock [lindex $arrivals 0] \
+        [lindex $arrivals end] [expr {$total - $uncertainty}] [llength $arrivals]]
+    }
+  }
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+if {[catch {read_db $database} message]} {
+  stop "$database does not read: $message"
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SLVT share and utilization
+# ----------------------------------------------------------------------------
+# Fillers and decaps are left out of both, taps and macros out of the count.
+set cells 0
+set slvt  0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {!$cells} {
+  stop "no standard cells in $database"
+}
+set share [expr {double($slvt) / $cells}]
+check {$share <= $slvt_limit} [format "SLVT share %.1f%% (%d of %d cells) within 25%%" \
+  [expr {100 * $share}] $slvt $cells]
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "note  utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Buffers and inverters, and the clock pins of registers and macros, that
+# a clock port reaches
+proc clock_tree_size {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return {}
   }
-  set pins {}
-  set stages 0
+  set buffers 0
+  set sinks 0
   set pending [list [$bterm getNet]]
   set seen [dict create]
   while {[llength $pending]} {
@@ -62,180 +221,32 @@ proc clock_tree_pins {port_name} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        incr sinks
         continue
       }
       if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-        incr stages
+        incr buffers
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins "[$inst getName]/[[$output getMTerm] getName]"
           lappend pending [$output getNet]
         }
       }
     }
   }
-  return [list $stages $pins]
+  return [list $buffers $sinks]
 }
 
-# ----------------------------------------------------------------------------
-# One scene: insertion delay, skew and clock slew
-# ----------------------------------------------------------------------------
-# The run below starts this script again for each mode and corner, with
-# PHYSICAL_MODE and PHYSICAL_CORNER set, and reads back the scene lines.
-if {[info exists ::env(PHYSICAL_MODE)] && [info exists ::env(PHYSICAL_CORNER)]} {
-  set mode   $::env(PHYSICAL_MODE)
-  set corner $::env(PHYSICAL_CORNER)
-  set sdc    flow/constraints/$mode.sdc
-  if {![file readable $sdc]} {
-    stop "constraints $sdc are missing"
-  }
-
-  source $platform_dir/liberty_suppressions.tcl
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach vt {LVT RVT SLVT} {
-      set files [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-      if {![llength $files]} {
-        stop "no $corner Liberty file for $group $vt"
-      }
-      read_liberty [lindex $files 0]
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
-  read_db $database
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  source $platform_dir/setRC.tcl
-
-  # Extracted parasitics once the nets are routed, estimates before
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$routed} {
-    file mkdir build/checks/physical
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef build/checks/physical/$mode.$corner.spef
-    read_spef build/checks/physical/$mode.$corner.spef
-    puts "scene parasitics extracted"
-  } else {
-    estimate_parasitics -placement
-    puts "scene parasitics estimated from placement"
-  }
-
-  # Latency and skew per clock
-  sta::redirect_string_begin
-  report_clock_latency -digits 2
-  set latency_report [sta::redirect_string_end]
-  sta::redirect_string_begin
-  report_clock_skew -setup -digits 2
-  set skew_report [sta::redirect_string_end]
-
-  foreach clock $clocks {
-    set section [lindex [regexp -inline "Clock $clock\\n(.*?)\\n\\n" $latency_report] 1]
-    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $section -> earliest latest]} {
-      stop "no latency of $clock in $mode $corner"
-    }
-    set section [lindex [regexp -inline "Clock $clock\\n(.*?)\\n\\n" $skew_report] 1]
-    if {![regexp {(-?[0-9.]+) source latency.*?\n\s*(-?[0-9.]+) target latency.*?\n\s*(-?[0-9.]+) CRPR} \
-          $section -> source target crpr]} {
-      stop "no skew of $clock in $mode $corner"
-    }
-    set skew [expr {$source + $target - $crpr}]
-    puts [format "scene latency %s %.1f %.1f skew %.1f" $clock $earliest $latest $skew]
-  }
-
-  # Slew at every pin of the tree
-  foreach clock $clocks {
-    lassign [clock_tree_pins $clock] stages pins
-    set worst 0.0
-    set worst_pin none
-    foreach name $pins {
-      set pin [get_pins $name]
-      if {$pin eq ""} {
-        stop "clock pin $name not found in timing"
-      }
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} {
-        stop "no slew at $name in $mode $corner"
-      }
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin $name
-      }
-    }
-    puts [format "scene slew %s %d %.1f %s" $clock [llength $pins] $worst $worst_pin]
-  }
-  exit 0
-}
-
-# ----------------------------------------------------------------------------
-# Database
-# ----------------------------------------------------------------------------
-if {[catch {read_db $database} message]} {
-  stop "$database does not read: $message"
-}
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------------------
-# SLVT share
-# ----------------------------------------------------------------------------
-# Taps, fillers and macros are left out of the count.
-set cells 0
-set slvt  0
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-if {!$cells} {
-  stop "no standard cells in $database"
-}
-set share [expr {double($slvt) / $cells}]
-check {$share <= $slvt_limit} [format "SLVT share %.1f%% (%d of %d cells) within 25%%" \
-  [expr {100 * $share}] $slvt $cells]
-
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "note  utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
-
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
 set tree 1
 foreach clock $clocks {
-  set found [clock_tree_pins $clock]
+  set found [clock_tree_size $clock]
   if {![llength $found]} {
     stop "clock port $clock missing or unconnected"
   }
-  lassign $found stages pins
-  puts "note  $clock tree: [llength $pins] pins, $stages buffers and inverters"
-  if {$clock eq "core_clk" && !$stages} {
+  lassign $found buffers sinks
+  puts "note  $clock tree: $buffers buffers and inverters, $sinks register and macro clock pins"
+  if {$clock eq "core_clk" && !$buffers} {
     set tree 0
   }
 }
@@ -244,65 +255,49 @@ if {!$tree} {
   if {$required} {
     stop "$database has no clock tree"
   }
-  puts "note  no clock tree in $database, so insertion delay, skew and clock slew are not measured"
+  puts "note  no clock tree in $database, so insertion delay and skew are not measured"
   puts [expr {$failures ? "physical check: FAIL ($failures)" : "physical check: PASS"}]
   exit [expr {$failures ? 1 : 0}]
 }
 
-# Clock slew limits that each mode's constraints set
-proc clock_slew_limit {sdc} {
-  set limit ""
-  set handle [open $sdc]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*set_max_transition\s} $line] || ![regexp -- {-clock_path} $line]} {
-      continue
-    }
-    if {![regexp {\s([0-9]+(\.[0-9]+)?)\s} "$line " -> value]} {
-      close $handle
-      stop "clock slew limit in $sdc not understood: $line"
-    }
-    if {$limit eq "" || $value < $limit} {
-      set limit $value
-    }
-  }
-  close $handle
-  return $limit
-}
-
-# Each mode and corner in a run of its own, because the timer here holds
-# one set of constraints and one library per cell
+# Each mode in a run of its own, because the timer here holds one set of
+# constraints. The clock slew is left to the sign-off command while no
+# mode limits it, so a limit that appears must stop this check.
 foreach mode $modes {
   set sdc flow/constraints/$mode.sdc
   if {![file readable $sdc]} {
     stop "constraints $sdc are missing"
   }
-  set limit [clock_slew_limit $sdc]
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $text]} {
+    stop "$sdc limits the clock slew, which this check does not measure"
+  }
+
+  set ::env(PHYSICAL_MODE) $mode
+  if {[catch {exec openroad -no_init -exit [info script] 2>@1} output]} {
+    puts [join [lrange [split $output \n] end-10 end] \n]
+    stop "timing of $mode did not finish"
+  }
+  set lines [lsearch -all -inline -regexp [split $output \n] {^(scene|FAIL)}]
+  foreach note [lsearch -all -inline -regexp $lines {^scene-note }] {
+    puts "note  $mode [string range $note 11 end]"
+  }
   foreach corner $corners {
-    set ::env(PHYSICAL_MODE)   $mode
-    set ::env(PHYSICAL_CORNER) $corner
-    if {[catch {exec openroad -no_init -exit [info script] 2>@1} output]} {
-      puts [join [lrange [split $output \n] end-10 end] \n]
-      stop "timing of $mode at $corner did not finish"
-    }
-    set lines [lsearch -all -inline -regexp [split $output \n] {^(scene|FAIL)}]
     foreach clock $clocks {
-      set latency [lsearch -inline -regexp $lines "^scene latency $clock "]
-      set slew    [lsearch -inline -regexp $lines "^scene slew $clock "]
-      if {$latency eq "" || $slew eq ""} {
+      set figures [lsearch -inline -regexp $lines "^scene $corner $clock "]
+      if {$figures eq ""} {
         puts [join $lines \n]
         stop "figures of $clock in $mode at $corner not found"
       }
-      lassign $latency - - - earliest latest - skew
-      lassign $slew - - - pins worst worst_pin
-      puts [format "note  %-5s %s %-8s insertion %7.1f to %7.1f ps, skew %6.1f ps" \
-        $mode $corner $clock $earliest $latest $skew]
-      if {$limit eq ""} {
-        puts [format "note  %-5s %s %-8s clock slew up to %6.1f ps over %d pins, no limit in %s" \
-          $mode $corner $clock $worst $pins $sdc]
-      } else {
-        check {$worst <= $limit} [format "%-5s %s %-8s clock slew up to %6.1f ps over %d pins within %s ps (%s)" \
-          $mode $corner $clock $worst $pins $limit $worst_pin]
-      }
+      lassign $figures - - - earliest latest path_skew sinks
+      set skew [expr {$latest - $earliest}]
+      set scene [format "%-5s %s %-8s" $mode $corner $clock]
+      check {$latest <= $insertion_limit} [format "%s insertion %6.1f to %6.1f ps within %d ps" \
+        $scene $earliest $latest $insertion_limit]
+      check {$skew <= $skew_limit} [format "%s skew %6.1f ps within %d ps over %d pins (worst path %.1f ps)" \
+        $scene $skew $skew_limit $sinks $path_skew]
     }
   }
 }

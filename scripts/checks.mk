@@ -22,7 +22,7 @@ check-reset:
 	RESET_SIM_OUT=$(CHECKS_BUILD)/reset scripts/reset_sim.sh
 
 check-physical:
-	PHYSICAL_DB=$(CHECKS_DB) PHYSICAL_TREE=$(CHECKS_TREE) \
+	PHYSICAL_DB=$(CHECKS_DB) PHYSICAL_TREE=$(CHECKS_TREE) PHYSICAL_OUT=$(CHECKS_BUILD)/physical \
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl
 
 # ----------------------------------------------------------------------------
@@ -47,16 +47,28 @@ define expect_failure
 	fi
 endef
 
-# Databases edited by the cases
-$(BAD)/%.odb: tests/cases/%.tcl $(CHECKS_DB)
+# Databases edited by the cases. They are made again on every run from
+# CHECKS_DB as it stands, since a check must never start a flow stage.
+$(BAD)/%.odb: tests/cases/%.tcl FORCE
 	@mkdir -p $(BAD)
 	CASE_DB=$(CHECKS_DB) CASE_OUT=$@ $(CHECKS_OPENROAD) $< > $(BAD)/$*.edit.log 2>&1 \
 	  || { tail -5 $(BAD)/$*.edit.log; exit 1; }
 
-check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb
+# The skew case needs a clock tree, so it runs where the tree is required.
+SKEW_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/mgmt_clock_skewed.odb)
+
+check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(SKEW_CASE)
 	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
 	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
 	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
 	  SCAN_SIM_OUT=$(BAD)/scan scripts/scan_shift_sim.sh $(BAD)/scan_enable_open.odb)
 	$(call expect_failure,slvt_everywhere,^FAIL  SLVT share, \
-	  PHYSICAL_DB=$(BAD)/slvt_everywhere.odb $(CHECKS_OPENROAD) scripts/check_physical.tcl)
+	  PHYSICAL_DB=$(BAD)/slvt_everywhere.odb PHYSICAL_OUT=$(BAD)/physical \
+	  $(CHECKS_OPENROAD) scripts/check_physical.tcl)
+	$(call expect_failure,floorplan_settings_unparsed,^FAIL  .* does not parse, \
+	  CHECK_SETTINGS=tests/cases/floorplan_settings_unparsed.tcl CHECK_DB=$(CHECKS_DB) \
+	  CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(CHECKS_OPENROAD) scripts/check_floorplan.tcl)
+	$(if $(SKEW_CASE),$(call expect_failure,mgmt_clock_skewed,^FAIL  func  SS mgmt_clk skew, \
+	  PHYSICAL_DB=$(SKEW_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical \
+	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
+	  @echo "note  mgmt_clock_skewed left out: CHECKS_TREE is not required")

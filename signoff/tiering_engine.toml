@@ -5,15 +5,16 @@ include = "signoff/tiering_engine.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database can be pointed at an earlier stage (-D layout=...) to run
-# the logic checks before routing.
+# The database and its stream can be pointed elsewhere (-D layout=...,
+# -D stream=...) to run the logic checks before routing or on a trial.
 [vars]
 layout = "build/flow/6_final.odb"
+stream = "build/flow/6_final.gds"
 
 [files]
 synth = "build/flow/results/asap7/tiering_engine/base/1_2_yosys.v"
 odb   = "$layout"
-gds   = "build/flow/6_final.gds"
+gds   = "$stream"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -76,6 +77,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains by placement, after synthesis"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["host_req_header[40]", "host_req_header[41]"]
+reason = "the tier and poison bits of a host header are ignored on input and set on output by the translation, as the interface specifies"
 
 # ----------------------------------------------------------------------------
 # Clock crossings and asynchronous inputs
