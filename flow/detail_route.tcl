@@ -7,9 +7,9 @@ read_db [stage_db 5_1_global_route]
 set reports $build_dir/reports
 file mkdir $reports
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $reports/detail_route_drc.rpt \
   -save_guide_updates \
   -verbose 1

@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-# The design to GDS and its views. Nothing after it can run without them.
-step layout make gds final-report views
+# The design to GDS. Nothing after it can run without it.
+step layout make gds final-report
 if [ "$failed" -ne 0 ]; then
   echo "$passed passed, $failed failed"
   exit 1
@@ -43,6 +43,9 @@ step floorplan_targets env CHECK_DB=build/flow/6_final.odb \
   openroad -no_init -exit scripts/check_floorplan.tcl
 step physical_targets make check-physical $final
 step bad_inputs make check-bad-inputs $final
+
+# Hand-off views
+step views make views
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
