@@ -9,9 +9,13 @@ file mkdir $reports
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
+# The first full route of this netlist came down to 10 markers by the
+# sixth iteration and kept them through the next ten, at 80 s each, so the
+# router stops at iteration 24 and leaves what remains to an ECO.
 detailed_route \
   -output_drc $reports/detail_route_drc.rpt \
   -save_guide_updates \
+  -droute_end_iter 24 \
   -verbose 1
 
 save_stage 5_2_detail_route
