@@ -11,6 +11,7 @@ all: place
 
 include flow/Makefile.flow
 include flow/Makefile.route
+include flow/Makefile.views
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# views_constraints.tcl  One mode's constraints as read on the layout
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/corners.tcl
+set views_dir $::env(VIEWS_DIR)
+
+# Slow corner
+source $platform_dir/liberty_suppressions.tcl
+foreach file [single_libraries SS] {
+  read_liberty $file
+}
+read_db $::env(VIEWS_DB)
+read_spef $views_dir/tiering_engine_slow.spef
+
+# The port budgets take their reference register from the propagated tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+write_sdc -no_timestamp $::env(VIEWS_OUTPUT)
