@@ -136,8 +136,7 @@ North        ``mgmt_``, ``scan_``, clocks and resets            107
 ============ ================================================== ==========
 
 The ``copy_`` pins take about 112 um of the east edge on M4 and M6. The
-outline is a rectangle of width to height 2:3, about 212 by 317 um before it
-is fixed at RTL freeze, and the hand-off LEF gives the final figure. Signals
+outline is a rectangle of 222.480 by 333.720 um (2:3), fixed at RTL freeze. Signals
 use M1 to M7 only. A 30 x 30 um keep-out, centered 40% across and halfway up,
 is left free of cells, macros and M1 to M5 routing for the die's thermal
 sensor. Block signals cross it on M6 and M7.
@@ -173,3 +172,31 @@ every clock gate is enabled and every SRAM is disabled, so the macros are not
 tested through the chains. The first flop of each synchronizer is not on a
 chain. The core chains are balanced by length, and the chain lengths are
 given with the hand-off netlist.
+
+8 Hand-Off Views
+================
+
+``make views`` writes the views of the final database into ``build/views``,
+as listed in the following table. ``make gds`` streams the GDS. The SRAMs
+are the kit's abstracts, so the GDS holds no layout inside them, and every
+figure that rests on their single typical view is an estimate.
+
+============================== ==============================================
+File                           Contents
+============================== ==============================================
+``tiering_engine.lef``         Abstract with every pin; M1 to M7 obstructed,
+                               M8 and M9 left to the supply straps (pins)
+``tiering_engine.v``           Netlist without fill and taps
+``tiering_engine_pg.v``        Netlist with supply connections, every cell
+``tiering_engine.sdc``         Functional constraints as read on the layout
+``tiering_engine_shift.sdc``   Scan shift constraints as read on the layout
+``tiering_engine_slow.spef``   Extracted parasitics for the SS corner
+``tiering_engine_fast.spef``   Extracted parasitics for the FF corner
+``tiering_engine_slow.lib``    Timing model at SS, written alone
+``tiering_engine_fast.lib``    Timing model at FF, written alone
+============================== ==============================================
+
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without port driving cells, because the
+model would otherwise count the clock port's driver into every arc.
+
