@@ -23,8 +23,11 @@ Check                  Design (run)                        Bad input            
                                                            scrub cancel
 =====================  ==================================  ===================================  =========================================
 
-``make check-bad-inputs`` repeats the reset, scan and physical bad-input runs. Its scan run
-was last made before a change to the wording of the scan verdict, and the
-clock part of ``check-physical`` (skew, insertion delay and clock slew) has
-only run on a trial clock tree outside the flow, since the flow has no tree
-yet.
+``make check-bad-inputs`` repeats the bad-input runs, and with a clock tree
+(``CHECKS_TREE=required``) adds a management register behind twelve extra
+buffers, which the physical check fails on its skew bar (250.1 ps against
+100 ps). On the final database of run 9 the scan shift simulation and the
+physical check passed. The floorplan check stopped there at first, because
+it read the routed wires by a method that this OpenROAD does not have; it
+now walks each wire's paths, and its run on that database is given in the
+record First Pass to GDS.

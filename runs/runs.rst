@@ -7,12 +7,13 @@ Runs
 ====
 
 Every run of the flow that decided something is listed in the following
-table. Timing is at the SS corner in the functional mode with ideal clocks,
-placement parasitics, 5% derates and 30 ps setup uncertainty. Hold, overflow
-and DRC need a clock tree and routing, which no run has reached yet. Area is
-the standard-cell area without the 27,896 um2 of macros, as synthesized for
-runs 1 and 2 and as placed (buffers, taps and end caps included) for the
-others.
+table. Up to run 5 timing is at the SS corner in the functional mode with
+ideal clocks and placement parasitics. From run 6 on, setup is at SS and
+hold at FF with propagated clocks, on the parasitics of the stage reached
+(extracted for runs 9 and 10). All runs use 5% derates and 30 ps setup
+uncertainty. Area is the standard-cell area without the 27,896 um2 of
+macros, as synthesized for runs 1 and 2 and as placed (buffers, taps and
+end caps included) for the others.
 
 ===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
 Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
@@ -22,8 +23,19 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow
 3    643d9f8  696740d         detailed place  -66.3     -19,362   n/a   n/a       n/a  10,520      Trial Placement
 4    b95c140  696740d         detailed place  -90.8     -2,915    n/a   n/a       n/a  10,813      Trial Placement
 5    b95c140  95dde02 repair  detailed place  0 (+7.7)  0         n/a   n/a       n/a  10,814      Trial Placement
+6    b95c140  working tree    clock tree      -24.8     n/a       +1.3  n/a       n/a  n/a         First Pass to GDS
+7    b95c140  working tree    global route    -22.1     -224      -13.7 0         n/a  n/a         First Pass to GDS
+8    d15d5bf  working tree    detailed route  -0.3      -0.3      +1.9  0         10   11,693      First Pass to GDS
+9    d15d5bf  a16cee4         GDS, sign-off   -3.6      -3.6      -14.3 0         10   11,752      First Pass to GDS
+10   d15d5bf  trial           routed repair   +0.6      0         -11.9 0         10   n/a         First Pass to GDS
 ===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
-placement (commit noted in the Flow column). Run 5 is the one that the
-README figures come from.
+placement (commit noted in the Flow column). Runs 6 and 7 ran the clock tree
+and routing stages of the working tree on the placement of run 5; run 6's
+worst setup figure leaves out the ``scan_en`` paths, and its TNS is not given, since the flow's bound
+then took those paths wrongly. Run 8 was stopped in detailed routing at iteration 19, so
+its timing is at global route and its marker count is the router's. Run 9
+is ``make signoff`` on a clean checkout and repeats run 8 exactly up to
+detailed routing; the README figures come from it. The area of run 8 is after the clock tree. Run 10 repaired a copy of
+run 9's routed database and was not taken into the flow.

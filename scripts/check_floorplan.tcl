@@ -197,6 +197,9 @@ proc low_shape {box} {
   return [expr {$level > 0 && $level <= $top_low}]
 }
 set wires 0
+set paths [odb::new_dbWirePathItr]
+set path  [odb::new_dbWirePath]
+set piece [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -207,10 +210,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlap [$shape getBox] $kx1 $ky1 $kx2 $ky2] > 0} {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] <= $top_low} {
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        set layer [$piece cget -layer]
+        if {[overlap [$shape getBox] $kx1 $ky1 $kx2 $ky2] > 0
+            && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] <= $top_low} {
           incr wires
         }
       }
