@@ -91,7 +91,7 @@ Open items and known weaknesses:
   from the ports; it is covered by the lookup unit test, not by the
   top-level testbench.
 - CI takes about 50 minutes (7 steps, last rehearsal on a clean clone of
-  commit 12d7a64), over the 20-minute aim; global placement is most of it.
+  commit a16cee4), over the 20-minute aim; global placement is most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 
 ## Using the repository
