@@ -166,8 +166,10 @@ scan shift simulation passed through all 11,778 flops on 9 chains, and the
 physical check passed (SLVT share, utilization, insertion delay and skew of
 both clocks at SS and FF in both modes). The floorplan check stopped on the
 first routed database it was given, because it read the wires by a method
-that this OpenROAD does not have; the script now walks each wire's paths,
-and on the same database it was run again by hand.
+that this OpenROAD does not have. The script now walks each wire's paths,
+and on the same database, run by hand, it passed all 49 items: no M1 to M5
+wire in the keep-out, no signal wire above M7, and the copy region, the
+densest, at 58.2% of its free area against the bar of 60%.
 
 5 Routed Repair Trial (Run 10)
 ==============================

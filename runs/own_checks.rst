@@ -29,5 +29,5 @@ buffers, which the physical check fails on its skew bar (250.1 ps against
 100 ps). On the final database of run 9 the scan shift simulation and the
 physical check passed. The floorplan check stopped there at first, because
 it read the routed wires by a method that this OpenROAD does not have; it
-now walks each wire's paths, and its run on that database is given in the
-record First Pass to GDS.
+now walks each wire's paths and passed on that database, run by hand (49
+items, the record First Pass to GDS).

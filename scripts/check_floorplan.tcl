@@ -293,10 +293,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
-        incr high_wires
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        if {[[$piece cget -layer] getRoutingLevel] > $max_level} {
+          incr high_wires
+        }
       }
     }
   }
