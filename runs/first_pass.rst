@@ -161,10 +161,16 @@ SLVT share                  7.1%               6.8%
 Power and IR drop rest on the SRAMs' stated power and typical-only timing
 views, so they are estimates.
 
-The project's own checks ran on the final database after ``signoff``. The
-scan shift simulation passed through all 11,778 flops on 9 chains, and the
-physical check passed (SLVT share, utilization, insertion delay and skew of
-both clocks at SS and FF in both modes). The floorplan check stopped on the
+``make signoff`` ended with 5 of its 8 steps passed: the flow to GDS, the
+scan shift simulation, the reset simulation, the physical check and the
+hand-off views. It failed the ``signoff`` verdict above, the floorplan
+check and the bad-input runs. The scan shift simulation passed through all
+11,778 flops on 9 chains, and the physical check passed (SLVT share,
+utilization, insertion delay and skew of both clocks at SS and FF in both
+modes). The bad-input runs stopped at their first case, whose edit follows
+chain 3 through buffers and met a hold delay cell ("chain 3 ends before its
+middle"); the edit now follows delay cells too, and run again by hand on
+the same database the scan case failed the shift simulation as it must. The floorplan check stopped on the
 first routed database it was given, because it read the wires by a method
 that this OpenROAD does not have. The script now walks each wire's paths,
 and on the same database, run by hand, it passed all 49 items: no M1 to M5

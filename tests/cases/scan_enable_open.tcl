@@ -9,7 +9,7 @@
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 
-# Scan input of the next flop, through buffers
+# Scan input of the next flop, through buffers and hold delay cells
 proc next_flop {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -23,7 +23,7 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

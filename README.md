@@ -53,7 +53,11 @@ FAIL. Eighteen checks failed only because `signoff/pending` still held the
 rows written at placement ("nothing fails under the pending row"); every
 other item of them passed, DRC and LVS included. Two checks fail on their
 merits, `slack` and `routing`, and `signoff/pending` now lists only those
-and the copy region's density. The design is not signed off. The
+and the copy region's density. Of the own steps after it, the scan shift
+and reset simulations, the physical check and the hand-off views passed;
+the floorplan check and the bad-input runs stopped on script faults that
+the routed database exposed, both since fixed and run again by hand on that
+database. The design is not signed off. The
 record `runs/First Pass to GDS` gives the tool's lines and the figures.
 
 Open items and known weaknesses:
