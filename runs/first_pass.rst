@@ -170,7 +170,8 @@ utilization, insertion delay and skew of both clocks at SS and FF in both
 modes). The bad-input runs stopped at their first case, whose edit follows
 chain 3 through buffers and met a hold delay cell ("chain 3 ends before its
 middle"); the edit now follows delay cells too, and run again by hand on
-the same database the scan case failed the shift simulation as it must. The floorplan check stopped on the
+the same database all five bad inputs failed as they must (reset, scan,
+SLVT share, unparsed settings and the skewed management register). The floorplan check stopped on the
 first routed database it was given, because it read the wires by a method
 that this OpenROAD does not have. The script now walks each wire's paths,
 and on the same database, run by hand, it passed all 49 items: no M1 to M5
