@@ -124,6 +124,7 @@ place [lindex $staging 1] $staging_left $staging_upper MY
 # Six columns across the full width, as three facing pairs whose channels
 # hold the update loops. The middle pair holds two banks a column, which
 # leaves room above the keep-out for the sample fan-out and the collector.
+# Banks stacked in a column stand bank_stack_gap apart.
 set banks [macros_of fakeram_256x64]
 if {[llength $banks] != 16} {
   error "expected 16 fakeram_256x64 instances, found [llength $banks]"
@@ -131,7 +132,7 @@ if {[llength $banks] != 16} {
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set band_bottom [expr {$keepout_top + $bank_band_gap}]
-set band_top    [expr {$band_bottom + 3 * $bank_height}]
+set band_top    [expr {$band_bottom + 3 * $bank_height + 2 * $bank_stack_gap}]
 if {$band_top > $core_top} {
   error "counter banks end at $band_top um, above the core at $core_top um"
 }
@@ -149,7 +150,7 @@ for {set column 0} {$column < 6} {incr column} {
   }
   set count [lindex $column_banks $column]
   for {set row 0} {$row < $count} {incr row} {
-    set y [expr {$band_top - ($row + 1) * $bank_height}]
+    set y [expr {$band_top - ($row + 1) * $bank_height - $row * $bank_stack_gap}]
     place [lindex $banks $next] $x $y [lindex $column_orientations $column]
     incr next
   }

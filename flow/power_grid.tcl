@@ -47,6 +47,16 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# The followpin rails take the extent of the rows as they stand when the grid
+# is drawn. Rows closer than the halo to a macro are therefore cut here, ahead
+# of the grid, and not only when the taps go in: drawn over whole rows, the M1
+# and M2 rails ran through every SRAM (run 9: 44 shorts of M2 rails to the
+# counter banks' obstructions in sign-off's routing check).
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
 pdngen
 
 save_stage 2_5_power_grid

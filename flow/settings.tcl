@@ -65,6 +65,11 @@ set way_channel          16.34
 set staging_gap          6.0
 set bank_band_gap        3.4
 set macro_spacing        1.08
+# Between counter banks stacked in one column: a whole number of rows and of
+# M4 tracks (2.16 um = 8 rows = 45 tracks), so that each bank's first pin,
+# 48 nm above its bottom edge, keeps M4 spacing to the bank below (run 9: 10
+# Metal Spacing markers with the banks abutted).
+set bank_stack_gap       2.16
 
 # ----------------------------------------------------------------------------
 # Pins
