@@ -550,9 +550,10 @@ Request output   east edge, y 4 to 60           Output queue and register, copy 
                                                 promotion control, beside the ``fab_req_`` pins
 Copy             east edge, y 60 to 172         Two staging SRAMs stacked, pins facing east, with the
                                                 channel registers between them and the ``copy_`` pins
-Counting         north half, y 177 to 305       16 banks in six columns of two or three banks, as three
+Counting         north half, y 185 to 316       16 banks in six columns of two or three banks, as three
                                                 facing pairs, each pair sharing a logic channel of about
-                                                36 um with its banks' update loops
+                                                36 um with its banks' update loops; banks stacked in a
+                                                column stand 2.16 um apart
 Management       north edge                     Register file and bridge, beside the ``mgmt_``, scan,
                                                 clock and reset pins
 ================ ============================== ==========================================================
@@ -564,6 +565,12 @@ return to the sorter in the same column, so the counting fan is centered on
 the sensor. Its wires pass on both sides of the keep-out and over it on M6
 and M7. The bank channels are kept below 60% cell density to leave room for
 the late change.
+
+Banks stacked in one column stand 2.16 um apart, a whole number of rows and
+of M4 tracks: each bank's first read-data pin lies 48 nm above its bottom
+edge, and abutted banks broke M4 spacing there (run 9). The rows within 2 um
+of any macro are cut before the power grid is drawn, so that the M1 and M2
+rails, which follow the rows, stop short of every SRAM.
 
 12.4 Pins
 ---------

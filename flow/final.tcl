@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/corners.tcl
-open_stage_corners [stage_db 5_2_detail_route]
+open_stage_corners [stage_db 5_3_route_repair]
 
 # Fill only: decap cells carry metal that could break spacing to the wires
 # already routed beside them. Each Vt has its own fillers, so that a gap

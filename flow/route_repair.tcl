@@ -1,0 +1,250 @@
+# ----------------------------------------------------------------------------
+# route_repair.tcl  Timing repair on the detailed-routed database (ECO)
+# ----------------------------------------------------------------------------
+# The last setup and hold misses are mended on the routed database with the
+# extracted parasitics: setup by Vt swaps and sizing in place, hold by a
+# delay cell in front of each endpoint that misses. Only the new and resized
+# cells move, and only the nets of the cells that changed are routed again.
+#
+# Hold is judged at three corners here, SS, FF and TT, since the targets ask
+# for hold at SS and FF and sign-off reports TT as well; the stages before
+# load SS and FF only.
+source flow/settings.tcl
+source flow/corners.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+set spef $build_dir/5_2_detail_route.spef
+if {![file exists $spef]} {
+  error "route repair: no extracted parasitics at $spef"
+}
+
+# ----------------------------------------------------------------------------
+# Three corners
+# ----------------------------------------------------------------------------
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast typical
+foreach corner {slow fast typical} lib_corner {SS FF TT} {
+  foreach file [single_libraries $lib_corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db [stage_db 5_2_detail_route]
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
+
+report_corners $reports/route_repair_before.txt
+puts "before repair:"
+puts [exec head -3 $reports/route_repair_before.txt]
+
+# Places and masters before, so that every cell that is added, resized or
+# moved can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Target slack in ps at every corner. The margin covers the difference
+# between this extraction and sign-off's.
+set hold_target 8.0
+# A delay cell goes in only where the setup slack at SS keeps this much
+# after it, in ps.
+set setup_keep  20.0
+# Delay cells by the hold slack that they make up at least (their RVT delay
+# at FF, 13 to 35 ps, from the kit's Liberty at 5 to 10 ps of slew and one
+# or two input loads), with their delay at SS taken from setup (24 to 75 ps,
+# rounded up)
+set delay_cells {
+  12  HB1xp67_ASAP7_75t_R  30
+  19  HB2xp67_ASAP7_75t_R  45
+  27  HB3xp67_ASAP7_75t_R  60
+  999 HB4xp67_ASAP7_75t_R  80
+}
+
+proc hold_misses {target} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    set pin [get_property $path_end endpoint]
+    lappend misses [list [get_full_name $pin] [get_property $path_end slack]]
+  }
+  return $misses
+}
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "route repair: no database pin for [get_full_name $pin]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set added 0
+set skipped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set misses [hold_misses $hold_target]
+  puts "hold round $round: [llength $misses] endpoints under $hold_target ps"
+  if {[llength $misses] == 0} {
+    break
+  }
+  foreach miss $misses {
+    lassign $miss pin_name slack
+    if {$pin_name in $skipped} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      # An output port: the budget is the SDC's, and no cell goes there
+      lappend skipped $pin_name
+      puts "hold: $pin_name is not a cell pin, left"
+      continue
+    }
+    set need [expr {$hold_target - $slack}]
+    foreach {limit cell setup_cost} $delay_cells {
+      if {$need <= $limit} {
+        break
+      }
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack ne "INF" && $setup_slack < $setup_cost + $setup_keep} {
+      lappend skipped $pin_name
+      puts "hold: $pin_name left at [format %.1f $slack] ps, setup slack [format %.1f $setup_slack] ps"
+      continue
+    }
+    set location [pin_location $pin]
+    incr added
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name route_hold_$added -net_name route_hold_net_$added
+  }
+}
+puts "hold: $added delay cells added, [llength $skipped] endpoints left"
+
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells
+# ----------------------------------------------------------------------------
+# Every cell that was there keeps its place. The new cells keep one site
+# clear on each side, so that no cell beside them loses the access points of
+# its pins: a trial without the padding stopped in detailed routing on a
+# scan-enable pin of an untouched flop (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $name
+  } elseif {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route repair: [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+
+# The router can still stop on a pin that has lost its access points
+# (DRT-1231). The wires of every net of that pin's cell are then removed as
+# well and the route is run again, at most three times. The log named here
+# is the one that the Makefile writes.
+set route_log $build_dir/logs/5_3_route_repair.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $reports/route_repair_drc.rpt \
+      -droute_end_iter 24 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt >= 3 || ![file exists $route_log]} {
+    error "route repair: detailed routing failed on attempt $attempt: $message"
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
+  if {[llength $pins] == 0} {
+    error "route repair: detailed routing failed on attempt $attempt: $message"
+  }
+  set pin_name [lindex $pins end]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "route repair: no cell for the pin $pin_name named in DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route repair: attempt $attempt stopped at $pin_name; its cell's nets are routed again"
+}
+global_connect
+
+save_stage 5_3_route_repair
+
+set markers 0
+if {[file exists $reports/route_repair_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/route_repair_drc.rpt]]
+}
+puts "route repair markers: $markers"
