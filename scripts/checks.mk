@@ -57,7 +57,7 @@ $(BAD)/%.odb: tests/cases/%.tcl FORCE
 # The skew case needs a clock tree, so it runs where the tree is required.
 SKEW_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/mgmt_clock_skewed.odb)
 
-check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(SKEW_CASE)
+check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/keepout_wire.odb $(SKEW_CASE)
 	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
 	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
 	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
@@ -67,6 +67,9 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(SKEW_
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl)
 	$(call expect_failure,floorplan_settings_unparsed,^FAIL  .* does not parse, \
 	  CHECK_SETTINGS=tests/cases/floorplan_settings_unparsed.tcl CHECK_DB=$(CHECKS_DB) \
+	  CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(CHECKS_OPENROAD) scripts/check_floorplan.tcl)
+	$(call expect_failure,keepout_wire,^FAIL  no M1 to M5 wire or via in the keep-out \(1 found\), \
+	  CHECK_DB=$(BAD)/keepout_wire.odb \
 	  CHECK_FLOORPLAN_DB=$(FLOW_BUILD)/2_1_floorplan.odb $(CHECKS_OPENROAD) scripts/check_floorplan.tcl)
 	$(if $(SKEW_CASE),$(call expect_failure,mgmt_clock_skewed,^FAIL  func  SS mgmt_clk skew, \
 	  PHYSICAL_DB=$(SKEW_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical \
