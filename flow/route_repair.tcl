@@ -109,8 +109,21 @@ proc pin_location {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# The cell that drives a pin, as its database instance
+proc pin_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "route repair: no driver on the net of [get_full_name $pin]"
+}
+
 set added 0
 set skipped {}
+# Endpoint pin name -> the delay cells put in front of it, first to last
+set chains [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set misses [hold_misses $hold_target]
   puts "hold round $round: [llength $misses] endpoints under $hold_target ps"
@@ -145,6 +158,7 @@ for {set round 1} {$round <= 4} {incr round} {
     incr added
     insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name route_hold_$added -net_name route_hold_net_$added
+    dict lappend chains $pin_name [pin_driver $pin]
   }
 }
 puts "hold: $added delay cells added, [llength $skipped] endpoints left"
@@ -175,6 +189,102 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# ----------------------------------------------------------------------------
+# Setup after the delay cells
+# ----------------------------------------------------------------------------
+# The new nets have no parasitics yet. Each gets a wire load from the
+# distance between its delay cell, now legalized, and the pin it drives:
+# 1.5 fF an um and 1 fF for the pin's access, taken from run 11's first
+# repair, where an HB4 cell 3.3 um from a staging SRAM write-data pin saw
+# 5.8 fF and took 160 ps at SS. Where an endpoint then keeps less than
+# setup_keep of setup slack at SS, its delay cells are made smaller one
+# step at a time, and the last one is taken out when even HB1 is too slow.
+proc driven_distance {inst} {
+  set box [$inst getBBox]
+  set distance 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {$found} {
+        set distance [expr {max($distance, (abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0)}]
+      }
+    }
+  }
+  return $distance
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "route repair: [$inst getName] drives no net"
+}
+dict for {pin_name cells} $chains {
+  foreach inst $cells {
+    set load [expr {1.0 + 1.5 * [driven_distance $inst]}]
+    set_load $load [get_nets [[output_net $inst] getName]]
+  }
+}
+
+set smaller {
+  HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+}
+set downsized 0
+set removed 0
+dict for {pin_name cells} $chains {
+  set pin [get_pins $pin_name]
+  while {[llength $cells] > 0} {
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "INF" || $setup_slack >= $setup_keep} {
+      break
+    }
+    # The largest cell of the chain goes down one size
+    set largest ""
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $smaller $master]
+          && ($largest eq "" || [lsearch {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} $master]
+              > [lsearch {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} [[$largest getMaster] getName]])} {
+        set largest $inst
+      }
+    }
+    if {$largest ne ""} {
+      replace_cell [get_cells [$largest getName]] [dict get $smaller [[$largest getMaster] getName]]
+      incr downsized
+      continue
+    }
+    # Every cell is HB1: the last one is taken out
+    set last [lindex $cells end]
+    set name [$last getName]
+    if {[llength [get_cells $name]] != 1} {
+      error "route repair: delay cell $name not found for removal"
+    }
+    remove_buffers [get_cells $name]
+    set cells [lrange $cells 0 end-1]
+    incr removed
+  }
+  if {[llength $cells] > 0} {
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack ne "INF" && $hold_slack < 0} {
+      puts "hold: $pin_name at [format %.1f $hold_slack] ps after setup kept [format %.1f [get_property $pin slack_max]] ps"
+    }
+  } else {
+    puts "hold: $pin_name left without a delay cell, hold [format %.1f [get_property $pin slack_min]] ps"
+  }
+}
+puts "setup after hold: $downsized delay cells made smaller, $removed taken out"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -192,6 +302,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A net that has lost its wire, or never had one, is routed as well
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set touched [$net getName] $net
   }
 }
 foreach net [dict values $touched] {
