@@ -120,6 +120,55 @@ proc pin_driver {pin} {
   error "route repair: no driver on the net of [get_full_name $pin]"
 }
 
+# Delay cells by size, and the next smaller of each
+set hold_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set downsized 0
+set removed 0
+
+# Where an endpoint keeps less than setup_keep of setup slack at SS, its
+# delay cells are made smaller one step at a time, largest first, and the
+# last one is taken out when even HB1 is too slow. Removal is allowed only
+# before the new nets get wire loads, which make rsz take them as
+# constrained (RSZ-0097).
+proc keep_setup {pin_name may_remove} {
+  global chains hold_sizes setup_keep downsized removed
+  set pin   [get_pins $pin_name]
+  set cells [dict get $chains $pin_name]
+  while {[llength $cells] > 0} {
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "INF" || $setup_slack >= $setup_keep} {
+      break
+    }
+    set largest ""
+    set largest_size 0
+    foreach inst $cells {
+      set size [lsearch $hold_sizes [[$inst getMaster] getName]]
+      if {$size > $largest_size} {
+        set largest $inst
+        set largest_size $size
+      }
+    }
+    if {$largest ne ""} {
+      replace_cell [get_cells [$largest getName]] [lindex $hold_sizes [expr {$largest_size - 1}]]
+      incr downsized
+      continue
+    }
+    if {!$may_remove} {
+      puts "setup: $pin_name keeps [format %.1f $setup_slack] ps with HB1 delay cells"
+      break
+    }
+    set last [lindex $cells end]
+    set name [$last getName]
+    remove_buffers [get_cells $name]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      error "route repair: delay cell $name was not removed"
+    }
+    set cells [lrange $cells 0 end-1]
+    incr removed
+  }
+  dict set chains $pin_name $cells
+}
+
 set added 0
 set skipped {}
 # Endpoint pin name -> the delay cells put in front of it, first to last
@@ -159,6 +208,13 @@ for {set round 1} {$round <= 4} {incr round} {
     insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name route_hold_$added -net_name route_hold_net_$added
     dict lappend chains $pin_name [pin_driver $pin]
+    set length [llength [dict get $chains $pin_name]]
+    keep_setup $pin_name 1
+    if {[llength [dict get $chains $pin_name]] < $length} {
+      # Setup allows no further delay here
+      lappend skipped $pin_name
+      puts "hold: $pin_name left at [format %.1f [get_property $pin slack_min]] ps, setup allows no further delay cell"
+    }
   }
 }
 puts "hold: $added delay cells added, [llength $skipped] endpoints left"
@@ -193,13 +249,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Setup after the delay cells
 # ----------------------------------------------------------------------------
-# The new nets have no parasitics yet. Each gets a wire load from the
-# distance between its delay cell, now legalized, and the pin it drives:
-# 1.5 fF an um and 1 fF for the pin's access, taken from run 11's first
-# repair, where an HB4 cell 3.3 um from a staging SRAM write-data pin saw
-# 5.8 fF and took 160 ps at SS. Where an endpoint then keeps less than
-# setup_keep of setup slack at SS, its delay cells are made smaller one
-# step at a time, and the last one is taken out when even HB1 is too slow.
+# Each delay cell was sized against its endpoint's setup as it went in, with
+# the pin's own load (5 fF at an SRAM input). Now legalized, each new net
+# gets a wire load of 0.3 fF an um of the distance to the pin it drives, and
+# the sizes are checked again, this time without removal.
 proc driven_distance {inst} {
   set box [$inst getBBox]
   set distance 0.0
@@ -229,57 +282,15 @@ proc output_net {inst} {
 }
 dict for {pin_name cells} $chains {
   foreach inst $cells {
-    set load [expr {1.0 + 1.5 * [driven_distance $inst]}]
-    set_load $load [get_nets [[output_net $inst] getName]]
+    set_load [expr {0.3 * [driven_distance $inst]}] [get_nets [[output_net $inst] getName]]
   }
 }
-
-set smaller {
-  HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-  HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-  HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-}
-set downsized 0
-set removed 0
 dict for {pin_name cells} $chains {
+  keep_setup $pin_name 0
   set pin [get_pins $pin_name]
-  while {[llength $cells] > 0} {
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack eq "INF" || $setup_slack >= $setup_keep} {
-      break
-    }
-    # The largest cell of the chain goes down one size
-    set largest ""
-    foreach inst $cells {
-      set master [[$inst getMaster] getName]
-      if {[dict exists $smaller $master]
-          && ($largest eq "" || [lsearch {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} $master]
-              > [lsearch {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} [[$largest getMaster] getName]])} {
-        set largest $inst
-      }
-    }
-    if {$largest ne ""} {
-      replace_cell [get_cells [$largest getName]] [dict get $smaller [[$largest getMaster] getName]]
-      incr downsized
-      continue
-    }
-    # Every cell is HB1: the last one is taken out
-    set last [lindex $cells end]
-    set name [$last getName]
-    if {[llength [get_cells $name]] != 1} {
-      error "route repair: delay cell $name not found for removal"
-    }
-    remove_buffers [get_cells $name]
-    set cells [lrange $cells 0 end-1]
-    incr removed
-  }
-  if {[llength $cells] > 0} {
-    set hold_slack [get_property $pin slack_min]
-    if {$hold_slack ne "INF" && $hold_slack < 0} {
-      puts "hold: $pin_name at [format %.1f $hold_slack] ps after setup kept [format %.1f [get_property $pin slack_max]] ps"
-    }
-  } else {
-    puts "hold: $pin_name left without a delay cell, hold [format %.1f [get_property $pin slack_min]] ps"
+  set hold_slack [get_property $pin slack_min]
+  if {$hold_slack ne "INF" && $hold_slack < 0} {
+    puts "hold: $pin_name at [format %.1f $hold_slack] ps, setup [format %.1f [get_property $pin slack_max]] ps"
   }
 }
 puts "setup after hold: $downsized delay cells made smaller, $removed taken out"
