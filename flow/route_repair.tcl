@@ -59,6 +59,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Slew and load
+# ----------------------------------------------------------------------------
+# The Liberty's 320 ps transition limit holds at every corner. Run 11's
+# first routed repair left 45 pins 2 to 12 ps over it at SS in sign-off,
+# on nets that the global-route repair had passed on its estimates, so the
+# extracted nets are repaired again with a margin.
+repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering \
