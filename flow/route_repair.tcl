@@ -129,14 +129,16 @@ proc pin_driver {pin} {
   error "route repair: no driver on the net of [get_full_name $pin]"
 }
 
-# Delay cells by size, and the next smaller of each
-set hold_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells by size. Below HB1 comes a BUFx2: the delay cells are weak,
+# and at an SRAM input (5 fF) an HB1 costs up to about 90 ps at SS, where a
+# BUFx2 costs about 40 and still gives about 18 ps at FF.
+set hold_sizes {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set downsized 0
 set removed 0
 
 # Where an endpoint keeps less than setup_keep of setup slack at SS, its
 # delay cells are made smaller one step at a time, largest first, and the
-# last one is taken out when even HB1 is too slow. Removal is allowed only
+# last one is taken out when even a BUFx2 is too slow. Removal is allowed only
 # before the new nets get wire loads, which make rsz take them as
 # constrained (RSZ-0097).
 proc keep_setup {pin_name may_remove} {
@@ -163,7 +165,7 @@ proc keep_setup {pin_name may_remove} {
       continue
     }
     if {!$may_remove} {
-      puts "setup: $pin_name keeps [format %.1f $setup_slack] ps with HB1 delay cells"
+      puts "setup: $pin_name keeps [format %.1f $setup_slack] ps with its smallest delay cells"
       break
     }
     set last [lindex $cells end]
@@ -235,25 +237,30 @@ puts "hold: $added delay cells added, [llength $skipped] endpoints left"
 # clear on each side, so that no cell beside them loses the access points of
 # its pins: a trial without the padding stopped in detailed routing on a
 # scan-enable pin of an untouched flop (DRT-1231).
-set new_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend new_cells $name
-  } elseif {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc legalize_new {} {
+  global before
+  set block [ord::get_db_block]
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend new_cells $name
+    } elseif {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_new
 
 # ----------------------------------------------------------------------------
 # Setup after the delay cells
@@ -303,6 +310,8 @@ dict for {pin_name cells} $chains {
   }
 }
 puts "setup after hold: $downsized delay cells made smaller, $removed taken out"
+# A BUFx2 is wider than an HB1, so the changed cells are legalized again
+legalize_new
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 check_placement -verbose
