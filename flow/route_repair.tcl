@@ -68,6 +68,60 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Sign-off holds each clock pin to 60 ps of slew at TT. In run 12 one flop
+# of a gated bank subtree, placed 76 um of wire from its leaf buffer, saw
+# 82.6 ps there (103 ps at SS in this stage's timing, where the next worst
+# pin had 66). Where a register's clock pin sees more than clock_slew_bar at
+# SS, the sinks of that leaf net with more than 80% of the bar get a clock
+# buffer of their own, halfway between the leaf buffer and them.
+set clock_slew_bar 70.0
+set clock_fixes 0
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew_bar} {
+    set net [get_nets -of_objects $pin]
+    dict set far_sinks [get_full_name $net] $net
+  }
+}
+dict for {net_name net} $far_sinks {
+  set driver ""
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -of_objects $net] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {[get_property $pin direction] eq "output"} {
+      set driver [list $x $y]
+    } elseif {[get_property $pin slew_max] > 0.8 * $clock_slew_bar} {
+      lappend loads $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "route repair: clock net $net_name has no driver or no far sink"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {(([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0) / $dbu}]
+  set y [expr {(([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0) / $dbu}]
+  incr clock_fixes
+  insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name route_clock_$clock_fixes -net_name route_clock_net_$clock_fixes
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+  $new_net setSigType CLOCK
+  puts "clock: [llength $loads] sinks of $net_name moved behind a buffer at [format {%.1f %.1f} $x $y] um"
+}
+puts "clock: $clock_fixes leaf nets split"
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_bar} {
+    puts "clock: [get_full_name $pin] still at [format %.1f [get_property $pin slew_max]] ps"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering \
