@@ -74,8 +74,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # of a gated bank subtree, placed 76 um of wire from its leaf buffer, saw
 # 82.6 ps there (103 ps at SS in this stage's timing, where the next worst
 # pin had 66). Where a register's clock pin sees more than clock_slew_bar at
-# SS, the sinks of that leaf net with more than 80% of the bar get a clock
-# buffer of their own, halfway between the leaf buffer and them.
+# SS, the sink of that leaf net farthest from the buffer, and the sinks
+# nearer to it than to the buffer, get a clock buffer of their own, halfway
+# between the leaf buffer and them.
 set clock_slew_bar 70.0
 set clock_fixes 0
 set far_sinks [dict create]
@@ -86,25 +87,46 @@ foreach pin [all_registers -clock_pins] {
     dict set far_sinks [get_full_name $net] $net
   }
 }
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set dbu [$block getDbUnitsPerMicron]
 dict for {net_name net} $far_sinks {
   set driver ""
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
+  set sinks {}
   foreach pin [get_pins -of_objects $net] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {[get_property $pin direction] eq "output"} {
       set driver [list $x $y]
-    } elseif {[get_property $pin slew_max] > 0.8 * $clock_slew_bar} {
-      lappend loads $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    } else {
+      lappend sinks [list $pin [list $x $y]]
     }
   }
-  if {$driver eq "" || [llength $loads] == 0} {
-    error "route repair: clock net $net_name has no driver or no far sink"
+  if {$driver eq "" || [llength $sinks] == 0} {
+    error "route repair: clock net $net_name has no driver or no sink"
   }
-  set dbu [$block getDbUnitsPerMicron]
+  # The sink farthest from the leaf buffer, and every sink nearer to it
+  # than to the leaf buffer, go behind the new buffer
+  set far ""
+  foreach sink $sinks {
+    if {$far eq "" || [manhattan [lindex $sink 1] $driver] > [manhattan $far $driver]} {
+      set far [lindex $sink 1]
+    }
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink pin place
+    if {[manhattan $place $far] < [manhattan $place $driver]} {
+      lappend loads $pin
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "route repair: clock net $net_name has no far sink"
+  }
   set x [expr {(([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0) / $dbu}]
   set y [expr {(([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0) / $dbu}]
   incr clock_fixes
@@ -112,14 +134,10 @@ dict for {net_name net} $far_sinks {
     -buffer_name route_clock_$clock_fixes -net_name route_clock_net_$clock_fixes
   set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
   $new_net setSigType CLOCK
-  puts "clock: [llength $loads] sinks of $net_name moved behind a buffer at [format {%.1f %.1f} $x $y] um"
+  puts "clock: [llength $loads] sinks of $net_name moved behind a buffer at [format {%.1f %.1f} $x $y] um,\
+    [format %.1f [expr {[manhattan $far $driver] / double($dbu)}]] um from the farthest"
 }
 puts "clock: $clock_fixes leaf nets split"
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_bar} {
-    puts "clock: [get_full_name $pin] still at [format %.1f [get_property $pin slew_max]] ps"
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Setup
