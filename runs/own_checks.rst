@@ -18,6 +18,9 @@ Check                  Design (run)                        Bad input            
 ``check-scan``         PASS on the run 4 database, 11,778  SE left open on one flop of chain 3  fails: 739 of 1,453 bits of chain 3
                        flops on 9 chains                                                        unknown
 ``check-physical``     PASS on run 5 (SLVT 7.1%)           every cell turned SLVT               fails: SLVT share 100%
+``check-floorplan``    PASS on run 12 (routed)             an M3 wire across the keep-out and   fails: "no M1 to M5 wire or via in the
+                                                           an M8 signal wire, on a routed       keep-out (1 found)" and "no signal
+                                                           database                             wire above M7"
 ``make unit``          PASS                                four copies of the remap table,      each failed in the race phase with 13
                                                            each without one part of the         to 71 errors (copies not kept)
                                                            scrub cancel

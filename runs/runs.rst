@@ -28,6 +28,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow
 8    d15d5bf  working tree    detailed route  -0.3      -0.3      +1.9  0         10   11,693      First Pass to GDS
 9    d15d5bf  a16cee4         GDS, sign-off   -3.6      -3.6      -14.3 0         10   11,752      First Pass to GDS
 10   d15d5bf  trial           routed repair   +0.6      0         -11.9 0         10   n/a         First Pass to GDS
+11   d15d5bf  trial           routed repair   n/a       n/a       n/a   0         n/a  n/a         Second Pass: Routed Repair
+12   d15d5bf  29af9e2         GDS, sign-off   -12.3     -42.7     +0.8  0         0    11,418      Second Pass: Routed Repair
 ===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -38,4 +40,8 @@ then took those paths wrongly. Run 8 was stopped in detailed routing at iteratio
 its timing is at global route and its marker count is the router's. Run 9
 is ``make signoff`` on a clean checkout and repeats run 8 exactly up to
 detailed routing; the README figures come from it. The area of run 8 is after the clock tree. Run 10 repaired a copy of
-run 9's routed database and was not taken into the flow.
+run 9's routed database and was not taken into the flow. Run 11 tried the
+delay-cell repair on another copy of it and was stopped in detailed routing.
+Run 12 is the new floorplan from the floorplan stage on, with the first
+repair stage, and ``make signoff`` on a clean checkout of commit 29af9e2
+with run 12's build folder; its figures are sign-off's.

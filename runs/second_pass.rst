@@ -1,0 +1,156 @@
+.. ----------------------------------------------------------------------------
+.. second_pass.rst  Bank gap, rows cut before the grid, and the routed repair
+.. ----------------------------------------------------------------------------
+
+=================================
+Second Pass: Routed Repair
+=================================
+
+This pass mended the two faults that sign-off found in run 9, the routing
+faults at the joints of stacked counter banks and the slack misses after
+routing, and ran the sign-off again. Run 11 tried the new repair stage on a
+copy of run 9's routed database. Run 12 is the whole flow with the new
+floorplan and the first version of that stage, and ``make signoff`` on a
+clean checkout. Run 13 repeats the repair stage, improved from run 12's
+sign-off, on run 12's detailed-routed database.
+
+1 Causes of the Routing Faults
+==============================
+
+Sign-off's routing check in run 9 listed 44 shorts of M2 supply rails to
+the counter banks' obstructions and 10 M4 spacing markers. Reading the
+routed database of run 9 gave two causes.
+
+* Every M1 and M2 rail ran across the whole core, through all 22 SRAMs
+  (310 to 1,234 rail pieces over each macro). The followpin rails take the
+  extent of the rows as they stand when the grid is drawn, and the rows were
+  cut around the macros only at the taps stage, after the grid. The
+  routing check reported the overlaps only where they met a bank's edge.
+  The power grid stage now cuts the rows within 2 um of a macro before
+  ``pdngen``; on the new floorplan no rail piece lies over any macro.
+* Banks stacked in a column abutted, and each bank's first read-data pin
+  lies 48 nm above its bottom edge. Stacked banks now stand 2.16 um apart,
+  a whole number of rows (8) and of M4 tracks (45).
+
+The counting band grew from 126 to 130.32 um and ends 16 um below the core's
+top edge. The outline is unchanged.
+
+2 Flow Figures (Run 12)
+=======================
+
+Run 12 is the flow of commit 29af9e2 from the floorplan on, with the frozen
+netlist. The figures of each stage are listed in the following table, in
+the flow's own timing (setup at SS, hold at FF, with ``scan_en`` free).
+
+==================== ============ =========== ======================================
+Stage                Setup (ps)   Hold (ps)   Note
+==================== ============ =========== ======================================
+Detailed placement   +9.2         n/a         ideal clocks (run 9: +11.6)
+Clock tree, before   -105.7       -67.3
+Clock tree, after    -5.3         +2.2        4,485 hold insertions (run 9: 1,231)
+Global route, before -45.9        -16.9
+Global route, after  +0.5         -6.4        334 hold insertions; 0 overflow, 13.1%
+Detailed route       n/a          n/a         21,130 markers after the first pass,
+                                              0 after iteration 7, 42 minutes
+Routed repair        -20.6        -13.3       before, on its own extraction
+Final, extracted     -19.7        +1.5        after the first repair stage
+==================== ============ =========== ======================================
+
+3 Routed Repair
+===============
+
+The repair stage (``5_3_route_repair``) reads the detailed-routed database
+with parasitics extracted in a session of their own, at SS, FF and TT.
+
+Run 10 had used ``repair_timing -hold`` there, which inserted no buffer.
+The stage puts a delay cell in front of each endpoint whose hold slack is
+under 8 ps at any of the three corners instead, sized by the slack to make
+up, and repeats that up to four rounds. Only new and resized cells move in
+legalization, each with one site of padding on either side, and only the
+nets of changed cells lose their wires and are routed again.
+
+In run 11, on a copy of run 9's routed database, 788 delay cells left no
+endpoint under 8 ps in the flow's timing. Its first detailed route stopped
+in the second iteration on a pin of an untouched flop:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin banks\[5\].counters.offer_second\[26\]$_DFFE_PP_/SE does not have access point
+
+The padding was added after that, and the stage now also removes the wires
+of the cell named by DRT-1231 and routes again, at most three times. The
+second try of run 11 was stopped in detailed routing to free memory for
+run 12. In run 12 the stage added 670 delay cells, and detailed routing
+ended with 0 markers and no DRT-1231 (20 minutes).
+
+4 Sign-off of Run 12
+====================
+
+``make signoff`` ran on a clean checkout of commit 29af9e2 with the build
+folder of run 12, whose stages up to detailed routing were taken as they
+stood, since their inputs' content was unchanged; it ran the repair stage,
+the final stage, the GDS and the whole sign-off. ``signoff`` 1.6d:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 1575 s
+     fail slew/func/SS: 45 pins over; worst _072023_/B2 0.3316 ns (at most 0.32)
+     fail slew/func/FF: 34 pins over; worst _096672_/A2 0.3301 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 1584 s
+     fail setup/func/SS: -0.012312 ns (at least 0), copy.response_head[1]$_SDFFE_PP0P_/QN
+          to copy.staging_low.macro/wd_in[183]; 7 of 25505 endpoints miss, by 0.04269 ns in all
+
+Hold passed at every corner in both modes, where run 9 missed by 14.3 ps at
+FF. The setup miss is the price of one delay cell: an HB4 3.3 um from a
+staging SRAM write-data pin drove that pin's 5 fF and took 160 ps at SS,
+where the stage had allowed 80 ps for it. The slew misses lie on nets that
+the global-route repair had passed on its own estimates.
+
+Every other check passed: routing (0 violations, 0 shorts, 0 opens of
+82,698 nets), DRC (258 rules), LVS, IR drop (VDD 2.62%, VSS 2.13%, limit
+3%), power (119.2 mW), the bench on the RTL and both netlists, equivalence,
+mutants (26 of 30, 18 of 20), coverage (99.6% lines, 99.3% branches) and
+the port skew of both clocks (21.6 ps at most). Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tiering_engine (not signed off): 24 passed; failed: slack,
+   clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+
+Hold at the three corners, in both modes:
+
+====== ============ ================================================================
+Corner Hold (ps)    Worst endpoint
+====== ============ ================================================================
+SS     +11.4        ``sorter.entry[413]`` scan input
+TT     +10.3        ``sorter.entry[413]`` scan input
+FF     +0.8         ``banks[0].counters.ram.macro/addr_in[4]``
+====== ============ ================================================================
+
+The clock slew miss is one flop of bank 14's gated subtree, placed 76 um of
+wire from its leaf buffer (82.6 ps at TT against 60). The same flop makes
+the own physical check fail: core_clk arrivals at SS spread from 367.7 to
+469.0 ps, 101.3 ps against the bar of 100. Of the other own steps, the scan
+shift simulation, the reset simulation and the floorplan check passed.
+
+5 Repair Stage Improved (Run 13)
+================================
+
+From run 12's sign-off the repair stage now:
+
+* repairs slew and load on the extracted nets first (``repair_design`` with
+  a 10% margin);
+* checks each delay cell against its endpoint's setup at SS as it goes in,
+  with the pin's own load, and makes it smaller, down to a ``BUFx2``, or
+  takes it out when the endpoint would keep less than 20 ps;
+* after legalization gives each new net 0.3 fF an um of wire and checks the
+  sizes again, without removal.
+
+* splits a leaf clock net whose farthest sink breaks 70 ps of clock slew at
+  SS, with a ``BUFx12`` halfway between the leaf buffer and that sink and
+  the sinks nearer to it.
+
+Run 13 is that stage on run 12's detailed-routed database, followed by
+``make signoff`` on a clean checkout of commit ea79165 with run 12's build
+folder copied.

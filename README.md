@@ -11,7 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/routed.png" width="300" alt="Routed tiering engine, M3 to M7">
 
-The picture shows the routed layout of run 9 on M3 (red), M4 (green), M5
+The picture shows the routed layout of run 12 on M3 (red), M4 (green), M5
 (orange), M6 (blue) and M7 (violet): the remap ways in the south half, the
 counter banks in three columns in the north half, the staging SRAMs on the
 east edge (grey outlines), and the sensor keep-out below the bank band, which
@@ -20,67 +20,76 @@ only M6 and M7 cross.
 ## Targets and measured results
 
 The RTL is frozen at commit d15d5bf, with the outline fixed at 222.480 x
-333.720 um. The layout figures come from run 9 of the table of runs:
-`make signoff` on a clean checkout of commit a16cee4 (views from commit
-12d7a64), with `signoff` 1.6d. The testbench figures come from the same run.
+333.720 um. The layout figures come from run 12 of the table of runs:
+`make signoff` on a clean checkout of commit 29af9e2, with the build folder
+of run 12's flow up to detailed routing (unchanged inputs, so those stages
+were taken as they stood) and `signoff` 1.6d. The testbench figures come
+from the same run.
 
-| target | specification | measured (run 9) | status |
+| target | specification | measured (run 12) | status |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | worst setup slack -3.6 ps (1 of 25,505 endpoints), extracted | open (3.6 ps short) |
-| Hold at FF and TT | met, 10 ps uncertainty | FF -14.3 ps (82 endpoints, 367 ps in all), TT -4.5 ps (6 endpoints) | open |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | worst setup slack -12.3 ps (7 of 25,505 endpoints, staging SRAM write data), extracted | open |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +11.4 ps at SS, +0.8 ps at FF, +10.3 ps at TT | met |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | met (bench, RTL and both netlists) |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | met |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | met (bench) |
 | Size | about 50,000 cells | 67,671 `logic_cells` at `SORTER_DEPTH` 16 | 35% over the plan, under the 150,000 limit |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.02% | met, frozen |
-| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, M1 to M5 blocked | met (floorplan check) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met (sign-off `routing` top layer) |
-| Routing | no marker, no short | 10 Metal Spacing markers on M4 and 44 shorts of M2 supply rails, all at the joints of stacked counter banks | open |
+| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, M1 to M5 blocked, no wire in it on M1 to M5 | met (floorplan check) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met (sign-off `routing`) |
+| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | met |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | met |
+| Transition | Liberty's 320 ps | 45 pins at SS and 34 at FF up to 12 ps over | open |
+| Clock pin slew | 60 ps at TT (sign-off) | 82.6 ps at one flop of bank 14's gated subtree, 76 um from its leaf buffer | open |
 | Power, uniform workload | about 116 mW planned | 119.2 mW at 1 GHz, SRAMs at their stated power, estimate | recorded |
-| Static IR drop | within 3% per rail | 2.82% (19.8 mV), estimate | met |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 361 to 443 ps at SS (skew 82 ps), 182 to 236 ps at FF (53 ps); port registers within 28.9 ps of the mean | met |
-| SLVT share | at most 25% | 6.8% | met |
+| Static IR drop | within 3% per rail | VDD 2.62% (18.4 mV), VSS 2.13%, estimate | met |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 368 to 469 ps at SS (skew 101.3 ps), 185 to 242 ps at FF (57.6 ps); port registers within 21.6 ps of the mean | open (skew 1.3 ps over at SS) |
+| SLVT share | at most 25% | 6.7% | met |
 | Scan | full scan, 8 core chains and 1 management chain | 11,778 flops on 9 chains, shift simulation passes on the final netlist | met |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | met, in CI |
 
 ## Status
 
-The first pass to GDS is done and the RTL is frozen. `make signoff` ran from
-a clean checkout to a verdict in both modes at every corner (run 9): SIGNOFF
-FAIL. Eighteen checks failed only because `signoff/pending` still held the
-rows written at placement ("nothing fails under the pending row"); every
-other item of them passed, DRC and LVS included. Two checks fail on their
-merits, `slack` and `routing`, and `signoff/pending` now lists only those
-and the copy region's density. Of the own steps after it, the scan shift
-and reset simulations, the physical check and the hand-off views passed;
-the floorplan check and the bad-input runs stopped on script faults that
-the routed database exposed, both since fixed and run again by hand on that
-database. The design is not signed off. The
-record `runs/First Pass to GDS` gives the tool's lines and the figures.
+The RTL is frozen and the design is routed clean, but not signed off. Run
+12 took the new floorplan (rows cut before the power grid, 2.16 um between
+stacked counter banks) and the new repair stage on the routed database
+through `make signoff` on a clean checkout: SIGNOFF FAIL, with 24 checks
+passed and three failed, `slack` (setup -12.3 ps at SS on 7 endpoints),
+`electrical` (transition up to 12 ps over 320 ps on 45 pins) and `clocks`
+(82.6 ps of clock slew at TT on one flop, against 60). Routing, DRC, LVS,
+IR drop, hold at every corner, the bench on both netlists, equivalence,
+mutants and coverage passed. Of the own steps after it, the scan shift and
+reset simulations and the floorplan check passed; the physical check failed
+on core_clk skew at SS (101.3 ps against 100). The record
+`runs/Second Pass: Routed Repair` gives the tool's lines and the figures.
+
+Run 13 repeats the repair stage, with the fixes listed below, on run 12's
+detailed-routed database, followed by `make signoff` on a clean checkout
+of commit ea79165. Its results are not in this README yet.
 
 Open items and known weaknesses:
 
-- Timing after routing misses by a few picoseconds: setup by 3.6 ps on one
-  staging SRAM write-data path at SS, hold by up to 14.3 ps on 82 endpoints
-  at FF (register and SRAM inputs). No repair stage on the routed
-  database exists yet. A trial repair on a copy of the routed database (run
-  10) met setup but inserted no hold buffer, so it was not taken into the
-  flow.
-- The counter banks are stacked in their columns without a gap. The first
-  read-data pin of each bank, 48 nm above its bottom edge, breaks M4 spacing
-  to the bank below (10 markers), and an M2 supply rail runs along each
-  joint inside the obstructions (44 shorts). The fix is a gap between
-  stacked banks in the macro placement, which moves the floorplan and needs
-  a new run.
-- Detailed routing is capped at 24 iterations, since it held those 10
-  markers from the sixth iteration on.
-- The design is 35% above the planned cell count, and the copy region is at
-  58% of its free area after routing repair (44.5% at placement) against the
-  plan's 40% budget.
+- Setup at SS: the repair stage's delay cells cost setup at the staging
+  SRAM write-data pins (5 fF each), where run 12 put an HB4 that took
+  160 ps. The stage now sizes each delay cell against setup as it goes in.
+- Transition: 45 pins at SS up to 12 ps over the Liberty's 320 ps, on nets
+  that the global-route repair passed on its own estimates. The repair
+  stage now runs `repair_design` on the extracted nets.
+- Clock slew and skew: one flop of bank 14's gated subtree sits 76 um of
+  wire from its leaf buffer; it breaks sign-off's 60 ps clock slew bar at
+  TT and makes the SS skew 101.3 ps. The repair stage now splits such a
+  leaf net; the tree stage itself still allows it.
+- Hold at FF holds by 0.8 ps at one counter bank address pin; the repair
+  stage targets 8 ps on its own extraction, which sign-off reads a few ps
+  differently.
+- The design is 35% above the planned cell count, and the copy region is
+  at 58% of its free area after routing repair against the plan's 40%
+  budget (`signoff/pending`).
 - The delay cells (`HB*xp67`), which the platform bars, carry the hold
-  repair (about 5,100 of them).
+  repair (about 5,400 of them).
+- Detailed routing is capped at 24 iterations; run 12 reached 0 markers at
+  iteration 7.
 - The timing models keep the SDC's derates, so a chip level that derates
   the block again counts them twice. They list VDD and VSS as plain input
   pins, as `write_timing_model` writes them.
@@ -94,8 +103,8 @@ Open items and known weaknesses:
 - The scrub against a remap update (second review, case 4) cannot be reached
   from the ports; it is covered by the lookup unit test, not by the
   top-level testbench.
-- CI takes about 50 minutes (7 steps, last rehearsal on a clean clone of
-  commit a16cee4), over the 20-minute aim; global placement is most of it.
+- CI takes about 35 minutes (7 steps, last rehearsal on a clean clone of
+  commit 29af9e2), over the 20-minute aim; global placement is most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 
 ## Using the repository
@@ -105,7 +114,7 @@ Open items and known weaknesses:
 | `make ci` | the test command of CI: unit test, flow through detailed placement, floorplan and scan targets, early sign-off, reset simulation, SLVT share and utilization, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make signoff` | from a clean checkout, the flow to GDS, `signoff run signoff/tiering_engine.toml` in both modes at every corner, then the own checks and the hand-off views (about four hours) |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place`, `clock-tree`, `global-route`, `detail-route`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
+| `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views` | LEF, netlists, SDC of both modes, SPEF and Liberty of each corner in `build/views` |
 | `make check-scan`, `check-reset`, `check-physical`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, clock skew and insertion delay) and their runs on bad inputs |
 | `make model` | the two Murphi models of the swap (needs Debian's `rumur`; outside CI) |
