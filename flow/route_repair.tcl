@@ -35,8 +35,11 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The delay cells stay barred for repair_design and the setup repair: in
+# run 13, repair_design buffered a 29 fF wire with an HB1 delay cell (196 ps,
+# 468 ps of slew) and the final setup slack fell to -87 ps. The hold repair
+# below names its cells itself.
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
@@ -252,6 +255,7 @@ proc keep_setup {pin_name may_remove} {
   dict set chains $pin_name $cells
 }
 
+unset_dont_use $hold_cells
 set added 0
 set skipped {}
 # Endpoint pin name -> the delay cells put in front of it, first to last
