@@ -284,8 +284,10 @@ for {set round 1} {$round <= 4} {incr round} {
         break
       }
     }
+    # Each insertion is checked against setup at once (keep_setup), so only
+    # an endpoint without room for the smallest cell is left here
     set setup_slack [get_property $pin slack_max]
-    if {$setup_slack ne "INF" && $setup_slack < $setup_cost + $setup_keep} {
+    if {$setup_slack ne "INF" && $setup_slack < $setup_keep} {
       lappend skipped $pin_name
       puts "hold: $pin_name left at [format %.1f $slack] ps, setup slack [format %.1f $setup_slack] ps"
       continue
