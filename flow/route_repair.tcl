@@ -157,6 +157,11 @@ set hold_target 8.0
 # A delay cell goes in only where the setup slack at SS keeps this much
 # after it, in ps.
 set setup_keep  20.0
+# A BUFx2, the smallest step, stays in front of an endpoint as long as its
+# setup slack keeps this much, in ps. In run 14 two counter bank address
+# pins lost their BUFx2 at 17 to 18 ps of setup and kept -6.7 and -5.8 ps
+# of hold; this extraction reads setup 7 to 15 ps worse than sign-off's.
+set setup_floor 5.0
 # Delay cells by the hold slack that they make up at least (their RVT delay
 # at FF, 13 to 35 ps, from the kit's Liberty at 5 to 10 ps of slew and one
 # or two input loads), with their delay at SS taken from setup (24 to 75 ps,
@@ -217,7 +222,7 @@ set removed 0
 # before the new nets get wire loads, which make rsz take them as
 # constrained (RSZ-0097).
 proc keep_setup {pin_name may_remove} {
-  global chains hold_sizes setup_keep downsized removed
+  global chains hold_sizes setup_keep setup_floor downsized removed
   set pin   [get_pins $pin_name]
   set cells [dict get $chains $pin_name]
   while {[llength $cells] > 0} {
@@ -239,7 +244,9 @@ proc keep_setup {pin_name may_remove} {
       incr downsized
       continue
     }
-    if {!$may_remove} {
+    # The smallest cell stays where setup keeps setup_floor: a few ps of
+    # setup on this extraction is worth more than a hold miss
+    if {!$may_remove || $setup_slack >= $setup_floor} {
       puts "setup: $pin_name keeps [format %.1f $setup_slack] ps with its smallest delay cells"
       break
     }
