@@ -153,4 +153,40 @@ From run 12's sign-off the repair stage now:
 
 Run 13 is that stage on run 12's detailed-routed database, followed by
 ``make signoff`` on a clean checkout of commit ea79165 with run 12's build
-folder copied.
+folder copied. The stage repaired 11 nets for slew with 13 buffers, split
+bank 14's leaf net (one sink behind a ``BUFx12`` 38 um from its leaf
+buffer), resized 10 cells for setup, added 681 delay cells and made 15 of
+them smaller, and routed 1,403 nets again to 0 markers in 20 minutes.
+
+Its final timing, on the flow's extraction, fell to -87.1 ps at SS:
+
+.. code-block:: text
+
+     6   28.7  468.2  196.0  725.8 ^ wire13647/Y (HB1xp67_ASAP7_75t_SL)
+                69.7    4.3 1235.5 v banks[13].counters.gate.gate/ENA (ICGx1_ASAP7_75t_R)
+                             -87.1   slack (VIOLATED)
+
+``repair_design`` had buffered a 29 fF wire of the reset fan-out with an
+HB1 delay cell, because the stage freed the delay cells for the whole
+session. The stage's own timing did not show it, since the new nets had no
+parasitics until the final extraction. The delay cells are now freed only
+for the hold repair, which names its cells itself.
+
+On run 13's final database the own checks gave: floorplan check PASS,
+physical check PASS (core_clk at SS from 372.3 to 469.2 ps, skew 96.9 ps;
+at FF 56.3 ps), scan shift simulation PASS (11,778 flops on 9 chains).
+
+RUN13_SIGNOFF
+
+6 Repair Stage, Fourth Form (Run 14)
+====================================
+
+Run 14 is the stage of commit 3c0ceda on a copy of run 12's
+detailed-routed database: the delay cells barred outside the hold repair,
+an endpoint left out of the hold repair only where setup has no room for
+the smallest cell, and the smallest cell (a ``BUFx2``) kept while the
+endpoint keeps 5 ps of setup. A first try without the last change left two
+counter bank address pins at -6.7 and -5.8 ps of hold, having taken out
+their ``BUFx2`` at 17 to 18 ps of setup.
+
+RUN14
