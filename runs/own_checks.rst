@@ -34,3 +34,13 @@ physical check passed. The floorplan check stopped there at first, because
 it read the routed wires by a method that this OpenROAD does not have; it
 now walks each wire's paths and passed on that database, run by hand (49
 items, the record First Pass to GDS).
+
+On run 12's final database, inside ``make signoff``, the scan shift and
+reset simulations, the floorplan check and the bad-input runs passed, and
+the physical check failed on core_clk skew at SS: arrivals from 367.7 to
+469.0 ps, 101.3 ps against the bar of 100 (the far flop of bank 14's
+gated subtree). On run 13's final database, run by hand beside its
+sign-off, the floorplan check, the physical check (skew 96.9 ps at SS) and
+the scan shift simulation passed. The ``keepout_wire`` case was run by
+hand on run 12's detailed-routed database; run 12's ``make signoff`` ran
+from a commit before the case was added.

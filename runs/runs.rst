@@ -30,6 +30,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow
 10   d15d5bf  trial           routed repair   +0.6      0         -11.9 0         10   n/a         First Pass to GDS
 11   d15d5bf  trial           routed repair   n/a       n/a       n/a   0         n/a  n/a         Second Pass: Routed Repair
 12   d15d5bf  29af9e2         GDS, sign-off   -12.3     -42.7     +0.8  0         0    11,418      Second Pass: Routed Repair
+13   d15d5bf  ea79165         GDS, sign-off   -78.4     -216.2    -2.1  0         0    n/a         Second Pass: Routed Repair
+14   d15d5bf  3c0ceda         routed repair   -1.9      -2.2      +1.3  0         0    n/a         Second Pass: Routed Repair
 ===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -44,4 +46,8 @@ run 9's routed database and was not taken into the flow. Run 11 tried the
 delay-cell repair on another copy of it and was stopped in detailed routing.
 Run 12 is the new floorplan from the floorplan stage on, with the first
 repair stage, and ``make signoff`` on a clean checkout of commit 29af9e2
-with run 12's build folder; its figures are sign-off's.
+with run 12's build folder; its figures are sign-off's. Run 13 repeated the
+repair stage on run 12's detailed-routed database with ``make signoff`` on
+commit ea79165; its figures are sign-off's too. Run 14 ran the repair stage
+of commit 3c0ceda on a copy of the same database and the final timing
+only, so its figures are the flow's extraction, not sign-off's.

@@ -176,7 +176,27 @@ On run 13's final database the own checks gave: floorplan check PASS,
 physical check PASS (core_clk at SS from 372.3 to 469.2 ps, skew 96.9 ps;
 at FF 56.3 ps), scan shift simulation PASS (11,778 flops on 9 chains).
 
-RUN13_SIGNOFF
+``signoff`` 1.6d on run 13, the checks that had ended when this record was
+written (the run was still going):
+
+.. code-block:: text
+
+   FAIL  electrical   3 of 13 items passed, 1651 s
+     fail slew/func/SS: 7 pins over; worst _111235_/A 0.4787 ns (at most 0.32)
+     fail capacitance/func/SS: 1 pins over; worst wire13647/Y 28.74 fF (at most 23.04)
+   FAIL  slack        33 of 36 items passed, 1654 s
+     fail setup/func/SS: -0.078399 ns (at least 0), core_reset_sync.synchronizer.q$_DFF_P_/QN
+          to banks[13].counters.gate.gate/ENA; 9 of 25505 endpoints miss, by 0.2162 ns in all
+     fail hold/func/FF: -0.002134 ns (at least 0), copy.response_entry[1].data[504]$_DFF_P_/QN
+          to copy.staging_high.macro/wd_in[248]; 1 of 25498 endpoints miss
+   PASS  clocks       16 of 16 items passed, 3711 s
+   PASS  routing      6 of 6 items passed, 3491 s
+
+DRC, LVS, IR drop, power, the bench on both netlists, equivalence, mutants,
+coverage and the constraint checks passed as well. The clock split mended
+the clock slew (``clocks`` passes), and ``repair_design`` cleared run 12's
+45 slew misses; what fails is the one net that it buffered with the delay
+cell.
 
 6 Repair Stage, Fourth Form (Run 14)
 ====================================
@@ -189,4 +209,44 @@ endpoint keeps 5 ps of setup. A first try without the last change left two
 counter bank address pins at -6.7 and -5.8 ps of hold, having taken out
 their ``BUFx2`` at 17 to 18 ps of setup.
 
-RUN14
+The stage added 13 buffers on 11 nets for slew (no delay cell among them),
+split bank 14's leaf net as in run 13, added 686 delay cells, made 22 of
+them smaller and took one out, and routed 1,409 nets again to 0 markers in
+21 minutes. One endpoint, a counter bank address pin, kept -6.7 ps of hold
+in the stage's own timing. The final timing on the flow's extraction:
+
+====================== ============================================================
+Figure                 Run 14, flow extraction
+====================== ============================================================
+Setup, SS              -1.9 ps (2.2 ps in all), ``copy.response_head[1]`` to a staging
+                       SRAM write-data pin behind a ``BUFx2`` of the hold repair
+Hold, FF               +1.3 ps, a counter bank address pin
+Router markers         0
+Delay cells            5,465 ``HB*xp67`` in the netlist
+====================== ============================================================
+
+This extraction read setup 12.3 ps (run 12) and 14.8 ps (run 9) worse than
+sign-off, and hold within a few ps. Run 14 has not been through
+``signoff``: the sign-off run takes about an hour, and the session ended
+before one could finish.
+
+7 Figures Against Run 9
+=======================
+
+The figures of runs 9 and 12 are sign-off's, those of run 14 the flow's.
+
+=========================== ================== ================== ==================
+Figure                      Run 9              Run 12             Run 14 (flow)
+=========================== ================== ================== ==================
+Setup slack, SS             -3.6 ps (1)        -12.3 ps (7)       -1.9 ps
+Hold slack, FF              -14.3 ps (82)      +0.8 ps            +1.3 ps
+Hold slack, TT              -4.5 ps (6)        +10.3 ps           not timed
+Routing faults              10 markers, 44     0                  0 (router)
+                            shorts
+Transition over 320 ps      0                  45 pins            not checked
+Clock pin slew, TT          28.3 ps            82.6 ps            not checked
+IR drop, VDD                2.82%              2.62%              not run
+Power, uniform              119.2 mW           119.2 mW           not run
+Cell area                   11,420 um2         11,418 um2         not read
+Wire length                 633,000 um         631,475 um         not read
+=========================== ================== ================== ==================

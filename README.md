@@ -64,25 +64,42 @@ reset simulations and the floorplan check passed; the physical check failed
 on core_clk skew at SS (101.3 ps against 100). The record
 `runs/Second Pass: Routed Repair` gives the tool's lines and the figures.
 
-Run 13 repeats the repair stage, with the fixes listed below, on run 12's
-detailed-routed database, followed by `make signoff` on a clean checkout
-of commit ea79165. Its results are not in this README yet.
+Run 13 repeated the repair stage with fixes for those three misses, on run
+12's detailed-routed database, and `make signoff` on a clean checkout of
+commit ea79165. Its stage freed the hold delay cells for `repair_design`,
+which buffered a 29 fF reset wire with one: sign-off read setup -78.4 ps,
+that cell's load and slew over their limits, and hold -2.1 ps at FF on one
+staging SRAM input. Its `clocks`, `routing`, DRC, LVS and IR checks passed,
+so the leaf-net split mended the clock slew. Run 14 bars the delay cells
+outside the hold repair. It ran the stage and the final timing only, on
+the flow's extraction, since a sign-off run takes longer than this session
+had left: setup -1.9 ps at SS (one staging SRAM write-data path behind a
+`BUFx2` of the hold repair, 2.2 ps in all) and hold +1.3 ps at FF (a
+counter bank address pin), with 0 routing markers. That extraction read
+setup 7 to 15 ps worse than sign-off in runs 9 and 12, and hold within a
+few ps; whether run 14 signs off is known only once `make signoff` runs on
+it. The table above stays on run 12, the last run that `signoff` judged in
+full.
 
 Open items and known weaknesses:
 
+- Not signed off. The last full verdict is run 12's; run 14, whose flow
+  timing is within 2 ps of zero, has not been through `signoff`.
 - Setup at SS: the repair stage's delay cells cost setup at the staging
   SRAM write-data pins (5 fF each), where run 12 put an HB4 that took
-  160 ps. The stage now sizes each delay cell against setup as it goes in.
-- Transition: 45 pins at SS up to 12 ps over the Liberty's 320 ps, on nets
-  that the global-route repair passed on its own estimates. The repair
-  stage now runs `repair_design` on the extracted nets.
+  160 ps. The stage now sizes each delay cell against setup as it goes in;
+  run 14 reads -1.9 ps there on the flow's extraction.
+- Transition: run 12 had 45 pins at SS up to 12 ps over the Liberty's
+  320 ps. The repair stage now runs `repair_design` on the extracted nets;
+  run 13's sign-off showed those misses gone, and its one remaining net
+  was buffered by a delay cell, which the stage now bars there.
 - Clock slew and skew: one flop of bank 14's gated subtree sits 76 um of
-  wire from its leaf buffer; it breaks sign-off's 60 ps clock slew bar at
-  TT and makes the SS skew 101.3 ps. The repair stage now splits such a
-  leaf net; the tree stage itself still allows it.
-- Hold at FF holds by 0.8 ps at one counter bank address pin; the repair
-  stage targets 8 ps on its own extraction, which sign-off reads a few ps
-  differently.
+  wire from its leaf buffer, which broke the 60 ps clock slew bar at TT and
+  made the SS skew 101.3 ps in run 12. The repair stage now splits such a
+  leaf net: run 13 passed `clocks` and the physical check (96.9 ps). The
+  tree stage itself still allows such a net.
+- Hold at FF: run 14 leaves +1.3 ps at a counter bank address pin on the
+  flow's extraction, where setup leaves no room for a larger delay cell.
 - The design is 35% above the planned cell count, and the copy region is
   at 58% of its free area after routing repair against the plan's 40%
   budget (`signoff/pending`).
