@@ -176,8 +176,15 @@ On run 13's final database the own checks gave: floorplan check PASS,
 physical check PASS (core_clk at SS from 372.3 to 469.2 ps, skew 96.9 ps;
 at FF 56.3 ps), scan shift simulation PASS (11,778 flops on 9 chains).
 
-``signoff`` 1.6d on run 13, the checks that had ended when this record was
-written (the run was still going):
+``signoff`` 1.6d on run 13 ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tiering_engine (not signed off): 25 passed; failed: slack,
+   electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
+   faults, record
+
+The failed checks and two that passed:
 
 .. code-block:: text
 
@@ -196,7 +203,10 @@ DRC, LVS, IR drop, power, the bench on both netlists, equivalence, mutants,
 coverage and the constraint checks passed as well. The clock split mended
 the clock slew (``clocks`` passes), and ``repair_design`` cleared run 12's
 45 slew misses; what fails is the one net that it buffered with the delay
-cell.
+cell. The own steps of that ``make signoff`` were stopped after the
+sign-off step, to free the machine for CI; the floorplan check, the
+physical check and the scan shift simulation had been run by hand on the
+same database, as above.
 
 6 Repair Stage, Fourth Form (Run 14)
 ====================================

@@ -66,7 +66,8 @@ on core_clk skew at SS (101.3 ps against 100). The record
 
 Run 13 repeated the repair stage with fixes for those three misses, on run
 12's detailed-routed database, and `make signoff` on a clean checkout of
-commit ea79165. Its stage freed the hold delay cells for `repair_design`,
+commit ea79165: SIGNOFF FAIL, 25 checks passed. Its stage freed the hold
+delay cells for `repair_design`,
 which buffered a 29 fF reset wire with one: sign-off read setup -78.4 ps,
 that cell's load and slew over their limits, and hold -2.1 ps at FF on one
 staging SRAM input. Its `clocks`, `routing`, DRC, LVS and IR checks passed,
