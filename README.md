@@ -60,8 +60,9 @@ passed and three failed, `slack` (setup -12.3 ps at SS on 7 endpoints),
 (82.6 ps of clock slew at TT on one flop, against 60). Routing, DRC, LVS,
 IR drop, hold at every corner, the bench on both netlists, equivalence,
 mutants and coverage passed. Of the own steps after it, the scan shift and
-reset simulations and the floorplan check passed; the physical check failed
-on core_clk skew at SS (101.3 ps against 100). The record
+reset simulations, the floorplan check, the bad-input runs and the hand-off
+views passed; the physical check failed on core_clk skew at SS (101.3 ps
+against 100). All eight steps of `make signoff` ran. The record
 `runs/Second Pass: Routed Repair` gives the tool's lines and the figures.
 
 Run 13 repeated the repair stage with fixes for those three misses, on run
