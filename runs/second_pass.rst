@@ -103,10 +103,10 @@ the final stage, the GDS and the whole sign-off. ``signoff`` 1.6d:
 Hold passed at every corner in both modes, where run 9 missed by 14.3 ps at
 FF. The setup miss is the price of one delay cell: an HB4 3.3 um from a
 staging SRAM write-data pin drove that pin's 5 fF and took 160 ps at SS,
-where the stage had allowed 80 ps for it. The slew misses lie on nets that
-the global-route repair had passed on its own estimates.
+where the stage had allowed 80 ps for it. The slew misses were left by the
+last slew repair, at global route, which works on estimated parasitics.
 
-Every other check passed: routing (0 violations, 0 shorts, 0 opens of
+Apart from ``clocks`` (below), every other check passed: routing (0 violations, 0 shorts, 0 opens of
 82,698 nets), DRC (258 rules), LVS, IR drop (VDD 2.62%, VSS 2.13%, limit
 3%), power (119.2 mW), the bench on the RTL and both netlists, equivalence,
 mutants (26 of 30, 18 of 20), coverage (99.6% lines, 99.3% branches) and
