@@ -122,8 +122,9 @@ Open items and known weaknesses:
 - The scrub against a remap update (second review, case 4) cannot be reached
   from the ports; it is covered by the lookup unit test, not by the
   top-level testbench.
-- CI takes about 35 minutes (7 steps, last rehearsal on a clean clone of
-  commit 29af9e2), over the 20-minute aim; global placement is most of it.
+- CI takes 35 to 42 minutes (7 steps; rehearsals on clean clones of
+  commits 29af9e2 and 00d25ba, the second beside other runs), over the
+  20-minute aim; global placement is most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 
 ## Using the repository
