@@ -44,3 +44,12 @@ sign-off, the floorplan check, the physical check (skew 96.9 ps at SS) and
 the scan shift simulation passed. The ``keepout_wire`` case was run by
 hand on run 12's detailed-routed database; run 12's ``make signoff`` ran
 from a commit before the case was added.
+
+On the final databases of runs 15 and 16, inside ``make signoff``, every
+own step passed: the scan shift simulation (nine chains, 1,460 or 1,461
+bits on the core chains and 91 on the management chain, shifted out as
+loaded), the reset simulation, the floorplan check (copy region at 57.4%
+of its free area, within the check's 60%), the physical check (SLVT 6.7%,
+core_clk 372.3 to 469.2 ps at SS with 97.0 ps of skew, 185.9 to 242.2 ps
+at FF with 56.3 ps) and the bad-input runs, the ``keepout_wire`` case
+included.

@@ -15,24 +15,26 @@ uncertainty. Area is the standard-cell area without the 27,896 um2 of
 macros, as synthesized for runs 1 and 2 and as placed (buffers, taps and
 end caps included) for the others.
 
-===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
-Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
-===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
-1    37bfdb0  synthesis only  synthesis       n/a       n/a       n/a   n/a       n/a  9,599       Trial Synthesis, depth 32
-2    37bfdb0  synthesis only  synthesis       n/a       n/a       n/a   n/a       n/a  8,848       Trial Synthesis, depth 16
-3    643d9f8  696740d         detailed place  -66.3     -19,362   n/a   n/a       n/a  10,520      Trial Placement
-4    b95c140  696740d         detailed place  -90.8     -2,915    n/a   n/a       n/a  10,813      Trial Placement
-5    b95c140  95dde02 repair  detailed place  0 (+7.7)  0         n/a   n/a       n/a  10,814      Trial Placement
-6    b95c140  working tree    clock tree      -24.8     n/a       +1.3  n/a       n/a  n/a         First Pass to GDS
-7    b95c140  working tree    global route    -22.1     -224      -13.7 0         n/a  n/a         First Pass to GDS
-8    d15d5bf  working tree    detailed route  -0.3      -0.3      +1.9  0         10   11,693      First Pass to GDS
-9    d15d5bf  a16cee4         GDS, sign-off   -3.6      -3.6      -14.3 0         10   11,752      First Pass to GDS
-10   d15d5bf  trial           routed repair   +0.6      0         -11.9 0         10   n/a         First Pass to GDS
-11   d15d5bf  trial           routed repair   n/a       n/a       n/a   0         n/a  n/a         Second Pass: Routed Repair
-12   d15d5bf  29af9e2         GDS, sign-off   -12.3     -42.7     +0.8  0         0    11,418      Second Pass: Routed Repair
-13   d15d5bf  ea79165         GDS, sign-off   -78.4     -216.2    -2.1  0         0    n/a         Second Pass: Routed Repair
-14   d15d5bf  3c0ceda         routed repair   -1.9      -2.2      +1.3  0         0    n/a         Second Pass: Routed Repair
-===  =======  ==============  ==============  ========  ========  ====  ========  ===  ==========  =========================
+===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
+Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
+===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
+1    37bfdb0  synthesis only  synthesis       n/a       n/a       n/a    n/a       n/a  9,599       Trial Synthesis, depth 32
+2    37bfdb0  synthesis only  synthesis       n/a       n/a       n/a    n/a       n/a  8,848       Trial Synthesis, depth 16
+3    643d9f8  696740d         detailed place  -66.3     -19,362   n/a    n/a       n/a  10,520      Trial Placement
+4    b95c140  696740d         detailed place  -90.8     -2,915    n/a    n/a       n/a  10,813      Trial Placement
+5    b95c140  95dde02 repair  detailed place  0 (+7.7)  0         n/a    n/a       n/a  10,814      Trial Placement
+6    b95c140  working tree    clock tree      -24.8     n/a       +1.3   n/a       n/a  n/a         First Pass to GDS
+7    b95c140  working tree    global route    -22.1     -224      -13.7  0         n/a  n/a         First Pass to GDS
+8    d15d5bf  working tree    detailed route  -0.3      -0.3      +1.9   0         10   11,693      First Pass to GDS
+9    d15d5bf  a16cee4         GDS, sign-off   -3.6      -3.6      -14.3  0         10   11,752      First Pass to GDS
+10   d15d5bf  trial           routed repair   +0.6      0         -11.9  0         10   n/a         First Pass to GDS
+11   d15d5bf  trial           routed repair   n/a       n/a       n/a    0         n/a  n/a         Second Pass: Routed Repair
+12   d15d5bf  29af9e2         GDS, sign-off   -12.3     -42.7     +0.8   0         0    11,418      Second Pass: Routed Repair
+13   d15d5bf  ea79165         GDS, sign-off   -78.4     -216.2    -2.1   0         0    n/a         Second Pass: Routed Repair
+14   d15d5bf  3c0ceda         routed repair   -1.9      -2.2      +1.3   0         0    n/a         Second Pass: Routed Repair
+15   d15d5bf  9c53fce         GDS, sign-off   +2.5      0         -0.15  0         0    11,422      Second Pass: Routed Repair
+16   d15d5bf  21cad4b         GDS, sign-off   +2.5      0         +4.3   0         0    11,422      Second Pass: Routed Repair
+===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
 placement (commit noted in the Flow column). Runs 6 and 7 ran the clock tree
@@ -51,3 +53,9 @@ repair stage on run 12's detailed-routed database with ``make signoff`` on
 commit ea79165; its figures are sign-off's too. Run 14 ran the repair stage
 of commit 3c0ceda on a copy of the same database and the final timing
 only, so its figures are the flow's extraction, not sign-off's.
+Run 15 is ``make signoff`` on a clean checkout of commit 9c53fce with run
+14's build folder, every stage taken as it stood; its figures are
+sign-off's. Run 16 is ``make signoff`` on a clean checkout of commit
+21cad4b with a copy of that folder: the hold trim stage, fill, GDS and the
+final report ran, and sign-off gave ``SIGNOFF PASS``. The README figures
+come from run 16.

@@ -12,7 +12,9 @@ routing, and ran the sign-off again. Run 11 tried the new repair stage on a
 copy of run 9's routed database. Run 12 is the whole flow with the new
 floorplan and the first version of that stage, and ``make signoff`` on a
 clean checkout. Run 13 repeats the repair stage, improved from run 12's
-sign-off, on run 12's detailed-routed database.
+sign-off, on run 12's detailed-routed database. Runs 14 to 16 finish it:
+run 15 is the sign-off of run 14's layout, and run 16 adds a hold trim by
+Vt swaps and is the first ``SIGNOFF PASS``.
 
 1 Causes of the Routing Faults
 ==============================
@@ -240,23 +242,115 @@ sign-off, and hold within a few ps. Run 14 has not been through
 ``signoff``: the sign-off run takes about an hour, and the session ended
 before one could finish.
 
-7 Figures Against Run 9
+7 Sign-off of Run 14's Layout (Run 15)
+======================================
+
+Run 15 is ``make signoff`` on a clean checkout of commit 9c53fce (which
+differs from 3c0ceda only in documents), with run 14's build folder, so
+that every stage was taken as it stood. The clone lay outside the project's
+folder, so ``lock`` had nothing to compare (N/A); run on its own in the
+project's folder it passed. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tiering_engine (not signed off): 24 passed; failed: clocks,
+   electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+
+``clocks`` and ``electrical`` failed only on their pending rows:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1875 s
+     fail pending/*: nothing fails under the pending row tiering_engine:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 1878 s
+     fail hold/func/FF: -0.000153 ns (at least 0), copy.response_entry[1].data[504]$_DFF_P_/QN
+          to copy.staging_high.macro/wd_in[248]; 1 of 25498 endpoints miss
+     fail hold/shift/FF: -0.000153 ns (at least 0), the same path
+   FAIL  clocks       16 of 17 items passed, 2938 s
+     fail pending/*: nothing fails under the pending row tiering_engine:clocks: remove the row
+
+Setup passed at every corner (+2.5 ps at SS, a counter bank's SRAM input),
+and so did transition and clock slew. The one miss is 0.15 ps of hold at FF
+at a staging SRAM write-data pin. Its path runs from a response register
+through an ``AO21x1``, an ``OAI22x1``, the SLVT ``BUFx4`` ``hold9022`` of
+the tree stage's repair and three RVT ``BUFx2`` of the routed repair. The
+flow's extraction read that endpoint above zero (its worst hold was +1.3 ps
+elsewhere), so the routed repair had not seen it. The own steps of run 15
+(scan shift, reset simulation, floorplan, physical and bad-input checks)
+passed.
+
+8 Hold Trim by Vt Swaps (Run 16)
+================================
+
+The new stage ``5_4_route_eco`` (``flow/route_eco.tcl``, target
+``route-eco``) extracts the repaired database in a session of its own and
+walks back the worst hold path of every endpoint under 5 ps of hold at SS,
+FF or TT, following at each cell the input with the least hold slack. A
+cell on that path goes to the next slower flavor (SLVT to LVT to RVT) while
+its output keeps 0 ps of setup on the flow's extraction, which read setup
+4 to 15 ps worse than sign-off in runs 9, 12 and 14. The flavors of a cell
+have the same footprint and pin shapes and differ only in their implant
+obstructions, so nothing is placed or routed again. The stage on run 14's
+database:
+
+.. code-block:: text
+
+   hold trim round 1: 2 endpoints under 5.0 ps
+   hold trim round 2: 1 endpoints under 5.0 ps
+   hold trim round 3: 0 endpoints under 5.0 ps
+   hold trim: 3 Vt swaps, 0 endpoints still under 5.0 ps
+   hold9022  BUFx4_ASAP7_75t_SL  BUFx4_ASAP7_75t_L  copy.staging_high.macro/wd_in[248]
+   _090608_  OAI21x1_ASAP7_75t_SL  OAI21x1_ASAP7_75t_L  banks[5].counters.ram.macro/addr_in[3]
+   hold9022  BUFx4_ASAP7_75t_L  BUFx4_ASAP7_75t_R  copy.staging_high.macro/wd_in[248]
+
+On the flow's extraction the worst hold went from +1.3 to +5.8 ps and the
+worst setup stayed at -1.9 ps. Run 16 is ``make signoff`` on a clean
+checkout of commit 21cad4b (the stage, and the pending rows of run 15's
+passing checks removed), with a copy of run 14's build folder; the stages
+up to the routed repair were taken as they stood, and the hold trim, fill,
+GDS and final report ran. The clone lay beside the project's folder, so
+``lock`` compared the limits:
+
+.. code-block:: text
+
+   SIGNOFF PASS tiering_engine: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.002543 hold_slack_ns=0.00434 ...
+
+Worst slacks by mode and corner, from sign-off's reports of run 16:
+
+====== ====== ================ ==============================================
+Mode   Corner Slack (ps)       Endpoint
+====== ====== ================ ==============================================
+func   SS     setup +2.5       ``banks[1].counters.ram.macro`` (core_clk)
+func   SS     hold +10.6
+func   FF     hold +4.3        ``copy.staging_high.macro`` (was -0.15)
+func   TT     hold +9.8
+shift  SS     setup +5,464.8   core_clk at the shift mode's 10 ns period
+shift  SS     hold +10.6       as in func
+shift  FF     hold +4.3        as in func, the same path
+shift  TT     hold +9.8        as in func
+====== ====== ================ ==============================================
+
+9 Figures Against Run 9
 =======================
 
-The figures of runs 9 and 12 are sign-off's, those of run 14 the flow's.
+The figures of runs 9, 12 and 16 are sign-off's, those of run 14 the
+flow's. Run 16 is run 14's layout with three Vt swaps.
 
-=========================== ================== ================== ==================
-Figure                      Run 9              Run 12             Run 14 (flow)
-=========================== ================== ================== ==================
-Setup slack, SS             -3.6 ps (1)        -12.3 ps (7)       -1.9 ps
-Hold slack, FF              -14.3 ps (82)      +0.8 ps            +1.3 ps
-Hold slack, TT              -4.5 ps (6)        +10.3 ps           not timed
-Routing faults              10 markers, 44     0                  0 (router)
+=========================== ================== ================== ================== ==================
+Figure                      Run 9              Run 12             Run 14 (flow)      Run 16
+=========================== ================== ================== ================== ==================
+Setup slack, SS             -3.6 ps (1)        -12.3 ps (7)       -1.9 ps            +2.5 ps
+Hold slack, FF              -14.3 ps (82)      +0.8 ps            +1.3 ps            +4.3 ps
+Hold slack, TT              -4.5 ps (6)        +10.3 ps           not timed          +9.8 ps
+Routing faults              10 markers, 44     0                  0 (router)         0
                             shorts
-Transition over 320 ps      0                  45 pins            not checked
-Clock pin slew, TT          28.3 ps            82.6 ps            not checked
-IR drop, VDD                2.82%              2.62%              not run
-Power, uniform              119.2 mW           119.2 mW           not run
-Cell area                   11,420 um2         11,418 um2         not read
-Wire length                 633,000 um         631,475 um         not read
-=========================== ================== ================== ==================
+Transition over 320 ps      0                  45 pins            not checked        0 (worst 283.6 ps)
+Clock pin slew, TT          28.3 ps            82.6 ps            not checked        53.3 ps
+IR drop, VDD                2.82%              2.62%              not run            2.62%
+Power, uniform              119.2 mW           119.2 mW           not run            119.2 mW
+Cell area                   11,420 um2         11,418 um2         not read           11,422 um2
+Wire length                 633,000 um         631,475 um         not read           631,532 um
+=========================== ================== ================== ================== ==================
