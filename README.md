@@ -102,8 +102,9 @@ Open items and known weaknesses:
   from the ports; it is covered by the lookup unit test, not by the
   top-level testbench.
 - CI takes 35 to 42 minutes (7 steps; rehearsals on clean clones of
-  commits 29af9e2 and 00d25ba, the second beside other runs), over the
-  20-minute aim; global placement is most of it.
+  commits 29af9e2, 00d25ba and 21cad4b, the last two beside other runs;
+  21cad4b's passed 7 of 7 in 37 minutes), over the 20-minute aim; global
+  placement is most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 
 ## Using the repository
