@@ -106,6 +106,12 @@ Open items and known weaknesses:
   21cad4b's passed 7 of 7 in 37 minutes), over the 20-minute aim; global
   placement is most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
+- The hold trim stage repeats code of the routed repair:
+  `flow/route_eco.tcl` loads the three corners as `flow/route_repair.tcl`
+  does, and `flow/stage_extract.tcl` does what `flow/route_extract.tcl`
+  does for another stage. Folding them would rebuild the routed repair
+  (about 40 minutes and a new sign-off), so it waits until that stage
+  changes for another reason.
 
 ## Using the repository
 
