@@ -105,18 +105,20 @@ module counter_bank
   // --------------------------------------------------------------------------
 
   logic [SAMPLE_BITS-1:0] queue_entry [BANK_QUEUE_DEPTH];
-  logic [2:0]            queue_write_pointer;
-  logic [2:0]            queue_read_pointer;
-  logic [3:0]            queue_count;
-  logic [3:0]            queue_count_next;
-  logic                  queue_full;
-  logic                  queue_push;
-  logic                  queue_pop;
+  logic [2:0]             queue_write_pointer;
+  logic [2:0]             queue_read_pointer;
+  logic [3:0]             queue_count;
+  logic [3:0]             queue_count_next;
+  logic                   queue_full;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic [SAMPLE_BITS-1:0] queue_sample;
   logic [SAMPLE_BITS-1:0] queue_head;
+  logic                   head_write;
 
-  assign queue_full = (queue_count == 4'(BANK_QUEUE_DEPTH));
-  assign queue_push = sample_valid & ~queue_full;
-  assign queue_head = queue_entry[queue_read_pointer];
+  assign queue_full   = (queue_count == 4'(BANK_QUEUE_DEPTH));
+  assign queue_push   = sample_valid & ~queue_full;
+  assign queue_sample = {sample_slow, sample_tag, sample_slot, sample_word};
 
   always_comb begin
     queue_count_next = queue_count;
@@ -129,7 +131,20 @@ module counter_bank
 
   always_ff @(posedge bank_clk) begin
     if (queue_push) begin
-      queue_entry[queue_write_pointer] <= {sample_slow, sample_tag, sample_slot, sample_word};
+      queue_entry[queue_write_pointer] <= queue_sample;
+    end
+  end
+
+  // The head is a register copy of the entry at the read pointer, so the
+  // read mux stays off the fetch decision. A push lands on the next head
+  // when the queue is empty, or holds one entry that is popped.
+  assign head_write = queue_push & (queue_pop ? (queue_count == 4'd1) : (queue_count == 4'd0));
+
+  always_ff @(posedge bank_clk) begin
+    if (head_write) begin
+      queue_head <= queue_sample;
+    end else if (queue_pop) begin
+      queue_head <= queue_entry[queue_read_pointer + 3'd1];
     end
   end
 
@@ -163,7 +178,11 @@ module counter_bank
   logic       op_load;
   logic       op_valid_next;
   logic       op_hit;
-  logic       op_apply;
+  logic [3:0] slot_select;
+
+  // Kept through synthesis as the late change's hooks: its generator
+  // advances on op_apply and its gate cuts decrement_enable.
+  (* keep *) logic op_apply;
 
   assign op_load       = ~clearing & (~op_valid | op_apply);
   assign queue_pop     = op_load & (queue_count != 4'd0);
@@ -177,9 +196,11 @@ module counter_bank
     end
   end
 
+  // slot_select is op_slot decoded, for the slot mux and the write-back
   always_ff @(posedge bank_clk) begin
     if (queue_pop) begin
       {op_slow, op_tag, op_slot, op_word} <= queue_head;
+      slot_select <= 4'b0001 << queue_head[9:8];
     end
   end
 
@@ -225,20 +246,73 @@ module counter_bank
   logic [7:0]           held_word;
   logic [WORD_BITS-1:0] held_data;
   logic                 loading;
+  logic [3:0]           slot_loading;
   logic [WORD_BITS-1:0] read_data;
   logic                 offer_full;
 
-  assign op_hit   = op_valid & held_valid & (op_word == held_word);
   assign op_apply = (op_hit | loading) & ~offer_full;
 
+  // Hit on the held word
+  // op_hit is registered and always equals op_valid & held_valid &
+  // (op_word == held_word). A load makes the operation's word the held
+  // word and a pop brings in the head, so its next value is one of three
+  // compares between registers.
+  logic [7:0] head_word;
+  logic       head_hit;
+  logic       head_is_op;
+  logic       op_hit_next;
+
+  assign head_word  = queue_head[7:0];
+  assign head_hit   = held_valid & (head_word == held_word);
+  assign head_is_op = (head_word == op_word);
+
+  always_comb begin
+    if (queue_pop & loading) begin
+      op_hit_next = head_is_op;
+    end else if (queue_pop) begin
+      op_hit_next = head_hit;
+    end else begin
+      op_hit_next = op_valid_next & (op_hit | loading);
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (reset) begin
+      op_hit <= 1'b0;
+    end else begin
+      op_hit <= op_hit_next;
+    end
+  end
+
   // Source word, brought into the epoch
+  // Each slot takes its source from its own copy of loading.
   logic [WORD_BITS-1:0] base_word;
   logic [WORD_BITS-1:0] fresh_word;
   logic                 base_stale;
+  logic                 read_stale;
+  logic                 held_stale;
+  logic [3:0]           slot_stale;
 
-  assign base_word  = loading ? read_data : held_data;
-  assign fresh_word = current_word(base_word, epoch_mark);
+  assign read_stale = (read_data[MARK_BIT] != epoch_mark);
+  assign held_stale = (held_data[MARK_BIT] != epoch_mark);
   assign base_stale = (base_word[MARK_BIT] != epoch_mark);
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      base_word[16*slot +: 16] = slot_loading[slot] ? read_data[16*slot +: 16] : held_data[16*slot +: 16];
+      slot_stale[slot]         = slot_loading[slot] ? read_stale : held_stale;
+    end
+  end
+
+  always_comb begin
+    fresh_word = base_word;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot_stale[slot]) begin
+        fresh_word[16*slot +: COUNT_BITS] = {1'b0, base_word[16*slot+1 +: COUNT_BITS-1]};
+      end
+    end
+    fresh_word[MARK_BIT] = epoch_mark;
+  end
 
   // Slot select
   // The slot is taken before halving, and the zero and full tests are made
@@ -250,7 +324,13 @@ module counter_bank
   logic        count_zero;
   logic        count_full;
 
-  assign slot_bits  = base_word[16*op_slot +: 15];
+  always_comb begin
+    slot_bits = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_bits = slot_bits | (base_word[16*slot +: 15] & {15{slot_select[slot]}});
+    end
+  end
+
   assign owner_tag  = slot_bits[14:10];
   assign count      = base_stale ? {1'b0, slot_bits[9:1]} : slot_bits[9:0];
   assign count_zero = base_stale ? (slot_bits[9:1] == 9'd0) : (slot_bits[9:0] == 10'd0);
@@ -259,7 +339,7 @@ module counter_bank
   // Tag compare and count rule
   logic tag_match;
   logic take_over;
-  logic decrement_enable;
+  (* keep *) logic decrement_enable;
 
   assign tag_match        = (owner_tag == op_tag);
   assign take_over        = ~tag_match & count_zero;
@@ -289,7 +369,7 @@ module counter_bank
   always_comb begin
     updated_word = fresh_word;
     for (int slot = 0; slot < 4; slot++) begin
-      if (op_apply & (op_slot == 2'(slot))) begin
+      if (op_apply & slot_select[slot]) begin
         updated_word[16*slot +: 15] = {tag_next, count_next};
       end
     end
@@ -490,7 +570,6 @@ module counter_bank
   logic       port_reserved;
   logic       fetch_wants;
   logic       grant_fetch;
-  logic [7:0] head_word;
   logic       op_fetch;
   logic       head_fetch;
 
@@ -499,9 +578,8 @@ module counter_bank
   // of one bank would otherwise lose a cycle at each change and fill the
   // queue. A fetch ahead that is not granted is made from the operation
   // register in the next cycle as before.
-  assign head_word     = queue_head[7:0];
   assign op_fetch      = op_valid & ~op_hit & ~loading;
-  assign head_fetch    = queue_pop & ~loading & ~(held_valid & (head_word == held_word));
+  assign head_fetch    = queue_pop & ~loading & ~head_hit;
 
   assign port_reserved = clearing | loading | walk_writing;
   assign fetch_wants   = op_fetch | head_fetch;
@@ -509,11 +587,26 @@ module counter_bank
   assign grant_fetch   = ~port_reserved & fetch_wants & ~(walk_wants & walk_behind) & ~epoch_flip;
   assign grant_query   = ~port_reserved & query_pending & ~query_hit & ~walk_wants & ~fetch_wants;
 
+  // The copies of loading in slot_loading drive the source select of the
+  // update loop. Every one is kept, because synthesis merges equal
+  // registers and the merged net would again need a buffer tree.
+  (* keep *)
   always_ff @(posedge bank_clk) begin
     if (reset) begin
       loading <= 1'b0;
     end else begin
       loading <= grant_fetch;
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : load_copies
+    (* keep *)
+    always_ff @(posedge bank_clk) begin
+      if (reset) begin
+        slot_loading[slot] <= 1'b0;
+      end else begin
+        slot_loading[slot] <= grant_fetch;
+      end
     end
   end
 

@@ -9,8 +9,9 @@ CHECKS_DB       ?= $(FLOW_BUILD)/3_2_detail_place.odb
 CHECKS_CHAINS   ?= $(FLOW_BUILD)/reports/scan_chains.txt
 CHECKS_TREE     ?= optional
 CHECKS_OPENROAD := openroad -no_init -exit
+CHECKS_LOOP_SPEF ?= build/signoff/tiering_engine/parasitics/SS.spef
 
-.PHONY: check-scan check-reset check-physical check-bad-inputs
+.PHONY: check-scan check-reset check-physical check-bank-loop check-bad-inputs
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -24,6 +25,12 @@ check-reset:
 check-physical:
 	PHYSICAL_DB=$(CHECKS_DB) PHYSICAL_TREE=$(CHECKS_TREE) PHYSICAL_OUT=$(CHECKS_BUILD)/physical \
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl
+
+# The bank loop is timed on sign-off's slow-corner parasitics of the final
+# layout, so it runs after sign-off.
+check-bank-loop:
+	LOOP_DB=$(CHECKS_DB) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(CHECKS_BUILD)/bank_loop \
+	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -54,10 +61,13 @@ $(BAD)/%.odb: tests/cases/%.tcl FORCE
 	CASE_DB=$(CHECKS_DB) CASE_OUT=$@ $(CHECKS_OPENROAD) $< > $(BAD)/$*.edit.log 2>&1 \
 	  || { tail -5 $(BAD)/$*.edit.log; exit 1; }
 
-# The skew case needs a clock tree, so it runs where the tree is required.
+# The skew case needs a clock tree, and the bank loop case a routed layout
+# with its parasitics, so both run where the tree is required.
 SKEW_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/mgmt_clock_skewed.odb)
+LOOP_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/bank_loop_slowed.odb)
 
-check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/keepout_wire.odb $(SKEW_CASE)
+check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/keepout_wire.odb \
+    $(SKEW_CASE) $(LOOP_CASE)
 	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
 	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
 	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
@@ -75,3 +85,7 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/
 	  PHYSICAL_DB=$(SKEW_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical \
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
 	  @echo "note  mgmt_clock_skewed left out: CHECKS_TREE is not required")
+	$(if $(LOOP_CASE),$(call expect_failure,bank_loop_slowed,^FAIL  bank  3 held_data +worst setup slack, \
+	  LOOP_DB=$(LOOP_CASE) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(BAD)/bank_loop \
+	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl), \
+	  @echo "note  bank_loop_slowed left out: CHECKS_TREE is not required")

@@ -42,6 +42,7 @@ step floorplan_targets env CHECK_DB=build/flow/6_final.odb \
   CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
   openroad -no_init -exit scripts/check_floorplan.tcl
 step physical_targets make check-physical $final
+step bank_loop make check-bank-loop $final
 step bad_inputs make check-bad-inputs $final
 
 # Hand-off views
