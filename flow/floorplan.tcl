@@ -59,6 +59,21 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0 $library/$tie
 }
 
+# The late change's hooks in each counter bank keep their names to the
+# end, so that its ECO finds them. Repair would otherwise buffer and rename
+# them. Each has about ten loads in one bank's loop.
+set hooks 0
+foreach net [$block getNets] {
+  if {[string match {*counters.op_apply} [$net getName]] ||
+      [string match {*counters.decrement_enable} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr hooks
+  }
+}
+if {$hooks != 32} {
+  error "expected op_apply and decrement_enable in 16 banks, found $hooks nets"
+}
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 file mkdir $build_dir/reports
