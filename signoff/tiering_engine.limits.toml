@@ -96,3 +96,10 @@ max = 0
 [[goal]]
 figure = "bench_hotpage_dropped"
 max = 0
+
+# Outline fixed at RTL freeze: 222.480 x 333.720 um, 2:3 at 52% starting
+# utilization of the frozen netlist (74,246.0 um2). The late change keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 74245
+max = 74247
