@@ -44,14 +44,57 @@ cycles and accepts no host request until then. A management reset alone does
 not disturb the host path. After a scan shift both resets must be applied
 before functional operation.
 
-Each reset pin is bounded by ``set_max_delay`` of 1.0 ns to the first flop of
-its synchronizer, with no hold check. The clock insertion delay of each clock
-is given by the block's Liberty view.
+Each reset pin is bounded by ``set_max_delay -ignore_clock_latency`` of
+1.0 ns to the first flop of its synchronizer, with no hold check. The Liberty
+view cannot carry that bound, because its setup arc on a reset pin counts
+from the clock pin and so takes the block's clock latency as extra room
+(about 320 ps at SS). A chip top that times the block by its views must
+therefore bound each reset from its source to the block's pin within 1.0 ns
+less the delay inside the block, which the block's netlist and SPEF give
+(31 ps at most at SS in run 16, with the flop's setup time).
 
-3 Fabric Requirements
+3 Clock Structure
+=================
+
+Each clock enters on the north edge and drives one tree of ``BUFx12``
+buffers in LVT, routed on M4 and above. The 22 SRAM clock pins are not on a
+macro tree of their own. Each SRAM has one buffer beside its clock pin,
+driven from the net above the leaf buffer nearest that pin, so that it is
+clocked with the registers around it. The 22 clock gates (``ICGx1``) each
+head a subtree of their own. ``mgmt_clk`` drives only the management half of
+the register bridge and the management scan chain.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The mean arrivals measured by sign-off in run 16 are listed in the
+following table, with the spread of the arrivals that the Liberty views give
+as minimum and maximum clock tree paths.
+
+============ ======== ============ ================== ==================
+Clock        Corner   Mean (ps)    Liberty min (ps)   Liberty max (ps)
+============ ======== ============ ================== ==================
+``core_clk`` SS       375.5        309.3              416.4
+``core_clk`` TT       282.4        233.7              318.2
+``core_clk`` FF       230.2        191.0              262.6
+``mgmt_clk`` SS       121.1        85.2               97.4
+``mgmt_clk`` TT       87.8         65.4               75.3
+``mgmt_clk`` FF       69.3         54.2               63.0
+============ ======== ============ ================== ==================
+
+The sign-off means count from the ``BUFx2`` that the block's SDC puts at
+each port as its driver, on sign-off's own extraction. The Liberty figures
+are the earliest and latest rising edges at the registers, counted from the
+clock pin itself on the extraction of the views.
+
+The chip's tree must deliver each clock to the block's pin so that the
+block's registers and the chip's registers on the same interface are clocked
+together, within the port budgets of section 5. The register clock skew
+inside the block was 80.5 ps, the skew at the port registers 20.7 ps and the
+worst clock slew 53.3 ps at TT, all in run 16.
+
+4 Fabric Requirements
 =====================
 
-3.1 Same-Line Ordering
+4.1 Same-Line Ordering
 ----------------------
 
 The block depends on one property of the fabric. Requests to the same media
@@ -63,7 +106,7 @@ the cycle in which its valid is high. Without this property a host access
 and a page copy to the same line can be performed in the wrong order and
 data is lost.
 
-3.2 Copy Channel Credits
+4.2 Copy Channel Credits
 ------------------------
 
 The read-request and write channels carry no ready. The block holds
@@ -84,7 +127,7 @@ of 4 cycles or less lets the copy run at one request per cycle on each
 channel. A swap then takes about 65.5 us, and a longer round trip stretches it
 in proportion.
 
-3.3 Copy Channel Reset
+4.3 Copy Channel Reset
 ----------------------
 
 The fabric's copy channels must be reset with ``core_rst_n``. Every read
@@ -93,7 +136,7 @@ so that no response or credit from before a reset reaches the block after it.
 ``copy_rd_rsp_ready`` is low while the core is in reset and during the
 initialization that follows.
 
-4 Port Timing Budgets
+5 Port Timing Budgets
 =====================
 
 Every port other than a clock has a register inside the block, and the
@@ -121,39 +164,151 @@ In scan shift every port has 40% of the 10 ns period, in and out. The
 credit inputs take the place of the ready inputs of the copy request
 channels and have the same 500 ps budget.
 
-5 Pins and Outline
-==================
+Every port also has a hold budget of 0 ps against the mean clock arrival.
+An input must not change before the block's mean arrival, and an output may
+change as soon as it. The hold slack that sign-off of run 16 left at the
+ports is listed in the following table. An input that changes earlier than
+its budget by more than the input figure fails hold inside the block.
+
+========== ========================================= ==========================================
+Corner     Worst input hold slack                    Worst output hold slack
+========== ========================================= ==========================================
+SS         29.7 ps (``host_req_header[53]``)         95.0 ps (``mgmt_rdata[7]``)
+TT         17.1 ps (``mgmt_addr[7]``)                59.5 ps (``copy_wr_data[277]``)
+FF         6.1 ps (``host_req_header[39]``)          37.3 ps (``copy_wr_data[275]``)
+========== ========================================= ==========================================
+
+6 Floorplan
+===========
+
+6.1 Outline and Keep-Out
+------------------------
+
+The outline is a rectangle of 222.480 by 333.720 um (2:3), fixed at RTL
+freeze, with the core inset by 2.16 um on every side. Signals use M1 to M7
+only, and M8 and M9 carry the supply mesh. A keep-out for the die's thermal
+sensor spans x 73.992 to 103.992 um and y 151.605 to 182.115 um. It holds no
+cells or macros, and a placement blockage and M1 to M5 obstructions keep the
+grid and all signals out of it. Block signals cross it on M6 and M7. The
+placement of run 16 is shown below, with the macros in grey, the keep-out
+framed in red and the cells coloured by unit. The picture is drawn from the
+final database by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``.
+
+.. figure:: floorplan.png
+   :width: 360
+
+   Placement of run 16, from its final database
+
+6.2 Macros
+----------
+
+The 22 SRAMs are listed in the following table, by master and then from
+west to east. The positions are the lower-left corners of the placed
+outlines, and every macro is fixed (``FIRM``). The table is generated from
+run 16's final database by ``flow/views_floorplan.tcl`` (``make pin-order``
+writes it beside the pin order).
+
+=================================== ================== ========= ========= ======
+Instance                            Master                x (um)    y (um) Orient
+=================================== ================== ========= ========= ======
+``remap.way_ram[0].ram.macro``      fakeram7_2048x39      11.992     3.264 MY
+``remap.way_ram[1].ram.macro``      fakeram7_2048x39      48.662     3.264 R0
+``remap.way_ram[2].ram.macro``      fakeram7_2048x39     108.992     3.264 MY
+``remap.way_ram[3].ram.macro``      fakeram7_2048x39     145.662     3.264 R0
+``copy.staging_low.macro``          fakeram7_64x256      167.072    70.272 MY
+``copy.staging_high.macro``         fakeram7_64x256      167.072   123.072 MY
+``banks[2].counters.ram.macro``     fakeram_256x64         2.160   185.280 MY
+``banks[1].counters.ram.macro``     fakeram_256x64         2.160   229.440 MY
+``banks[0].counters.ram.macro``     fakeram_256x64         2.160   273.600 MY
+``banks[5].counters.ram.macro``     fakeram_256x64        58.160   185.280 R0
+``banks[4].counters.ram.macro``     fakeram_256x64        58.160   229.440 R0
+``banks[3].counters.ram.macro``     fakeram_256x64        58.160   273.600 R0
+``banks[7].counters.ram.macro``     fakeram_256x64        74.880   229.440 MY
+``banks[6].counters.ram.macro``     fakeram_256x64        74.880   273.600 MY
+``banks[9].counters.ram.macro``     fakeram_256x64       130.880   229.440 R0
+``banks[8].counters.ram.macro``     fakeram_256x64       130.880   273.600 R0
+``banks[12].counters.ram.macro``    fakeram_256x64       147.600   185.280 MY
+``banks[11].counters.ram.macro``    fakeram_256x64       147.600   229.440 MY
+``banks[10].counters.ram.macro``    fakeram_256x64       147.600   273.600 MY
+``banks[15].counters.ram.macro``    fakeram_256x64       203.600   185.280 R0
+``banks[14].counters.ram.macro``    fakeram_256x64       203.600   229.440 R0
+``banks[13].counters.ram.macro``    fakeram_256x64       203.600   273.600 R0
+=================================== ================== ========= ========= ======
+
+The four remap ways form the south half in two facing pairs, one pair on
+each side of the keep-out column. The two staging SRAMs stand on the east
+edge beside the ``copy_`` pins, and the 16 counter banks fill the north half
+in six columns, as three facing pairs. Banks stacked in one column stand
+2.16 um apart. Each SRAM has a halo of 2 um in which no row is left.
+
+6.3 Regions
+-----------
+
+The database holds no placement region or fence. The units stay in the
+areas given in the Hot-Page Tiering Engine Specification, section 12.3,
+because the macros, the keep-out and the pin sides set where the placer
+puts their cells, and the floorplan check holds each area below 60% cell
+density.
+
+6.4 Pins
+--------
 
 The pins are placed by interface on three edges, as listed in the following
 table. The south edge has no pins.
 
-============ ================================================== ==========
-Edge         Interfaces                                         Pins
-============ ================================================== ==========
-West         ``host_req_``                                      66
-East         ``fab_req_`` near the south, ``copy_`` above it     1,178
-North        ``mgmt_``, ``scan_``, clocks and resets            107
-============ ================================================== ==========
+============ ==================================================== ========== ==========
+Edge         Interfaces                                           Pins       Layers
+============ ==================================================== ========== ==========
+West         ``host_req_``, y 21 to 158 um                        66         M4
+East         ``fab_req_`` near the south, ``copy_`` above it,     1,178      M4 and M6
+             y 4 to 172 um
+North        ``mgmt_``, ``scan_``, clocks and resets,             107        M5
+             x 22 to 200 um
+============ ==================================================== ========== ==========
 
-The ``copy_`` pins take about 112 um of the east edge on M4 and M6. The
-outline is a rectangle of 222.480 by 333.720 um (2:3), fixed at RTL freeze. Signals
-use M1 to M7 only. A 30 x 30 um keep-out, centered 40% across and halfway up,
-is left free of cells, macros and M1 to M5 routing for the die's thermal
-sensor. Block signals cross it on M6 and M7.
+The order and position of every signal pin is in ``doc/pin_order.txt``,
+one line per pin with its edge, its order along the edge, its layer and its
+centre in um. The file is generated from run 16's final database by
+``flow/views_floorplan.tcl`` (``make pin-order``), and its order counts from
+the south end of the west and east edges and from the west end of the north
+edge.
 
-6 Power
+7 Power
 =======
 
-The supply pins are the straps of the block's mesh on M8 and M9, and the
-chip grid must connect to them from above. The assumed power at 1 GHz is
-76 mW in the macros (3 mW per counter bank, 5 mW per remap SRAM and 4 mW per
-staging SRAM) and about 40 mW in the logic, to be replaced by the figure from
-the sustained workload. The block holds its own static drop within 3% of the
-supply on each rail, measured from its pins. The chip grid must keep its own
-drop to the block's pins within what remains of the chip's total budget,
-because the two drops add.
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
+the straps of its mesh on M8 and M9. The chip grid must connect to them from
+above. The layers of the block's grid are listed in the following table.
 
-7 Scan
+======= ============ ============ =========================================
+Layer   Width (um)   Pitch (um)   Use
+======= ============ ============ =========================================
+M1, M2  0.018        0.54         Rails along the rows, cut 2 um from SRAMs
+M5      0.120        10.8         Vertical straps, sparse for signals
+M6      0.288        10.8         Horizontal straps
+M7      0.544        21.6         Vertical straps
+M8      1.600        21.6         Horizontal straps, supply pins
+M9      1.600        21.6         Vertical straps, supply pins
+======= ============ ============ =========================================
+
+On M8 and M9 the ``VDD`` and ``VSS`` straps alternate, 10.8 um apart centre
+to centre, and span the core. The block's LEF
+has 25 ``VDD`` and 26 ``VSS`` pin shapes on M8 and M9, and no obstruction on
+those layers, so that the chip's vias can land anywhere on the straps. The
+SRAMs connect to the grid on M4 and M5. Nothing of the grid is drawn in the
+sensor keep-out below M6.
+
+The assumed power at 1 GHz is 76 mW in the macros (3 mW per counter bank,
+5 mW per remap SRAM and 4 mW per staging SRAM) and about 40 mW in the logic.
+Sign-off of run 16 measured 119.2 mW over the sustained workload of the
+testbench, 103.6 mW of it in the macros. The block holds its own static drop
+within 3% of the supply on each rail, measured from its pins, and run 16
+dropped 2.62% (18.4 mV). The chip grid must keep its own drop to the block's
+pins within what remains of the chip's total budget, because the two drops
+add.
+
+8 Scan
 ======
 
 The scan ports are listed in the following table.
@@ -173,30 +328,90 @@ tested through the chains. The first flop of each synchronizer is not on a
 chain. The core chains are balanced by length, and the chain lengths are
 given with the hand-off netlist.
 
-8 Hand-Off Views
+9 Hand-Off Views
 ================
 
 ``make views`` writes the views of the final database into ``build/views``,
-as listed in the following table. ``make gds`` streams the GDS. The SRAMs
-are the kit's abstracts, so the GDS holds no layout inside them, and every
-figure that rests on their single typical view is an estimate.
+as listed in the following table, and ``make views-eco`` writes the same
+set for the late change's database into ``build/eco/views``. ``VIEWS_DB``,
+``VIEWS_GDS`` and ``VIEWS_DIR`` choose another database. The SRAMs are the
+kit's abstracts, so the GDS holds no layout inside them, and every figure
+that rests on their single typical view is an estimate.
 
-============================== ==============================================
-File                           Contents
-============================== ==============================================
-``tiering_engine.lef``         Abstract with every pin; M1 to M7 obstructed,
-                               M8 and M9 left to the supply straps (pins)
-``tiering_engine.v``           Netlist without fill and taps
-``tiering_engine_pg.v``        Netlist with supply connections, every cell
-``tiering_engine.sdc``         Functional constraints as read on the layout
-``tiering_engine_shift.sdc``   Scan shift constraints as read on the layout
-``tiering_engine_slow.spef``   Extracted parasitics for the SS corner
-``tiering_engine_fast.spef``   Extracted parasitics for the FF corner
-``tiering_engine_slow.lib``    Timing model at SS, written alone
-``tiering_engine_fast.lib``    Timing model at FF, written alone
-============================== ==============================================
+==================================== ==============================================
+File                                 Contents
+==================================== ==============================================
+``tiering_engine.gds``               Layout, copied from the final GDS
+``tiering_engine.lef``               Abstract with every pin. M1 to M7 are
+                                     obstructed, and M8 and M9 are left to the
+                                     supply straps (pins).
+``tiering_engine.v``                 Netlist without fill and taps
+``tiering_engine_pg.v``              Netlist with supply connections, every cell
+``tiering_engine.sdc``               Functional constraints as read on the layout
+``tiering_engine_shift.sdc``         Scan shift constraints as read on the layout
+``tiering_engine_ss.spef``           Extracted parasitics for the SS corner
+``tiering_engine_tt.spef``           Extracted parasitics for the TT corner
+``tiering_engine_ff.spef``           Extracted parasitics for the FF corner
+``tiering_engine_ss.lib``            Timing model at SS (late)
+``tiering_engine_tt.lib``            Timing model at TT (late)
+``tiering_engine_ff.lib``            Timing model at FF (late)
+``tiering_engine_*_early.lib``       Timing model of each corner for min
+                                     analysis
+``tiering_engine_pins.txt``          Pin order (section 6.4)
+``tiering_engine_macros.rst``        Macro places (section 6.2)
+``constraints/func_model.sdc``       Constraints that the models are written from
+==================================== ==============================================
 
-Each timing model is written in a session with only its own corner loaded,
-from the functional constraints without port driving cells, because the
-model would otherwise count the clock port's driver into every arc.
+The kit has one extraction rule set, so the three SPEF files hold the same
+extraction. Each timing model is written in a session with only its own
+corner loaded, because with several corners loaded the fast model takes the
+slow clock-to-output. The models are written from the functional
+constraints without derates and without port driving cells. A chip top
+applies its own derates, which would otherwise count twice, and
+``write_timing_model`` would count the clock port's driver into every arc.
+``VDD`` and ``VSS`` are supply pins (``pg_pin``) on a ``voltage_map`` at the
+corner's voltage (0.63 V at SS, 0.70 V at TT, 0.77 V at FF), and every signal
+pin is related to them. ``write_timing_model`` lists them as plain inputs,
+so ``flow/views_timing.tcl`` rewrites them in the written file.
 
+``write_timing_model`` writes each clock-to-output with the late arrival
+only. The kit's pin capacitance ranges put the early arrival a few percent
+earlier at one corner, so a top that times hold with the late model alone
+reads the block's outputs late and its hold optimistic by as much (in run
+16 up to 27.7 ps at SS, 19.3 ps at TT and 14.7 ps at FF). Each
+corner therefore has an early model, equal to the late one but for
+clock-to-output tables that carry the early arrival. In OpenSTA and OpenROAD
+the pair is read as follows.
+
+.. code-block:: tcl
+
+   read_liberty -max build/views/tiering_engine_ff.lib
+   read_liberty -min build/views/tiering_engine_ff_early.lib
+
+``make check-views`` times each corner's pair in a wrapper that holds the
+block as one cell, and the block's netlist with its SPEF flat, both under the
+constraints that the models are written from. Without a built tree the port
+budgets count from the clock edge at the clock pin, which is the same point
+on both sides. The setup and hold slack of every port, for each edge, must
+agree within 5 ps. That bar lies below the 10 ps hold uncertainty and far
+below the errors that the check is meant to catch (25 ps for a driving cell
+counted into the clock, and over 100 ps for a model written with the wrong
+corner loaded). The resets are left out for the reason given in section 2,
+and two inputs that reach no cell (``host_req_header[41:40]``) have no
+timing on either side. The results on run 16's final database are listed in
+the following table.
+
+========= ========= =================== =======================================
+Corner    Ports     Largest difference  Where
+========= ========= =================== =======================================
+SS        1,347     1.25 ps             ``copy_wr_data[230]``, setup, rising
+TT        1,347     1.21 ps             ``copy_wr_data[230]``, hold, rising
+FF        1,347     1.16 ps             ``copy_wr_data[230]``, setup, rising
+========= ========= =================== =======================================
+
+The views were built and checked from run 16's final database, not from a
+database that ``make`` had rebuilt, and the late change's views were not
+built, since its database did not exist yet. ``make check-bad-inputs`` runs
+the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
+is 20 ps late, and expects it to fail. It failed on both edges of that port
+(19.7 ps apart) and on no other.

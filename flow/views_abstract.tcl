@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # views_abstract.tcl  Abstract and netlists of the final database
 # ----------------------------------------------------------------------------
-set views_dir $::env(VIEWS_DIR)
+set view $::env(VIEWS_DIR)/$::env(VIEWS_NAME)
 read_db $::env(VIEWS_DB)
 
 # Abstract
-write_abstract_lef -bloat_occupied_layers $views_dir/tiering_engine.lef
+write_abstract_lef -bloat_occupied_layers $view.lef
 
 # Physical-only cells
 set physical_only {}
@@ -18,5 +18,5 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Netlists
-write_verilog -remove_cells $physical_only $views_dir/tiering_engine.v
-write_verilog -include_pwr_gnd $views_dir/tiering_engine_pg.v
+write_verilog -remove_cells $physical_only $view.v
+write_verilog -include_pwr_gnd ${view}_pg.v

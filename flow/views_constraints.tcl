@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/corners.tcl
-set views_dir $::env(VIEWS_DIR)
 
 # Slow corner
 source $platform_dir/liberty_suppressions.tcl
@@ -11,7 +10,7 @@ foreach file [single_libraries SS] {
   read_liberty $file
 }
 read_db $::env(VIEWS_DB)
-read_spef $views_dir/tiering_engine_slow.spef
+read_spef $::env(VIEWS_DIR)/$::env(VIEWS_NAME)_ss.spef
 
 # The port budgets take their reference register from the propagated tree
 set ::clock_tree_built 1

@@ -89,3 +89,6 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/
 	  LOOP_DB=$(LOOP_CASE) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(BAD)/bank_loop \
 	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl), \
 	  @echo "note  bank_loop_slowed left out: CHECKS_TREE is not required")
+	$(call expect_failure,view_clock_to_output_late,^FAIL  FF fab_req_valid setup_(rise|fall) slack, \
+	  sh -c "CASE_VIEWS=$(VIEWS_DIR) CASE_OUT=$(BAD)/views tclsh tests/cases/view_clock_to_output_late.tcl \
+	  && CHECK_VIEWS_OUT=$(BAD)/check_views scripts/check_views.sh $(BAD)/views ff")

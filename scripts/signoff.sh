@@ -47,6 +47,7 @@ step bad_inputs make check-bad-inputs $final
 
 # Hand-off views
 step views make views
+step views_check make check-views
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
