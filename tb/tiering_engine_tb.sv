@@ -1596,6 +1596,7 @@ module tiering_engine_tb;
     check_table_write_cycles();
     list_and_counters();
     offers_in_contention();
+    offers_of_neighbours();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1775,6 +1776,70 @@ module tiering_engine_tb;
       counter_expect(owners[index]);
     end
     check_statistics(1'b1);
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Offers of neighbouring banks, behind a streaming bank and on their own
+  // --------------------------------------------------------------------------
+  // Bank 0 streams two pages of one word in turn, so that the lane needs
+  // the sorter in every cycle. Banks k and k + 1 each offer a new page at
+  // count 1 in the middle of the stream, k first. Whether the two offers
+  // meet the stream or each other, round robin above bank 0 sends k first.
+  // Then, with the sorter idle and bank 0 granted last, k + 1 offers a
+  // new page one cycle before k does, and the identical banks keep that
+  // order. In both cases the list must rank the pages as the model does.
+  task automatic offers_of_neighbours();
+    page_t first;
+    page_t second;
+    page_t lower;
+    page_t upper;
+    int    last;
+    for (int group = 0; group < 5; group++) begin
+      pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+      counting_samples = 1'b1;
+      listing = 1'b1;
+      first = counter_page(0, random_below(256), 0, 1 + random_below(31));
+      second = counter_page(0, first[11:4], 1, 1 + random_below(31));
+      last = (3 * group + 3 < 14) ? 3 * group + 3 : 14;
+
+      // Lower pages use words below 128 and upper pages the rest, so that
+      // every new page needs a fetch in its bank
+      for (int bank = 3 * group + 1; bank <= last; bank++) begin
+        lower = counter_page(bank, random_below(128), random_below(4), 1 + random_below(31));
+        upper = counter_page(bank + 1, 128 + random_below(128), random_below(4), 1 + random_below(31));
+
+        // Behind the stream
+        for (int turn = 0; turn < 4; turn++) begin
+          send(4'd0, {first, 15'($urandom)});
+          send(4'd0, {second, 15'($urandom)});
+        end
+        send(4'd0, {lower, 15'($urandom)});
+        send(4'd0, {upper, 15'($urandom)});
+        for (int turn = 0; turn < 8; turn++) begin
+          send(4'd0, {first, 15'($urandom)});
+          send(4'd0, {second, 15'($urandom)});
+        end
+        wait_sent();
+        drain(200);
+        wait_cycles(30);
+
+        // On their own, after a grant to bank 0
+        lower[11:4] = lower[11:4] ^ 8'h40;
+        upper[11:4] = upper[11:4] ^ 8'h40;
+        send(4'd0, {first, 15'($urandom)});
+        wait_sent();
+        drain(200);
+        wait_cycles(30);
+        send(4'd0, {upper, 15'($urandom)});
+        send(4'd0, {lower, 15'($urandom)});
+        wait_sent();
+        drain(200);
+        wait_cycles(30);
+      end
+      check_list($sformatf("after offers of banks %0d to %0d", 3 * group + 1, last + 1));
+    end
+    listing = 1'b0;
     register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
