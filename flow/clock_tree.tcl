@@ -7,6 +7,15 @@ open_stage_corners [stage_db 3_2_detail_place] 0
 
 set block [ord::get_db_block]
 
+# Tree settings
+# A register farther than far_sink_distance (um) from its leaf buffer gets
+# a buffer of its own. An SRAM may be clocked up to sram_clock_lift buffer
+# levels ahead of the leaves while it stays sram_lift_margin (ps) after the
+# earliest register.
+set far_sink_distance 50.0
+set sram_clock_lift   2
+set sram_lift_margin  10.0
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -66,6 +75,7 @@ proc pin_centre {iterm} {
 
 set dbu [$block getDbUnitsPerMicron]
 set index 0
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry name old_net neighbours
   set inst [$block findInst $name]
@@ -103,15 +113,74 @@ foreach entry $sram_clocks {
     -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
     -buffer_name clkbuf_sram_$index \
     -net_name clknet_sram_$index
+  lappend sram_buffers [list [[$pin getNet] getFirstOutput] $name]
   puts [format "SRAM %s on a buffer from %s (was %s), leaf %s %.1f um away" \
     $name [$parent getName] $old_net [$best getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
 
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# The clusterer can leave a register far from its leaf buffer, as in a
+# gated bank subtree of run 16 (75 um), whose clock pin then broke the slew
+# limit after routing. On each leaf net, the sink farthest from the buffer,
+# when over far_sink_distance, and the sinks nearer to it than to the
+# buffer get a clock buffer of their own, halfway between.
+set far_fixes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  set sinks {}
+  set far ""
+  set far_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_distance} {
+      set far [list $x $y]
+      set far_distance $distance
+    }
+  }
+  if {$far_distance <= $far_sink_distance * $dbu} {
+    continue
+  }
+  lassign $far fx fy
+  set loads {}
+  set load_iterms {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    if {abs($x - $fx) + abs($y - $fy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend loads [get_pins [[$iterm getInst] getName]/CLK]
+      lappend load_iterms $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {(($dx + $sum_x / [llength $loads]) / 2.0) / $dbu}]
+  set y [expr {(($dy + $sum_y / [llength $loads]) / 2.0) / $dbu}]
+  incr far_fixes
+  insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name clkbuf_far_$far_fixes -net_name clknet_far_$far_fixes
+  [[lindex $load_iterms 0] getNet] setSigType CLOCK
+  puts [format "far sinks: %d of %s behind a buffer at %.1f %.1f um, the farthest %.1f um away" \
+    [llength $loads] [$net getName] $x $y [expr {double($far_distance) / $dbu}]]
+}
+puts "far sinks: $far_fixes leaf nets split"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Timing repair with the tree in place
+# Propagated clocks
 # ----------------------------------------------------------------------------
 # The SDC is read again with the tree built: clocks are propagated and the
 # port budgets count from the mean arrival at the registers.
@@ -119,6 +188,92 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks ahead of their registers
+# ----------------------------------------------------------------------------
+# The SRAM inputs need 50 ps of hold, which delay cells give at three to
+# four times their delay at FF in setup at SS, and at leaf depth an SRAM's
+# own buffer made it the latest clock pin of the design (run 16). Each SRAM
+# buffer is moved up the tree a buffer level at a time, at most
+# sram_clock_lift levels, while its clock pin stays at least
+# sram_lift_margin later than the earliest register at SS and at FF, so
+# that the clock skew over the registers and macros does not grow. The
+# lift stops at a clock gate.
+
+# Earliest register of each clock, and the clock of each SRAM
+set register_floor_late  [dict create]
+set register_floor_early [dict create]
+set sram_clock [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_property $clock name]
+  foreach clock_pin [all_registers -clock $clock -clock_pins] {
+    set pin_name [get_full_name $clock_pin]
+    if {![string match */CLK $pin_name]} {
+      dict set sram_clock $pin_name $clock_name
+      continue
+    }
+    set late  [get_property $clock_pin arrival_max_rise]
+    set early [get_property $clock_pin arrival_min_rise]
+    if {![dict exists $register_floor_late $clock_name]
+        || $late < [dict get $register_floor_late $clock_name]} {
+      dict set register_floor_late $clock_name $late
+    }
+    if {![dict exists $register_floor_early $clock_name]
+        || $early < [dict get $register_floor_early $clock_name]} {
+      dict set register_floor_early $clock_name $early
+    }
+  }
+}
+
+set lifted 0
+foreach entry $sram_buffers {
+  lassign $entry output name
+  set input [[$output getInst] findITerm A]
+  set clock_pin [get_pins $name/clk]
+  set clock_name [dict get $sram_clock [get_full_name $clock_pin]]
+  set floor_late  [dict get $register_floor_late $clock_name]
+  set floor_early [dict get $register_floor_early $clock_name]
+  set late  [get_property $clock_pin arrival_max_rise]
+  set early [get_property $clock_pin arrival_min_rise]
+  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+    set above [[$input getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    set above_name [[$above getInst] getName]
+    set step_late  [expr {[get_property [get_pins $above_name/Y] arrival_max_rise] - [get_property [get_pins $above_name/A] arrival_max_rise]}]
+    set step_early [expr {[get_property [get_pins $above_name/Y] arrival_min_rise] - [get_property [get_pins $above_name/A] arrival_min_rise]}]
+    if {$late - $step_late < $floor_late + $sram_lift_margin
+        || $early - $step_early < $floor_early + $sram_lift_margin} {
+      break
+    }
+    set net [[[$above getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    set late  [expr {$late - $step_late}]
+    set early [expr {$early - $step_early}]
+    incr lifted
+  }
+  puts [format "SRAM clock %s from %s, about %.1f ps at SS and %.1f ps at FF" \
+    [get_full_name $clock_pin] [[$input getNet] getName] $late $early]
+}
+puts "SRAM clocks: $lifted buffer levels lifted"
+dict for {clock_name floor} $register_floor_late {
+  puts [format "SRAM clocks: %s registers from %.1f ps at SS and %.1f ps at FF" \
+    $clock_name $floor [dict get $register_floor_early $clock_name]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf net
+# ----------------------------------------------------------------------------
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair with the tree in place
+# ----------------------------------------------------------------------------
 report_corners $build_dir/reports/clock_tree_before_repair.txt
 puts [exec head -4 $build_dir/reports/clock_tree_before_repair.txt]
 

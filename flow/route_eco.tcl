@@ -3,12 +3,11 @@
 # ----------------------------------------------------------------------------
 # The routed repair leaves a few endpoints within a few ps of the hold bar.
 # In run 15 sign-off read hold -0.15 ps at FF at one staging SRAM input,
-# behind an SLVT buffer, while this flow's extraction read it above zero;
-# on other paths the two extractions differ by about 3 ps either way. Here
-# every endpoint whose hold slack at SS, FF or TT is under hold_trim_target
-# gets slower Vt flavors (SLVT to LVT to RVT) on the cells of its worst
-# hold path, one step at a time, as long as setup keeps setup_trim_floor at
-# the swapped cell's output.
+# behind an SLVT buffer, while this flow's extraction of the time read it
+# above zero. Here every endpoint whose hold slack at SS, FF or TT is under
+# hold_trim_target gets slower Vt flavors (SLVT to LVT to RVT) on the cells
+# of its worst hold path, one step at a time, as long as setup keeps
+# setup_trim_floor at the swapped cell's output.
 #
 # The Vt flavors of a cell share its footprint and its pin shapes, and
 # differ only in the implant layers of their obstructions, so a swap needs
@@ -18,38 +17,24 @@ source flow/corners.tcl
 
 set reports $build_dir/reports
 file mkdir $reports
-set spef $build_dir/5_3_route_repair.spef
-if {![file exists $spef]} {
-  error "route eco: no extracted parasitics at $spef"
-}
 
-# Hold slack sought at every corner, in ps above the SDC's uncertainty
-set hold_trim_target 5.0
+# Hold slack sought at every corner, in ps above the SDC's uncertainty. No
+# wire changes after this stage, so the hold margin needs no allowance here.
+set hold_trim_target $hold_margin
 # Setup slack that a swapped cell's output keeps at SS, in ps. This
-# extraction read setup 4 to 15 ps worse than sign-off's in runs 9, 12
-# and 14, so a floor of zero here leaves sign-off that much in hand.
-set setup_trim_floor 0.0
+# extraction is sign-off's: on run 16's final database, setup agreed to
+# 0.01 ps on register paths and read 0.2 ps better here on port paths, so
+# the floor is about what sign-off keeps.
+set setup_trim_floor 1.0
 # Cells walked back from an endpoint
 set walk_depth 8
 
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast typical
-foreach corner {slow fast typical} lib_corner {SS FF TT} {
-  foreach file [single_libraries $lib_corner] {
-    read_liberty -corner $corner $file
-  }
-}
-read_db [stage_db 5_3_route_repair]
-set ::clock_tree_built 1
-read_flow_constraints
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $spef
-}
+open_routed_stage [stage_db 5_3_route_repair] $build_dir/5_3_route_repair.spef
 set block [ord::get_db_block]
 
 report_corners $reports/route_eco_before.txt
 puts "before the hold trim:"
-puts [exec head -3 $reports/route_eco_before.txt]
+puts [exec head -6 $reports/route_eco_before.txt]
 # Worst setup slack in ps, as the paths report it
 proc worst_setup {} {
   return [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
@@ -180,12 +165,18 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Endpoints still under the target, with their slacks
+# Endpoints still under the target, with their slacks. A path end is freed
+# by the next search, which a pin's setup slack can start, so the setup
+# slacks are read once the hold list is complete.
+set ends {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $hold_trim_target \
                     -sort_by_slack] {
-  set pin [get_property $path_end endpoint]
-  lappend left [list [get_full_name $pin] [get_property $path_end slack] [get_property $pin slack_max]]
+  lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach end $ends {
+  lassign $end pin slack
+  lappend left [list [get_full_name $pin] $slack [get_property $pin slack_max]]
 }
 
 set report [open $reports/route_eco_swaps.txt w]
@@ -210,6 +201,6 @@ if {$setup_after < $setup_trim_floor && $setup_after < $setup_before} {
 check_placement -verbose
 report_corners $reports/route_eco_after.txt
 puts "after the hold trim:"
-puts [exec head -3 $reports/route_eco_after.txt]
+puts [exec head -6 $reports/route_eco_after.txt]
 
 save_stage 5_4_route_eco

@@ -14,35 +14,16 @@ source flow/corners.tcl
 
 set reports $build_dir/reports
 file mkdir $reports
-set spef $build_dir/5_2_detail_route.spef
-if {![file exists $spef]} {
-  error "route repair: no extracted parasitics at $spef"
-}
 
 # ----------------------------------------------------------------------------
 # Three corners
 # ----------------------------------------------------------------------------
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast typical
-foreach corner {slow fast typical} lib_corner {SS FF TT} {
-  foreach file [single_libraries $lib_corner] {
-    read_liberty -corner $corner $file
-  }
-}
-read_db [stage_db 5_2_detail_route]
-set ::clock_tree_built 1
-read_flow_constraints
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+open_routed_stage [stage_db 5_2_detail_route] $build_dir/5_2_detail_route.spef
 # The delay cells stay barred for repair_design and the setup repair: in
 # run 13, repair_design buffered a 29 fF wire with an HB1 delay cell (196 ps,
 # 468 ps of slew) and the final setup slack fell to -87 ps. The hold repair
 # below names its cells itself.
 set_dont_use $dont_use_cells
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $spef
-}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -50,7 +31,7 @@ set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
 
 report_corners $reports/route_repair_before.txt
 puts "before repair:"
-puts [exec head -3 $reports/route_repair_before.txt]
+puts [exec head -6 $reports/route_repair_before.txt]
 
 # Places and masters before, so that every cell that is added, resized or
 # moved can be found afterwards
@@ -151,16 +132,17 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering \
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# Target slack in ps at every corner. The margin covers the difference
-# between this extraction and sign-off's.
-set hold_target 8.0
+# Target slack in ps at every corner: the hold margin, and 1 ps for the
+# nets that are routed again after the repair
+set hold_target [expr {$hold_margin + 1.0}]
 # A delay cell goes in only where the setup slack at SS keeps this much
 # after it, in ps.
 set setup_keep  20.0
 # A BUFx2, the smallest step, stays in front of an endpoint as long as its
 # setup slack keeps this much, in ps. In run 14 two counter bank address
 # pins lost their BUFx2 at 17 to 18 ps of setup and kept -6.7 and -5.8 ps
-# of hold; this extraction reads setup 7 to 15 ps worse than sign-off's.
+# of hold, on an extraction (-lef_res) that read setup 7 to 15 ps worse
+# than sign-off's.
 set setup_floor 5.0
 # Delay cells by the hold slack that they make up at least (their RVT delay
 # at FF, 13 to 35 ps, from the kit's Liberty at 5 to 10 ps of slew and one

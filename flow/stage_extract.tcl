@@ -5,11 +5,10 @@
 # it runs on: the stage that reads the SPEF opens the database fresh.
 # EXTRACT_STAGE names the stage; the SPEF is written beside its database.
 source flow/settings.tcl
+source flow/corners.tcl
 if {![info exists ::env(EXTRACT_STAGE)]} {
   error "stage_extract: EXTRACT_STAGE is not set"
 }
 set stage $::env(EXTRACT_STAGE)
 read_db [stage_db $stage]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -lef_res
-write_spef $build_dir/$stage.spef
+write_parasitics $build_dir/$stage.spef
