@@ -13,6 +13,7 @@ include flow/Makefile.flow
 include flow/Makefile.route
 include flow/Makefile.views
 include scripts/checks.mk
+include eco/Makefile.eco
 
 # ----------------------------------------------------------------------------
 # Function

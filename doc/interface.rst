@@ -699,3 +699,77 @@ Copy request and credit return in one cycle   Both counted
 Register access and either reset              Section 8.3
 Host access and core reset                    Section 3.2. No transfer is taken in reset.
 ============================================= ====================================================
+
+13 Late Change
+==============
+
+The ECO design (``tiering_engine-eco``) changes one rule of section 10.1, the
+decrement on a mismatch. Its ports, timing, registers and every other rule
+are those of the closed design.
+
+13.1 Decrement Rule
+-------------------
+
+A sample whose counter slot holds another tag with a nonzero count is a
+mismatch. Each bank ``b`` (``p[3:0]`` of the sampled page) decides its
+mismatches with an 8-bit state ``S``, as follows:
+
+- A core reset sets ``S`` to ``0xA5 ^ b``. A management reset leaves it
+  unchanged.
+- At each mismatch the decrement is allowed when ``S[0]`` is 1 and refused
+  when it is 0. ``S`` then becomes ``{S[0] ^ S[2] ^ S[3] ^ S[4], S[7:1]}``,
+  whether the decrement was allowed or refused.
+- A match, a take-over of a zero count, a dropped sample, a counter read, a
+  promotion and an epoch tick leave ``S`` unchanged.
+
+The first eight decisions of a bank after a core reset are therefore the bits
+of ``0xA5 ^ b``, bit 0 first, and the sequence repeats every 255 decisions.
+The outcome of a mismatch is listed in the following table.
+
+=================== =========== =========== ==================================================
+Decision            Tag         Count       Offer to the list
+=================== =========== =========== ==================================================
+Allowed             unchanged   count - 1   The owner's page with the new count, update only
+Refused             unchanged   unchanged   None
+=================== =========== =========== ==================================================
+
+Either way the sample counts in STAT_SAMPLES and not in STAT_DROPS, and the
+epoch halving applies to the slot as in section 10.1.
+
+13.2 Seen at the Registers
+--------------------------
+
+A verification environment follows ``S`` of every bank from the core reset
+through every sample that the bank applies. It can do so when SAMPLE_RATIO is
+1 (or 0), so that every header taken while CONTROL[1] is 1 is a sample, and
+when no sample is dropped. The following is then seen:
+
+- COUNT_RESULT after a refused mismatch shows the owner's tag and its count
+  as before the sample, halved if an epoch tick came between.
+- After an allowed mismatch the owner's page, if listed, takes the new count
+  and moves as section 10.2 describes. After a refused one, its entry, count
+  and position are unchanged, even among entries of equal count.
+- The victim of a promotion is chosen from the counts that this rule leaves
+  (section 10.3).
+
+Samples of one bank are decided in the order in which their headers were
+taken at ``host_req_``. Banks decide independently of each other, so the
+order between banks does not matter.
+
+13.3 Requests That Meet
+-----------------------
+
+The outcome wherever requests meet on one bank's state ``S`` is listed in the
+following table. Section 12 holds for everything else.
+
+============================================= ====================================================
+Requests                                      Outcome
+============================================= ====================================================
+Two mismatches of one bank                    Decided in the order taken, each with its own bit,
+                                              in any words or slots
+Mismatch and epoch tick                       Halving first or last as in section 12. A count of
+                                              1 halved to 0 is taken over, with no decision.
+Mismatch and full bank input queue            The sample is dropped and makes no decision
+Mismatch and core reset                       A sample not yet applied is lost, and ``S`` returns
+                                              to ``0xA5 ^ b``
+============================================= ====================================================

@@ -715,12 +715,156 @@ keep-out.
 15 Late Change
 ==============
 
-After sign-off, a mismatch will decrement only when a per-bank pseudo-random
-bit allows it. This is taken as an ECO on the closed database with the
-outline, pins and macro placement unchanged, touching under 2% of instances
-and closing to the same limits. The plan is a small LFSR beside each bank's
-loop and one gate on the decrement enable. The bank channels stay below 60%
-density and the loop keeps 60 ps of slack for this reason.
+After sign-off, a counter tag mismatch decrements the count only when a
+pseudo-random bit of its bank allows it. The change is taken as an ECO on the
+closed database, and the ECO design is signed off as ``tiering_engine-eco``
+with the closed design's limits. The closed design's RTL, testbench and
+scripts stay as they are, so that make still rebuilds the closed database.
+The changes to ``counter_bank``, the reference model and the testbench are
+patches in ``eco/``, which ``make eco-sources`` applies to a copy under
+``build/eco/src``, and the ECO design file names that copy. The bank channels
+stay below 60% density and the loop keeps 60 ps of slack for this change
+(section 13.1).
+
+15.1 Decrement Generator
+------------------------
+
+Each bank has one 8-bit Fibonacci LFSR, ``decrement_lfsr``, beside its update
+loop. Its properties are listed in the following table, with ``r`` the
+register and ``b`` the bank index.
+
+=================== ==========================================================
+Property            Value
+=================== ==========================================================
+Polynomial          x^8 + x^6 + x^5 + x^4 + 1, maximal length, period 255
+Next state          ``{r[0] ^ r[2] ^ r[3] ^ r[4], r[7:1]}``
+Deciding bit        ``r[0]`` before the advance. 1 allows the decrement.
+Seed                ``8'hA5 ^ b``, so 0xA5 in bank 0 to 0xAA in bank 15
+Advance             Once per decision, whether it allows or refuses
+Reset               The bank's synchronous reset loads the seed
+Scan                Ordinary flops on the bank's gated clock, in the chains
+=================== ==========================================================
+
+A decision is made in every cycle in which the bank applies an operation
+(``op_apply``) whose tag mismatches a nonzero count (``decrement_enable``).
+Matches, take-overs, dropped samples, counter reads, the sweep and the epoch
+halving make no decision and leave the register unchanged. The sixteen seeds
+are states of the one sequence of 255, so every bank runs the same sequence
+from its own phase, and the first eight decisions of a bank after reset are
+the bits of its seed, bit 0 first.
+
+The bank's clock gate is enabled while the bank is in reset (section 10.2),
+so the seed is loaded even when the bank is idle and its clock is otherwise
+stopped. A decision needs an applied operation, which keeps the gate open
+in that cycle. After scan shift the register can hold any value, zero
+included, which an LFSR never leaves. The core reset that must come before
+functional operation reloads the seeds.
+
+15.2 Count Rule
+---------------
+
+The rule of section 5.2 becomes the one in the following table.
+
+===================== ============= ============= ========================= ==================
+Slot state            Decision      New tag       New count                 Offer
+===================== ============= ============= ========================= ==================
+Tag matches           none          unchanged     count + 1, held at 1,023  Page, if slow
+Mismatch, count > 0   allowed       unchanged     count - 1                 Owner, update only
+Mismatch, count > 0   refused       unchanged     unchanged                 None
+Mismatch, count = 0   none          sample's tag  1                         Page, if slow
+===================== ============= ============= ========================= ==================
+
+A refused mismatch is an applied sample in every other respect. It takes its
+update cycle, is counted in STAT_SAMPLES and is not a drop. When it is the
+first update of the held word after an epoch flip, the word is halved as
+section 5.3 describes, and the refused slot keeps its halved count.
+
+The gate is one AND, ``decrement_allowed = decrement_enable & r[0]``, which
+takes the place of ``decrement_enable`` in the count rule and in the offer
+logic. ``op_apply``, ``decrement_enable`` and ``decrement_allowed`` are kept
+through synthesis. The netlist change is therefore the 128 new flops, their
+next-state logic, one AND gate per bank, and the loads of
+``decrement_enable`` moved to ``decrement_allowed``. The deciding bit comes
+straight from a flop, so the loop gains one gate delay.
+
+15.3 ECO Constraints
+--------------------
+
+The ECO is a script on the closed database, and it is held to the
+constraints in the following table.
+
+======================== ==================================================================
+Constraint               Value
+======================== ==================================================================
+Outline                  Unchanged, 222.480 x 333.720 um
+Pins                     Unchanged in place, layer and order
+Macro placement          Unchanged, all 22 macros in place and orientation
+Instances touched        Under 2% of the closed database's instances. Filler and tap cells
+                         are not counted.
+Limits                   The closed design's, in the same limits file
+======================== ==================================================================
+
+The share of touched instances is the ECO's own target in its sign-off
+configuration, beside the frozen outline, pins and macros. How each instance
+is counted, and the figure, come with the ECO's layout run.
+
+15.4 Verification
+-----------------
+
+The reference model keeps one generator per bank, advanced on the same
+decisions as the RTL, so counts match bank by bank. Every run of the closed
+bench also runs on the ECO design with that model, and the ECO bench adds the
+``late_change`` run. Its cases are listed in the following table.
+
+=================================== ==============================================================
+Case                                Check
+=================================== ==============================================================
+Mismatches in every bank            Four owners over two words and two slots of each bank take
+                                    eight mismatches each, with matches and take-overs between
+                                    them. Every count is read back against the model, and every
+                                    bank must have both allowed and refused decisions.
+Reset with the bank clock gated     Banks 0 to 3 are left off their seeds and idle before a core
+                                    reset, and the cases below rely on the seeds
+Refused mismatch                    Bank 1's first decision. The count reads unchanged, and the
+                                    owner stays ahead of a peer of equal count in the list.
+Allowed mismatch                    Bank 0's first decision. The count reads one less, and the
+                                    owner moves behind a peer of the old count.
+Fast owner                          Bank 2 allows a decrement of a fast page, which stays unlisted
+Refused mismatch after a tick       Bank 3's first decision is the first update of its held word
+                                    after a flip, and the count reads exactly half
+=================================== ==============================================================
+
+The run also checks that no sample is dropped and that STAT_SAMPLES counts
+every header, refused mismatches included. The uniform and hotpage runs must
+still give no lost cycle and no drop on the ECO design.
+
+The function check of the ECO design (``make function-eco`` on the sources
+of this revision) gave the results in the following table.
+
+======================== ==========================================================
+Check                    Result
+======================== ==========================================================
+Bench                    All 11 runs pass. No lost cycle and no drop in uniform
+                         and hotpage.
+Coverage                 99.6% of lines and 99.5% of branches. The refused arm of
+                         the count rule is reached.
+Mutants                  28 of 30 over all modules, 18 of 20 in control logic
+======================== ==========================================================
+
+Sign-off draws its mutants over the whole RTL from the text of each
+expression, and its draw cannot be pointed at the new logic. Another seed
+gives another draw over everything, and ``[[mutants.keep]]`` only takes whole
+modules out. Its draw on the ECO design placed no mutant in the generator or
+the gate. A draw held to ``counter_bank``, with every other module kept out
+by a configuration outside the project, placed two there (on the advance
+condition and on ``decrement_enable``), and the ``late_change`` run caught
+both. Seventeen mutants of the new logic were therefore made by hand and
+run through the ECO bench once, and the ``late_change`` run caught every one.
+They cover each feedback tap, two seed bits, one seed for all banks, the
+advance condition (stuck, without ``op_apply``, on every ``op_apply``), the
+deciding bit (ignored, inverted, the wrong bit), a lost reset, a register bit
+stuck, the shift reversed, the update-only bit of the offer, and the offer and
+count conditions left on ``decrement_enable``.
 
 16 Swap Protocol Model Checking
 ===============================

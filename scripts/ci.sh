@@ -25,8 +25,17 @@ step() {
 }
 
 # Function checks beside the flow
-# The flow uses 8 threads and the bench and mutants 4, within 15 cores.
-make function > build/ci/function.log 2>&1 &
+# The flow uses 8 threads and the bench and mutants 4, within 15 cores. The
+# ECO design's checks follow the closed design's on the same 4 threads.
+function_checks() {
+  make function > build/ci/function.log 2>&1
+  echo $? > build/ci/function.status
+  { make eco-sources && make function-eco; } > build/ci/function_eco.log 2>&1
+  echo $? > build/ci/function_eco.status
+}
+
+rm -f build/ci/function.status build/ci/function_eco.status
+function_checks &
 function_pid=$!
 
 step unit make unit
@@ -36,16 +45,24 @@ step early make early-place
 step reset_simulation make check-reset
 step physical_targets make check-physical
 
-echo "=== function: make function"
-if wait "$function_pid"; then
-  echo "PASS function"
-  passed=$((passed + 1))
-else
-  echo "FAIL function (last lines of build/ci/function.log follow)"
-  tail -30 build/ci/function.log
-  failed=$((failed + 1))
-fi
-grep -E '^SIGNOFF|FIGURE|mutants' build/ci/function.log | tail -20
+# Background steps, judged by the status each one left
+background_step() {
+  local name=$1
+  echo "=== $name: $2"
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of build/ci/$name.log follow)"
+    tail -30 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+  grep -E '^SIGNOFF|FIGURE|mutants' "build/ci/$name.log" | tail -20
+}
+
+wait "$function_pid"
+background_step function "make function"
+background_step function_eco "make eco-sources function-eco"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
