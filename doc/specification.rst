@@ -938,8 +938,9 @@ resets              Each reset alone and together, in mid-traffic, at the minimu
                     every cycle of a register transfer, with an access in the first cycle
                     after each reset
 registers           Every register, every refused access, the counter read and the window,
-                    a counter read twice from the SRAM in each bank, and update-only
-                    offers that wait behind offers of other banks
+                    a counter read twice from the SRAM in each bank, update-only offers
+                    that wait behind offers of other banks, and offers of neighbouring
+                    banks behind a streaming bank and on their own
 errors              Single and double errors through the test access, scrub, poison,
                     abandoned candidates, and a candidate in a set whose ways 0 and 1
                     hold each other's page
@@ -958,7 +959,7 @@ ready. Dropped counts the samples that were not counted.
 
 CI runs the coverage check of sign-off with the bench and the mutants. The
 runs reach 99.6% of the lines and 99.3% of the branches of the RTL of commit
-d15d5bf. The branches that no run reaches are listed in the following table.
+a9b9ce2, as they did of the frozen RTL of commit d15d5bf. The branches that no run reaches are listed in the following table.
 
 =============================================== ================================================
 Branch                                          Reason
@@ -1001,7 +1002,12 @@ Densest region               copy, 43.5% of its free area
 =============
 
 The RTL is frozen at commit d15d5bf. Later changes to the function are taken
-as ECOs on the closed database. The outline is recomputed from the frozen
+as ECOs on the closed database. Commit a9b9ce2 changed the counter bank's
+RTL with its function unchanged, for the loop room of section 13.1: the
+input queue's head is a register, the held-word hit is a register of the
+same meaning, ``loading`` and ``op_slot`` reach the source select through
+per-slot copies, and ``op_apply`` and ``decrement_enable`` are kept nets
+for the late change. The outline stays as fixed here. The outline is recomputed from the frozen
 netlist at 2:3 and 52% as in section 12.1 and fixed in the flow's settings.
 The frozen figures are listed in the following table.
 
