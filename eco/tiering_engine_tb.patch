@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 --- a/tb/tiering_engine_tb.sv
 +++ b/tb/tiering_engine_tb.sv
-@@ -1353,6 +1353,203 @@
+@@ -1359,6 +1359,203 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -207,7 +207,7 @@
    // Steps common to several runs
    // --------------------------------------------------------------------------
    function automatic page_t counter_page(int bank, int word, int slot, int tag);
-@@ -1554,7 +1751,7 @@
+@@ -1560,7 +1757,7 @@
      counter_expect(rival);
      counter_expect(second);
      counter_expect(counter_page(random_below(16), random_below(256), random_below(4), random_below(32)));
@@ -216,7 +216,7 @@
      check_window_entry(1, second, second_count);
      check_window_entry(2, '0, -1);
      check_statistics(1'b1);
-@@ -3155,6 +3352,7 @@
+@@ -3334,6 +3531,7 @@
        "uniform":           run_uniform();
        "hotpage":           run_hotpage();
        "swap_traffic":      run_swap_traffic();

@@ -122,6 +122,7 @@ module tiering_engine_tb;
   localparam int  RESET_ACK_LIMIT    = 15;
   localparam real CORE_RESET_ACK_NS  = 33.0;
   localparam int  TICK_TOLERANCE     = 2;
+  localparam int  TICK_LEAD          = 40;
 
   // The list depth is set by the trial synthesis within the specification's
   // range, so the bench takes it from the design's package
@@ -243,6 +244,8 @@ module tiering_engine_tb;
   longint         ratio_base = 0;
   longint         tick_first = 0;
   longint         tick_margin = 0;
+  bit             recording_takes = 1'b0;
+  longint         take_cycles [$];
   bit             reset_started = 1'b0;
 
   // Swaps a run expects, in order
@@ -479,6 +482,9 @@ module tiering_engine_tb;
         first_take_cycle = cycle;
       end
       headers_taken++;
+      if (recording_takes) begin
+        take_cycles.push_back(cycle);
+      end
       if (model.set_has_double_error(host_req_header[31:21])) begin
         uncorrectable_lookups++;
       end
@@ -1597,6 +1603,7 @@ module tiering_engine_tb;
     list_and_counters();
     offers_in_contention();
     offers_of_neighbours();
+    offers_two_cycles_apart();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1838,6 +1845,44 @@ module tiering_engine_tb;
         wait_cycles(30);
       end
       check_list($sformatf("after offers of banks %0d to %0d", 3 * group + 1, last + 1));
+    end
+    listing = 1'b0;
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Offers of one bank two cycles apart
+  // --------------------------------------------------------------------------
+  // Each bank takes four new pages from two fresh words in turn, one slot
+  // each, so that every sample is a load. The operation behind the first
+  // waits a cycle for its fetch while a sample of another slot stands at
+  // the queue head, and the offers leave two cycles apart, so every offer
+  // after the first meets the collector slot still full and the bank's
+  // offer buffer empty. Slots 3, 0, 2 and 1 set and clear both slot bits of
+  // the offered page. Four banks fill the list, which must match the model.
+  task automatic offers_two_cycles_apart();
+    page_t pages [$];
+    int    first_word;
+    int    second_word;
+    for (int group = 0; group < 4; group++) begin
+      pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+      counting_samples = 1'b1;
+      listing = 1'b1;
+      for (int bank = 4 * group; bank < 4 * group + 4; bank++) begin
+        first_word = random_below(256);
+        second_word = (first_word + 1 + random_below(255)) % 256;
+        pages.delete();
+        pages.push_back(counter_page(bank, first_word, 3, 1 + random_below(31)));
+        pages.push_back(counter_page(bank, second_word, 0, 1 + random_below(31)));
+        pages.push_back(counter_page(bank, first_word, 2, 1 + random_below(31)));
+        pages.push_back(counter_page(bank, second_word, 1, 1 + random_below(31)));
+        foreach (pages[index]) begin
+          send(4'd0, {pages[index], 15'($urandom)});
+        end
+        wait_sent();
+        drain(200);
+      end
+      check_list($sformatf("after offers two cycles apart in banks %0d to %0d", 4 * group, 4 * group + 3));
     end
     listing = 1'b0;
     register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
@@ -2161,8 +2206,10 @@ module tiering_engine_tb;
       probe_counts.push_back(10 + random_below(150));
     end
 
-    // A fast-tier probe in every bank, counted but never offered, in a word
-    // that no other page of its bank uses
+    // Two fast-tier probes in every bank, counted but never offered, each in
+    // a word that no other page of its bank uses. The second is loaded last
+    // and stays the held word, so the first lies in the SRAM through every
+    // sweep. Its count still reads nonzero after five halvings.
     used = probes;
     used.push_back(clock_page);
     used.push_back(hot_first);
@@ -2171,12 +2218,15 @@ module tiering_engine_tb;
       used.push_back(empty_pages[index]);
     end
     for (int probe_bank = 0; probe_bank < 16; probe_bank++) begin
-      word = random_below(256);
-      while (word_used(counter_page(probe_bank, word, 0, 0), used)) begin
-        word = (word + 1) % 256;
+      for (int held = 0; held < 2; held++) begin
+        word = random_below(256);
+        while (word_used(counter_page(probe_bank, word, 0, 0), used)) begin
+          word = (word + 1) % 256;
+        end
+        fast_probes.push_back(counter_page(probe_bank, word, random_below(2), 0));
+        fast_counts.push_back(held ? 1 + random_below(8) : 40 + random_below(70));
+        used.push_back(fast_probes[fast_probes.size() - 1]);
       end
-      fast_probes.push_back(counter_page(probe_bank, word, random_below(2), 0));
-      fast_counts.push_back(10 + random_below(100));
     end
     read_percent = 100;
     full_percent = 0;
@@ -2303,7 +2353,136 @@ module tiering_engine_tb;
     check_statistics(1'b1);
     register_read(REG_STAT_DROPS, entry);
     note($sformatf("%0d samples dropped in the saturated bank", entry));
+    samples_across_ticks();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Samples that meet a tick, spread over the banks and in one bank
+  // --------------------------------------------------------------------------
+  // Every slot of one held word per bank stands at tag 0 and count 0 when an
+  // epoch starts, so a sample of tag 0 leaves 0 there if it is counted
+  // before the halving and 1 if after. Ticks are exactly one epoch apart,
+  // so the first host cycle whose sample is counted after a tick keeps its
+  // distance to every later tick. The second tick finds it from samples
+  // spread over all banks, one every 16 cycles in each. At each tick from
+  // the fourth on, one bank takes the slots of its word in four
+  // consecutive cycles across that point, so that two of its samples are
+  // still waiting when the tick comes. Each sample is judged by the cycle
+  // in which the host port took it.
+  task automatic samples_across_ticks();
+    page_t    held [16];
+    page_t    page;
+    longint   tick;
+    longint   sent;
+    longint   delay;
+    longint   last_before;
+    longint   first_after;
+    longint   offset;
+    int       lowest;
+    int       highest;
+    int       middle;
+    int       boundary;
+    int       early;
+    int       expected;
+    bit [4:0] tag;
+    int       count;
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    register_write(REG_EPOCH_LENGTH, 32'(EPOCH_MINIMUM));
+    for (int bank = 0; bank < 16; bank++) begin
+      held[bank] = counter_page(bank, random_below(256), 0, 0);
+      send(4'd0, {held[bank], 15'($urandom)});
+    end
+    wait_sent();
+
+    // The second tick against samples of every bank in turn
+    tick = init_cycle + 2 * EPOCH_MINIMUM;
+    if (cycle + 100 > tick - TICK_LEAD) begin
+      fail("bench: the held words were not loaded before the second tick");
+    end
+    wait_cycles(int'(tick - TICK_LEAD - cycle));
+    sent = cycle;
+    take_cycles.delete();
+    recording_takes = 1'b1;
+    for (int index = 0; index < 64; index++) begin
+      send(4'd0, {spread_page(held, index), 15'($urandom)});
+    end
+    wait_sent();
+    recording_takes = 1'b0;
+    drain(200);
+    lowest = 0;
+    highest = 64;
+    while (lowest < highest) begin
+      middle = (lowest + highest) / 2;
+      counter_read(spread_page(held, middle), tag, count);
+      if (tag != 0 || count > 1) begin
+        fail($sformatf("%s reads tag %0d count %0d after one sample of tag 0 at a tick", page_text(spread_page(held, middle)), tag, count));
+      end
+      if (count == 0) begin
+        lowest = middle + 1;
+      end else begin
+        highest = middle;
+      end
+    end
+    boundary = lowest;
+    if (boundary < 2 || boundary > 62 || take_cycles.size() != 64) begin
+      fail($sformatf("bench: %0d of 64 samples around the second tick were counted before it", boundary));
+    end
+    delay = take_cycles[0] - sent;
+    last_before = take_cycles[boundary - 1] - tick;
+    first_after = take_cycles[boundary] - tick;
+    if (cycle + 100 > tick + EPOCH_MINIMUM) begin
+      fail("bench: the samples around the second tick were not read before the third");
+    end
+    note($sformatf("samples taken up to %0d cycles from a tick are counted before it, from %0d after it", last_before, first_after));
+
+    // One bank at each later tick, two samples on either side
+    for (int bank = 0; bank < 16; bank++) begin
+      tick = init_cycle + (4 + bank) * EPOCH_MINIMUM;
+      wait_cycles(int'(tick + last_before - 1 - delay - cycle));
+      take_cycles.delete();
+      recording_takes = 1'b1;
+      for (int slot = 0; slot < 4; slot++) begin
+        page = held[bank];
+        page[13:12] = 2'(slot);
+        send(4'd0, {page, 15'($urandom)});
+      end
+      wait_sent();
+      recording_takes = 1'b0;
+      drain(200);
+      early = 0;
+      foreach (take_cycles[index]) begin
+        if (take_cycles[index] - tick <= last_before) begin
+          early++;
+        end else if (take_cycles[index] - tick < first_after) begin
+          fail($sformatf("bench: a sample taken %0d cycles from a tick falls between the samples counted before and after it", take_cycles[index] - tick));
+        end
+      end
+      if (early < 2 || early > 3 || take_cycles.size() != 4) begin
+        fail($sformatf("bench: %0d of bank %0d's samples were taken before the tick, expected 2 or 3 of 4", early, bank));
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        page = held[bank];
+        page[13:12] = 2'(slot);
+        offset = take_cycles[slot] - tick;
+        expected = (offset <= last_before) ? 0 : 1;
+        counter_read(page, tag, count);
+        if (tag != 0 || count != expected) begin
+          fail($sformatf("bank %0d streaming across a tick: the sample taken %0d cycles from it left count %0d, expected %0d", bank, offset, count, expected));
+        end
+      end
+      if (cycle + 100 > tick + EPOCH_MINIMUM + last_before - 1 - delay) begin
+        fail("bench: a streaming bank was not read back before the next tick");
+      end
+    end
+  endtask
+
+  // Sample number index of the spread: banks in turn, then slots
+  function automatic page_t spread_page(page_t held [16], int index);
+    page_t page;
+    page = held[index % 16];
+    page[13:12] = 2'(index / 16);
+    return page;
+  endfunction
 
   function automatic bit word_used(page_t page, page_t pages [$]);
     foreach (pages[index]) begin
