@@ -16,6 +16,7 @@
     "rtl/remap_table.sv",
     "rtl/translate_output.sv",
     "rtl/sample_distribute.sv",
+    "rtl/hook_buffer.sv",
     "rtl/counter_bank.sv",
     "rtl/counter_collect.sv",
     "rtl/hot_sorter.sv",

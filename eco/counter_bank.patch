@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 --- a/rtl/counter_bank.sv
 +++ b/rtl/counter_bank.sv
-@@ -345,6 +345,26 @@
-   assign take_over        = ~tag_match & count_zero;
-   assign decrement_enable = ~tag_match & ~count_zero;
+@@ -354,6 +354,26 @@
+     .out (decrement_enable)
+   );
  
 +  // Decrement gate
 +  // The generator advances on every applied mismatch of a nonzero count,
@@ -30,7 +30,7 @@
    logic [9:0] count_next;
    logic [4:0] tag_next;
  
-@@ -356,7 +376,7 @@
+@@ -365,7 +385,7 @@
        end
      end else if (count_zero) begin
        count_next = 10'd1;
@@ -39,7 +39,7 @@
        count_next = count - 10'd1;
      end
    end
-@@ -401,8 +421,8 @@
+@@ -410,8 +430,8 @@
    logic [OFFER_BITS-1:0] offer_second;
    logic [1:0]            offer_fill;
  

@@ -16,6 +16,7 @@
     "build/eco/src/rtl/remap_table.sv",
     "build/eco/src/rtl/translate_output.sv",
     "build/eco/src/rtl/sample_distribute.sv",
+    "build/eco/src/rtl/hook_buffer.sv",
     "build/eco/src/rtl/counter_bank.sv",
     "build/eco/src/rtl/counter_collect.sv",
     "build/eco/src/rtl/hot_sorter.sv",

@@ -73,6 +73,16 @@ foreach net [$block getNets] {
 if {$hooks != 32} {
   error "expected op_apply and decrement_enable in 16 banks, found $hooks nets"
 }
+set hook_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {*counters.decrement_hook.buffer} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr hook_cells
+  }
+}
+if {$hook_cells != 16} {
+  error "expected a decrement_enable hook buffer in 16 banks, found $hook_cells"
+}
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

@@ -337,13 +337,22 @@ module counter_bank
   assign count_full = ~base_stale & (slot_bits[9:0] == 10'd1023);
 
   // Tag compare and count rule
-  logic tag_match;
-  logic take_over;
+  logic            tag_match;
+  logic            take_over;
+  logic            decrement_wanted;
   (* keep *) logic decrement_enable;
 
   assign tag_match        = (owner_tag == op_tag);
   assign take_over        = ~tag_match & count_zero;
-  assign decrement_enable = ~tag_match & ~count_zero;
+  assign decrement_wanted = ~tag_match & ~count_zero;
+
+  // Synthesis would build the count and offer from tag_match and
+  // count_zero directly, so the late change's gate would have no single
+  // net to cut. A kept buffer makes decrement_enable that net.
+  hook_buffer decrement_hook (
+    .in  (decrement_wanted),
+    .out (decrement_enable)
+  );
 
   logic [9:0] count_next;
   logic [4:0] tag_next;

@@ -19,7 +19,7 @@ fail() {
 # RTL in the order of the design description
 sources=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json)
 [ -n "$sources" ] || fail "no RTL files listed in design.json"
-for file in $sources models/*.sv scripts/ICGx1_ASAP7_75t_R.sv "$@"; do
+for file in $sources models/*.sv scripts/ICGx1_ASAP7_75t_R.sv scripts/BUFx2_ASAP7_75t_R.sv "$@"; do
   [ -r "$file" ] || fail "$file is missing"
 done
 
@@ -35,7 +35,7 @@ done
 
 # Compile and run
 iverilog -g2012 -o "$out/reset_sim.vvp" -s reset_sim \
-  scripts/reset_sim.sv $sources "$@" models/*.sv scripts/ICGx1_ASAP7_75t_R.sv \
+  scripts/reset_sim.sv $sources "$@" models/*.sv scripts/ICGx1_ASAP7_75t_R.sv scripts/BUFx2_ASAP7_75t_R.sv \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile error"; }
 
 vvp -n "$out/reset_sim.vvp" > "$out/reset_sim.log" 2>&1
