@@ -14,6 +14,7 @@ include flow/Makefile.route
 include flow/Makefile.views
 include scripts/checks.mk
 include eco/Makefile.eco
+include flow/Makefile.eco
 
 # ----------------------------------------------------------------------------
 # Function

@@ -106,3 +106,30 @@ reason = "the register bridge passes its request and response toggles and each h
 scheme = "qualified"
 from   = ["bridge.mgmt_half.held_*", "bridge.core_half.held_*"]
 reason = "the address, write data and direction, and the read data and error, are held from before a toggle until the far side has taken them on the synchronized toggle"
+
+# ----------------------------------------------------------------------------
+# Layout of the ECO
+# ----------------------------------------------------------------------------
+# The reference netlist is the patched RTL's own synthesis, with the closed
+# design's settings. The database is the closed one after make eco.
+[files]
+synth = "build/eco/results/asap7/tiering_engine/base/1_2_yosys.v"
+odb   = "build/eco/6_final.odb"
+gds   = "build/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against the closed design
+# ----------------------------------------------------------------------------
+# The change adds flops, so the clock tree gains sinks, and it changes the
+# logic. Fill is not compared: the fill cells that give way to the new cells
+# need no entry.
+[frozen]
+start = "build/flow/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Instances that the change adds, removes, resizes or moves, in percent of
+# the closed design's standard cells (fill and taps not counted)
+[[goal]]
+figure = "eco_touched_pct"
+value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 2

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Names and limits of the late change
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# OpenROAD keeps the escape of a bracket in a flattened name
+# (banks\[3\].counters.op_apply), so the pattern allows for it.
+set eco_banks            16
+set eco_bank_pattern     {^banks\\?\[([0-9]+)\\?\]\.counters\.}
+
+# Loads of this kept net move to decrement_allowed
+set eco_cut_net          decrement_enable
+
+# The banks' synchronous reset is the true output of this register
+set eco_reset_register   core_reset_sync.synchronizer.q
+
+# New gates and flops, as edit.tcl names them
+set eco_new_cells        {eco_bank* *decrement_lfsr*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Fill is taken out around each bank's anchor until the free area there is
+# this many times the area of its new cells.
+set eco_free_area_factor 4.0
