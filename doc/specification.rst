@@ -939,13 +939,16 @@ resets              Each reset alone and together, in mid-traffic, at the minimu
                     after each reset
 registers           Every register, every refused access, the counter read and the window,
                     a counter read twice from the SRAM in each bank, update-only offers
-                    that wait behind offers of other banks, and offers of neighbouring
-                    banks behind a streaming bank and on their own
+                    that wait behind offers of other banks, offers of neighbouring
+                    banks behind a streaming bank and on their own, and offers two
+                    cycles apart from every slot of fresh words
 errors              Single and double errors through the test access, scrub, poison,
                     abandoned candidates, and a candidate in a set whose ways 0 and 1
                     hold each other's page
 epoch               Shortest epoch with one bank saturated by two alternating words, with
-                    a second COUNT_PAGE write while the first read waits
+                    a second COUNT_PAGE write while the first read waits, a counted word
+                    that stays in the SRAM through every sweep, and samples streamed
+                    across ticks
 promotion_low_tag   Promotion of a candidate with a tag below 4
 review_cases        One directed case for each finding of the second review
 model_cases         One directed case for each counterexample of the swap models
