@@ -687,8 +687,12 @@ bank, from its pin edge to the facing bank over its own height, must stay
 below 60% cell density. The check lists the worst slack of each bank by the
 start of the path (SRAM read data, ``held_data``, the operation registers
 with ``loading``, and the rest), and the slack through ``decrement_enable``,
-which is what the gate may take. ``op_apply`` and ``decrement_enable`` are
-kept through synthesis, so that the change finds them by name.
+which is what the gate may take. ``op_apply`` is kept through synthesis,
+and ``decrement_enable`` is driven by a kit buffer behind the
+``hook_buffer`` wrapper, so that the change finds both by name and every
+load of the decrement enable hangs on that one net. The flow marks both
+nets and the buffer dont-touch from the floorplan on, since repair would
+otherwise rename the nets and remove the buffer.
 
 14 Power
 ========
@@ -781,8 +785,8 @@ section 5.3 describes, and the refused slot keeps its halved count.
 
 The gate is one AND, ``decrement_allowed = decrement_enable & r[0]``, which
 takes the place of ``decrement_enable`` in the count rule and in the offer
-logic. ``op_apply``, ``decrement_enable`` and ``decrement_allowed`` are kept
-through synthesis. The netlist change is therefore the 128 new flops, their
+logic. ``op_apply`` and ``decrement_allowed`` are kept through synthesis,
+and ``decrement_enable`` stays the output of the hook buffer (section 13.1). The netlist change is therefore the 128 new flops, their
 next-state logic, one AND gate per bank, and the loads of
 ``decrement_enable`` moved to ``decrement_allowed``. The deciding bit comes
 straight from a flop, so the loop gains one gate delay.
