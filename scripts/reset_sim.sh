@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # scripts/reset_sim.sh [file.sv ...]
 # Each file given replaces the RTL file that defines the same module.
-# RESET_SIM_OUT sets the work folder.
+# RESET_SIM_OUT sets the work folder, RESET_SIM_DESIGN the design
+# description (design.json by default).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,8 +18,10 @@ fail() {
 }
 
 # RTL in the order of the design description
-sources=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json)
-[ -n "$sources" ] || fail "no RTL files listed in design.json"
+design=${RESET_SIM_DESIGN:-design.json}
+[ -r "$design" ] || fail "$design is missing"
+sources=$(sed -n 's/^ *"\([^"]*rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' "$design")
+[ -n "$sources" ] || fail "no RTL files listed in $design"
 for file in $sources models/*.sv scripts/ICGx1_ASAP7_75t_R.sv scripts/BUFx2_ASAP7_75t_R.sv "$@"; do
   [ -r "$file" ] || fail "$file is missing"
 done

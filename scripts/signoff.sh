@@ -49,5 +49,28 @@ step bad_inputs make check-bad-inputs $final
 step views make views
 step views_check make check-views
 
+# ----------------------------------------------------------------------------
+# Late change, as an ECO on the closed database
+# ----------------------------------------------------------------------------
+closed_failed=$failed
+step eco_layout make eco
+if [ "$failed" -eq "$closed_failed" ]; then
+  step eco_signoff signoff run signoff/tiering_engine_eco.toml -j 8 ${SIGNOFF_ARGS:-}
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' build/signoff_steps/eco_signoff.log
+
+  eco="CHECKS_DB=build/eco/6_final.odb CHECKS_TREE=required CHECKS_BUILD=build/checks_eco"
+  eco="$eco CHECKS_CHAINS=build/eco/reports/scan_chains.txt"
+  step eco_scan_shift make check-scan $eco
+  step eco_reset_simulation env RESET_SIM_DESIGN=eco/design.json make check-reset CHECKS_BUILD=build/checks_eco
+  step eco_floorplan_targets env CHECK_DB=build/eco/6_final.odb \
+    CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
+    openroad -no_init -exit scripts/check_floorplan.tcl
+  step eco_physical_targets make check-physical $eco
+  step eco_bank_loop make check-bank-loop $eco \
+    CHECKS_LOOP_SPEF=build/signoff/tiering_engine-eco/parasitics/SS.spef
+  step eco_views make views-eco
+  step eco_views_check make check-views-eco
+fi
+
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
