@@ -73,10 +73,13 @@ foreach net [$block getNets] {
 if {$hooks != 32} {
   error "expected op_apply and decrement_enable in 16 banks, found $hooks nets"
 }
+# The hook buffer stays while the nets on both its sides are dont-touch.
+# The cell itself is left free, since a dont-touch cell gets no supply
+# connection.
 set hook_cells 0
 foreach inst [$block getInsts] {
   if {[string match {*counters.decrement_hook.buffer} [$inst getName]]} {
-    $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch 1
     incr hook_cells
   }
 }
