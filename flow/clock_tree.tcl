@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 # A register farther than far_sink_distance (um) from its leaf buffer gets
 # a buffer of its own. An SRAM may be clocked up to sram_clock_lift buffer
 # levels ahead of the leaves while it stays sram_lift_margin (ps) after the
-# earliest register.
+# earliest register. In run 17 a margin of 10 ps at this stage left a
+# staging SRAM 19.8 ps before the earliest register after routing, and the
+# core clock's skew at SS at 105.5 ps, so the margin is 40 ps.
 set far_sink_distance 50.0
 set sram_clock_lift   2
-set sram_lift_margin  10.0
+set sram_lift_margin  40.0
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
