@@ -34,6 +34,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 14   d15d5bf  3c0ceda         routed repair   -1.9      -2.2      +1.3   0         0    n/a         Second Pass: Routed Repair
 15   d15d5bf  9c53fce         GDS, sign-off   +2.5      0         -0.15  0         0    11,422      Second Pass: Routed Repair
 16   d15d5bf  21cad4b         GDS, sign-off   +2.5      0         +4.3   0         0    11,422      Second Pass: Routed Repair
+17   a9b9ce2  48956d9         GDS, sign-off   -4.8      -9.9      +7.6   0         0    11,857      Third Pass: Closure
+18   8781d9e  0f02757         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Third Pass: Closure
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -58,4 +60,10 @@ Run 15 is ``make signoff`` on a clean checkout of commit 9c53fce with run
 sign-off's. Run 16 is ``make signoff`` on a clean checkout of commit
 21cad4b with a copy of that folder: the hold trim stage, fill, GDS and the
 final report ran, and sign-off gave ``SIGNOFF PASS``. The README figures
-come from run 16.
+come from run 16. Run 17 is the whole flow of commit 48956d9 from
+synthesis, with the restructured counter bank, in a new build folder, and
+a sign-off of its timing, parasitics and electrical groups only
+(``--only lock,corners,parasitics,slack,clocks,electrical``); its setup and
+hold figures are sign-off's. Run 18 is the flow of commit 0f02757 with the
+hook buffer, started from synthesis and restarted from the clock tree; it
+was still running when its row was written.
