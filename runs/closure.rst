@@ -126,6 +126,8 @@ Hold at SS, FF, TT, flow's final report     +11.0, +5.8, n/a      +26.7, +7.6, +
 Hold cells (delay cells)                    5,482 (5,465)         3,905 (3,547)
 core_clk insertion at SS, skew              372.3-469.2, 97.0 ps  360.3-465.8, 105.5 ps
 core_clk insertion at FF, skew              185.9-242.2, 56.3 ps  189.7-238.9, 49.2 ps
+Clock pin slew at TT, sign-off               53.3 ps               36.5 ps
+Port register skew, sign-off                20.7 ps               27.2 ps
 SLVT share                                  6.7%                  6.8%
 Copy region density                         57.4%                 56.8%
 Bank loop figures under 60 ps               13 of 32              2 of 32
@@ -139,7 +141,7 @@ The flow's final report now reads every slack that sign-off reads, to
   FAIL  slack        35 of 36 items passed
         fail setup/func/SS: -0.004829 ns (at least 0), copy.response_head[0]$_SDFFE_PP0P_/QN
         to copy.staging_low.macro/wd_in[111]; 15 of 26209 endpoints miss, by 0.009882 ns in all
-  PASS  corners, parasitics, electrical
+  PASS  corners, parasitics, electrical, clocks
 
 The hold cells by endpoint class at FF (capture minus launch clock arrival,
 median) are listed in the following table.

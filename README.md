@@ -48,7 +48,7 @@ figures at this commit come from CI (commit 1fc9acf).
 | Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 markers after the routed repair (router), sign-off not run |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | not run |
 | Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 283.6 ps at SS | `electrical` passes |
-| Clock pin slew | 60 ps at TT (sign-off) | 53.3 ps | `clocks` did not end before this commit |
+| Clock pin slew | 60 ps at TT (sign-off) | 53.3 ps | 36.5 ps, `clocks` passes (port registers within 27.2 ps of the mean) |
 | Power, uniform workload | about 116 mW planned | 119.2 mW at 1 GHz, estimate | not run |
 | Static IR drop | within 3% per rail | VDD 2.62%, VSS 2.13%, estimate | not run |
 | Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 372 to 469 ps at SS (skew 97.0 ps), 186 to 242 ps at FF (56.3 ps) | 360 to 466 ps at SS (skew 105.5 ps, missed), 190 to 239 ps at FF (49.2 ps) |
