@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_eco.tcl  Hold trim by Vt swaps on the repaired, routed database
+# route_eco.tcl  Hold and setup trims by Vt swaps on the routed database
 # ----------------------------------------------------------------------------
 # The routed repair leaves a few endpoints within a few ps of the hold bar.
 # In run 15 sign-off read hold -0.15 ps at FF at one staging SRAM input,
@@ -7,7 +7,8 @@
 # above zero. Here every endpoint whose hold slack at SS, FF or TT is under
 # hold_trim_target gets slower Vt flavors (SLVT to LVT to RVT) on the cells
 # of its worst hold path, one step at a time, as long as setup keeps
-# setup_trim_floor at the swapped cell's output.
+# setup_trim_floor at the swapped cell's output. The setup trim that
+# follows does the reverse for small setup misses.
 #
 # The Vt flavors of a cell share its footprint and its pin shapes, and
 # differ only in the implant layers of their obstructions, so a swap needs
@@ -41,6 +42,9 @@ proc worst_setup {} {
 }
 set setup_before [worst_setup]
 
+# ----------------------------------------------------------------------------
+# Hold trim
+# ----------------------------------------------------------------------------
 # The next slower flavor of a standard cell, or "" for RVT, macros and
 # cells without one
 proc slower_flavor {master} {
@@ -191,6 +195,219 @@ foreach entry $left {
 close $report
 puts "hold trim: [llength $swaps] Vt swaps, [llength $left] endpoints still under $hold_trim_target ps"
 
+# ----------------------------------------------------------------------------
+# Setup trim
+# ----------------------------------------------------------------------------
+# The routed repair can leave setup a few ps short at SS on paths that run
+# through delay cells, which hold repair put in for shorter paths through
+# the same pins. Every endpoint whose setup slack is under setup_trim_target
+# gets faster Vt flavors (RVT to LVT to SLVT) on the cells of its worst
+# setup path, one step at a time. A swap stays only if it helps that
+# endpoint, hold at the cell's output keeps hold_trim_target, and no other
+# endpoint falls under either target or loses slack below it.
+#
+# The delay cells HB1xp67 to HB4xp67 differ in width, so a smaller delay
+# cell would leave the footprint and its pins. Only Vt flavors are swapped,
+# and only between masters whose outline and pin shapes match.
+
+# Setup slack sought at SS, in ps. It is ten times the largest difference
+# between this extraction's setup and sign-off's on run 16's final database
+# (0.2 ps, on port paths), and the final stage adds fill only.
+set setup_trim_target 2.0
+# SLVT share of the standard cells that the trim may reach
+set slvt_limit 0.25
+
+# The next faster flavor of a standard cell, or "" for SLVT, macros and
+# cells without one
+proc faster_flavor {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set next $stem[dict get {R L L SL} $vt]
+  if {[llength [get_lib_cells -quiet $next]] == 0} {
+    return ""
+  }
+  return $next
+}
+
+# Outline and pin shapes of a master, for the footprint comparison
+proc footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The cells of an endpoint's worst setup path, from the endpoint back, up
+# to the register, latch or macro that launches it
+proc setup_path_cells {pin_name} {
+  set cells {}
+  set path_end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max] 0]
+  foreach point [get_property $path_end points] {
+    set pin [get_pins -quiet [get_full_name [get_property $point pin]]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[ends_walk [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cells [linsert $cells 0 $inst]
+  }
+  return $cells
+}
+
+# Endpoints under a slack bound, as a dict of pin name and slack
+proc endpoints_under {side bound} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $bound] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $ends
+}
+
+# Endpoints of after that are new under the bound or lost slack, except
+# the one being trimmed
+proc endpoints_worse {before after except} {
+  set worse {}
+  dict for {pin slack} $after {
+    if {$pin eq $except} {
+      continue
+    }
+    if {![dict exists $before $pin] || $slack < [dict get $before $pin] - 0.01} {
+      lappend worse $pin
+    }
+  }
+  return $worse
+}
+
+# SLVT share
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_* $master]} {
+    incr standard_cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt_cells
+    }
+  }
+}
+set slvt_before $slvt_cells
+
+# Each swap is judged against the endpoint lists of the last kept state
+set setup_ends [endpoints_under max $setup_trim_target]
+set hold_ends [endpoints_under min $hold_trim_target]
+set setup_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_misses $setup_ends
+  puts "setup trim round $round: [dict size $setup_misses] endpoints under $setup_trim_target ps"
+  set changed 0
+  foreach pin_name [dict keys $setup_misses] {
+    if {[llength [get_pins -quiet $pin_name]] != 1} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    foreach inst [setup_path_cells $pin_name] {
+      set setup [get_property $pin slack_max]
+      if {$setup >= $setup_trim_target} {
+        break
+      }
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set faster [faster_flavor $master]
+      if {$faster eq "" || [footprint $faster] eq ""
+          || [footprint $faster] ne [footprint $master]} {
+        continue
+      }
+      if {[string match *_SL $faster]
+          && $slvt_cells + 1 > $slvt_limit * $standard_cells} {
+        continue
+      }
+
+      # Swap, then keep it only if nothing else pays for it
+      replace_cell [get_cells [$inst getName]] $faster
+      set gain [expr {[get_property $pin slack_max] - $setup}]
+      set hold [get_property [output_pin $inst] slack_min]
+      set reason ""
+      if {$gain <= 0} {
+        set reason "no gain"
+      } elseif {$hold ne "INF" && $hold < $hold_trim_target} {
+        set reason "hold [format %.1f $hold] ps at the output"
+      } else {
+        set hold_now [endpoints_under min $hold_trim_target]
+        set worse [endpoints_worse $hold_ends $hold_now ""]
+        if {[llength $worse] > 0} {
+          set reason "hold at [lindex $worse 0]"
+        } else {
+          set setup_now [endpoints_under max $setup_trim_target]
+          set worse [endpoints_worse $setup_ends $setup_now $pin_name]
+          if {[llength $worse] > 0} {
+            set reason "setup at [lindex $worse 0]"
+          }
+        }
+      }
+      if {$reason ne ""} {
+        replace_cell [get_cells [$inst getName]] $master
+        puts "setup trim: [$inst getName] kept $master ($reason)"
+        continue
+      }
+      set setup_ends $setup_now
+      set hold_ends $hold_now
+      if {[string match *_SL $faster]} {
+        incr slvt_cells
+      }
+      lappend setup_swaps [list [$inst getName] $master $faster $pin_name \
+                             [format %.1f $setup] [format %.1f [expr {$setup + $gain}]] \
+                             [format %.1f $hold]]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+set setup_left {}
+dict for {pin_name slack} $setup_ends {
+  lappend setup_left [list $pin_name [format %.1f $slack] \
+                        [format %.1f [get_property [get_pins $pin_name] slack_min]]]
+}
+
+set report [open $reports/route_eco_swaps.txt a]
+puts $report "# Vt swaps of the setup trim: cell, flavor before, flavor after, endpoint,"
+puts $report "# its setup slack before and after, hold slack at the cell's output"
+foreach swap $setup_swaps {
+  puts $report [join $swap "  "]
+}
+puts $report "# Endpoints still under $setup_trim_target ps of setup: pin, setup slack, hold slack"
+foreach entry $setup_left {
+  puts $report [join $entry "  "]
+}
+puts $report [format "# SLVT cells: %d of %d before, %d after (%.1f%%)" $slvt_before \
+                $standard_cells $slvt_cells [expr {100.0 * $slvt_cells / $standard_cells}]]
+close $report
+puts "setup trim: [llength $setup_swaps] Vt swaps, [llength $setup_left] endpoints still under $setup_trim_target ps"
+
+# Timing is recomputed in full before it is judged and reported. After
+# the setup trim's 29 swaps on run 17's repaired database, the session's
+# incremental worst slack and TNS read -1197 ps and -33 ns, while its paths
+# and a fresh session read 2.0 ps and none.
+sta::delays_invalid
+
 # A swap must not leave setup worse than the floor where it was met before
 set setup_after [worst_setup]
 if {$setup_after < $setup_trim_floor && $setup_after < $setup_before} {
@@ -200,7 +417,7 @@ if {$setup_after < $setup_trim_floor && $setup_after < $setup_before} {
 # Footprints are unchanged: nothing may have moved or lost its legality
 check_placement -verbose
 report_corners $reports/route_eco_after.txt
-puts "after the hold trim:"
+puts "after the trims:"
 puts [exec head -6 $reports/route_eco_after.txt]
 
 save_stage 5_4_route_eco

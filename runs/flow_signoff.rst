@@ -158,3 +158,69 @@ cache, and sign-off was not run on the trimmed test database, whose
 figures rest on the agreement shown in section 1. The hold margin of 7 ps
 also applies at the clock tree and global route, where parasitics are
 estimated. Its effect on the number of hold buffers there is not known.
+
+5 Setup Trim on Run 17's Repaired Database
+==========================================
+
+Run 17's routed repair and hold trim left setup at SS at -4.8 ps (TNS
+-6.7 ps, 5 endpoints), with hold at FF at +7.6 ps. The worst path runs
+from ``copy.response_head[0]`` through its buffer tree and two delay cells
+(``hold10212`` and ``hold10213``, ``HB4xp67`` RVT, 135 and 180 ps) to
+``copy.staging_low.macro/wd_in[111]``. The other 33 endpoints under +2 ps
+(four of them misses) are paths from ``copy_rd_rsp_data`` into
+``copy.response_entry``, each through three ``HB4xp67`` RVT cells. The hold
+trim had nothing to do, as no endpoint was under 7 ps of hold.
+
+The route ECO stage now follows the hold trim with a setup trim. Every
+endpoint under +2 ps of setup gets faster Vt flavors on the cells of its
+worst setup path, from the endpoint back. A swap is kept only if it helps
+that endpoint, hold at the cell's output keeps 7 ps at every corner, and no
+other endpoint falls under either target or loses slack below it. The
+target of 2 ps is ten times the 0.2 ps by which the flow reads port setup
+paths above sign-off (section 1). The delay cells ``HB1xp67`` to
+``HB4xp67`` are 0.216 to 0.378 um wide, so a smaller delay cell would
+change the footprint, and only Vt flavors are swapped, between masters
+whose outline and pin shapes match. The trim stops at an SLVT share of
+25%.
+
+The stage was run as ``flow/Makefile.route`` runs it (extraction, then
+``flow/route_eco.tcl``, 4 threads) on a copy of run 17's
+``5_3_route_repair.odb``. The extraction wrote run 17's
+``5_3_route_repair.spef`` again, apart from the date line. The trim made
+29 swaps, each of one ``HB4xp67`` from RVT to LVT, the cell nearest the
+endpoint (the logs and reports are in ``/var/cache/tiering/h9/flow``). The
+first two lines of its report and the summary follow:
+
+.. code-block:: text
+
+   hold10213  HB4xp67_ASAP7_75t_R  HB4xp67_ASAP7_75t_L  copy.staging_low.macro/wd_in[111]  -4.8  38.3  81.6
+   hold9953   HB4xp67_ASAP7_75t_R  HB4xp67_ASAP7_75t_L  copy.response_entry[2].data[168]$_DFF_P_/D  -0.7  33.0  90.4
+   setup trim: 29 Vt swaps, 0 endpoints still under 2.0 ps
+
+The columns are the endpoint's setup slack before and after and the hold
+slack at the cell's output (ps). Each swap gave 30 to 43 ps, and every
+swapped cell keeps 82 to 92 ps of hold, so these delay cells are larger
+than hold at their pins needs. No cell went to SLVT (5521 of 92569 cells,
+6.0%).
+
+The worst slack at each corner before and after the stage is given in the
+following table (ps).
+
+============ ========= ======== ========= ======== ========= ========
+Database     Setup SS  Hold SS  Setup FF  Hold FF  Setup TT  Hold TT
+============ ========= ======== ========= ======== ========= ========
+Before       -4.8      +26.7    +212.8    +7.6     +138.1    +15.3
+After        +2.0      +26.7    +212.8    +7.6     +138.1    +15.3
+============ ========= ======== ========= ======== ========= ========
+
+TNS went from -6.7 ps to 0. The trimmed database was then extracted and
+run through the same stage in a fresh session, which read the figures of
+the second row and made no swap in either trim. Its swap report kept only
+the headings and the SLVT count, and the database it wrote is identical to
+the one it read.
+
+In a first trial, the session's incremental worst slack and TNS read
+-1196.7 ps and -33106.7 ps after the swaps, while every path read +2.0 ps
+or more. The stage now recomputes timing in full before its final check
+and report, and the after report of the second row comes from it.
+Sign-off and the final stage were not run on the trimmed database.
