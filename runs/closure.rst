@@ -236,6 +236,10 @@ placement: a dont-touch cell gets no supply connection from
 
 The buffer is now held by dont-touch nets on both of its sides instead.
 Run 18 was restarted from the clock tree stage after the lift margin
-changed, and had not reached detailed routing when this record was
-written, so it has no figures here. It is the database that the late
+changed; its tree stage lifted one SRAM buffer level and added 507 hold
+cells (1,164 in run 17). The hold trim stage of commit 1d3cbb1 also trims
+setup by Vt swaps (on a copy of run 17's routed repair: 29 delay cells from
+RVT to LVT, setup -4.8 to +2.0 ps, hold unchanged), and run 18 takes it.
+Run 18 was in detailed routing when this record was written, so it has no
+routed figures here. It is the database that the late
 change is to start from.

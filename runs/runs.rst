@@ -35,7 +35,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 15   d15d5bf  9c53fce         GDS, sign-off   +2.5      0         -0.15  0         0    11,422      Second Pass: Routed Repair
 16   d15d5bf  21cad4b         GDS, sign-off   +2.5      0         +4.3   0         0    11,422      Second Pass: Routed Repair
 17   a9b9ce2  48956d9         GDS, sign-off   -4.8      -9.9      +7.6   0         0    11,857      Third Pass: Closure
-18   8781d9e  0f02757         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Third Pass: Closure
+18   8781d9e  1d3cbb1         detailed route  n/a       n/a       n/a    n/a       n/a  n/a         Third Pass: Closure
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -64,6 +64,7 @@ come from run 16. Run 17 is the whole flow of commit 48956d9 from
 synthesis, with the restructured counter bank, in a new build folder, and
 a sign-off of its timing, parasitics and electrical groups only
 (``--only lock,corners,parasitics,slack,clocks,electrical``); its setup and
-hold figures are sign-off's. Run 18 is the flow of commit 0f02757 with the
-hook buffer, started from synthesis and restarted from the clock tree; it
-was still running when its row was written.
+hold figures are sign-off's. Run 18 is the flow with the hook buffer,
+started from synthesis, restarted from the clock tree at commit 0f02757,
+and given the setup trim of commit 1d3cbb1 before it reached the hold trim
+stage; it was in detailed routing when its row was written.

@@ -27,8 +27,9 @@ commit 21cad4b (RTL of commit d15d5bf) with `signoff` 1.6d, verdict
 extraction have changed for the late change's room, so the design at this
 commit is not signed off. Run 17 is the rebuild of commit 48956d9 with the
 timing, parasitics and electrical groups of sign-off and the own checks;
-its figures are in the third column. Run 18 (commit 0f02757, with the hook
-buffer) was still in the flow when this README was written. The testbench
+its figures are in the third column. Run 18 (with the hook
+buffer, commit 1d3cbb1's flow) was in detailed routing when this README
+was written. The testbench
 figures at this commit come from CI (commit 1fc9acf).
 
 | target | specification | measured (run 16, signed off) | run 17 (commit 48956d9) |
@@ -107,7 +108,9 @@ Open:
   45.7 ps into the SRAM address, from the offer fill count through
   `op_apply` and the fetch grant). `signoff/pending` lists the three
   misses with run 17's figures.
-- Run 18 is the database that the late change is to start from; the ECO
+- Run 18 (the hook buffer, the 40 ps lift margin and the new setup trim of
+  the hold trim stage, which took run 17's routed repair from -4.8 to +2.0
+  ps on a copy) is the database that the late change is to start from; the ECO
   has not been run on it, and neither configuration has a full sign-off at
   this commit. The ECO stage was tried only on stand-in databases
   (`runs/eco_trial.rst`); its Vt trim ran only for syntax.
