@@ -27,10 +27,10 @@ commit 21cad4b (RTL of commit d15d5bf) with `signoff` 1.6d, verdict
 extraction have changed for the late change's room, so the design at this
 commit is not signed off. Run 17 is the rebuild of commit 48956d9 with the
 timing, parasitics and electrical groups of sign-off and the own checks;
-its figures are in the third column. Run 18 (with the hook
-buffer, commit 1d3cbb1's flow) was in detailed routing when this README
-was written. The testbench
-figures at this commit come from CI (commit 1fc9acf).
+its figures are in the third column. Run 18 (with the hook buffer,
+commit 1d3cbb1's flow) was in detailed routing when this README was
+written. The testbench figures at this commit come from a CI rehearsal on
+commit 1fc9acf.
 
 | target | specification | measured (run 16, signed off) | run 17 (commit 48956d9) |
 |---|---|---|---|
