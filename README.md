@@ -133,9 +133,9 @@ Open:
   top-level testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 40 minutes (8 steps; a rehearsal on a clean clone of
-  commit 1fc9acf passed 8 of 8 in 40 minutes 41 seconds beside two flow
-  runs), over the 20-minute aim; global placement and the two mutant runs
+- CI takes about 40 minutes (8 steps; rehearsals on clean clones of
+  commits 1fc9acf and 508b8fd passed 8 of 8 in 40 minutes 41 seconds and
+  37 minutes, beside flow runs), over the 20-minute aim; global placement and the two mutant runs
   are most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
