@@ -306,75 +306,141 @@ foreach inst [$block getInsts] {
 }
 set slvt_before $slvt_cells
 
-# Each swap is judged against the endpoint lists of the last kept state
-set setup_ends [endpoints_under max $setup_trim_target]
-set hold_ends [endpoints_under min $hold_trim_target]
-set setup_swaps {}
-for {set round 1} {$round <= 3} {incr round} {
-  set setup_misses $setup_ends
-  puts "setup trim round $round: [dict size $setup_misses] endpoints under $setup_trim_target ps"
-  set changed 0
-  foreach pin_name [dict keys $setup_misses] {
-    if {[llength [get_pins -quiet $pin_name]] != 1} {
+# Loop ends: every bank's held word and SRAM inputs, whose paths keep
+# loop_trim_target of setup slack. The bar is the room held for the late
+# change's gate (specification, Bank Loop Room), 60 ps, and 4 ps more for
+# the difference between this extraction and sign-off's.
+set loop_trim_target 64.0
+set loop_pins {}
+for {set bank 0} {$bank < 16} {incr bank} {
+  set prefix "banks?$bank?.counters"
+  lappend loop_pins {*}[get_pins -of_objects [get_cells "$prefix.held_data*"] -filter "name == D"]
+  foreach pin [get_pins -of_objects [get_cells "$prefix.ram.macro"] -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] ne "clk"} {
+      lappend loop_pins $pin
+    }
+  }
+}
+if {[llength $loop_pins] < 16 * 64} {
+  error "route eco: only [llength $loop_pins] bank loop ends found"
+}
+
+proc loop_under {bound} {
+  global loop_pins
+  set ends [dict create]
+  foreach path_end [find_timing_paths -to $loop_pins -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $bound] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $ends
+}
+
+# Faster flavors on the worst setup path into one endpoint until it reaches
+# target. Each swap is judged against the endpoint lists of the last kept
+# state, and is undone if the endpoint gains nothing, hold at the cell's
+# output falls under hold_trim_target, or any other endpoint falls under the
+# setup, hold or loop target or loses slack below it.
+proc speed_up_path {pin_name target} {
+  global setup_trim_target hold_trim_target loop_trim_target slvt_limit
+  global setup_ends hold_ends loop_ends slvt_cells standard_cells
+  set swaps {}
+  set pin [get_pins $pin_name]
+  foreach inst [setup_path_cells $pin_name] {
+    set setup [get_property $pin slack_max]
+    if {$setup >= $target} {
+      break
+    }
+    if {[$inst isDoNotTouch]} {
       continue
     }
-    set pin [get_pins $pin_name]
-    foreach inst [setup_path_cells $pin_name] {
-      set setup [get_property $pin slack_max]
-      if {$setup >= $setup_trim_target} {
-        break
-      }
-      if {[$inst isDoNotTouch]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      set faster [faster_flavor $master]
-      if {$faster eq "" || [footprint $faster] eq ""
-          || [footprint $faster] ne [footprint $master]} {
-        continue
-      }
-      if {[string match *_SL $faster]
-          && $slvt_cells + 1 > $slvt_limit * $standard_cells} {
-        continue
-      }
+    set master [[$inst getMaster] getName]
+    set faster [faster_flavor $master]
+    if {$faster eq "" || [footprint $faster] eq ""
+        || [footprint $faster] ne [footprint $master]} {
+      continue
+    }
+    if {[string match *_SL $faster]
+        && $slvt_cells + 1 > $slvt_limit * $standard_cells} {
+      continue
+    }
 
-      # Swap, then keep it only if nothing else pays for it
-      replace_cell [get_cells [$inst getName]] $faster
-      set gain [expr {[get_property $pin slack_max] - $setup}]
-      set hold [get_property [output_pin $inst] slack_min]
-      set reason ""
-      if {$gain <= 0} {
-        set reason "no gain"
-      } elseif {$hold ne "INF" && $hold < $hold_trim_target} {
-        set reason "hold [format %.1f $hold] ps at the output"
+    replace_cell [get_cells [$inst getName]] $faster
+    set gain [expr {[get_property $pin slack_max] - $setup}]
+    set hold [get_property [output_pin $inst] slack_min]
+    set reason ""
+    if {$gain <= 0} {
+      set reason "no gain"
+    } elseif {$hold ne "INF" && $hold < $hold_trim_target} {
+      set reason "hold [format %.1f $hold] ps at the output"
+    } else {
+      set hold_now [endpoints_under min $hold_trim_target]
+      set worse [endpoints_worse $hold_ends $hold_now ""]
+      if {[llength $worse] > 0} {
+        set reason "hold at [lindex $worse 0]"
       } else {
-        set hold_now [endpoints_under min $hold_trim_target]
-        set worse [endpoints_worse $hold_ends $hold_now ""]
+        set setup_now [endpoints_under max $setup_trim_target]
+        set worse [endpoints_worse $setup_ends $setup_now $pin_name]
         if {[llength $worse] > 0} {
-          set reason "hold at [lindex $worse 0]"
+          set reason "setup at [lindex $worse 0]"
         } else {
-          set setup_now [endpoints_under max $setup_trim_target]
-          set worse [endpoints_worse $setup_ends $setup_now $pin_name]
+          set loop_now [loop_under $loop_trim_target]
+          set worse [endpoints_worse $loop_ends $loop_now $pin_name]
           if {[llength $worse] > 0} {
-            set reason "setup at [lindex $worse 0]"
+            set reason "loop at [lindex $worse 0]"
           }
         }
       }
-      if {$reason ne ""} {
-        replace_cell [get_cells [$inst getName]] $master
-        puts "setup trim: [$inst getName] kept $master ($reason)"
-        continue
-      }
-      set setup_ends $setup_now
-      set hold_ends $hold_now
-      if {[string match *_SL $faster]} {
-        incr slvt_cells
-      }
-      lappend setup_swaps [list [$inst getName] $master $faster $pin_name \
-                             [format %.1f $setup] [format %.1f [expr {$setup + $gain}]] \
-                             [format %.1f $hold]]
-      incr changed
     }
+    if {$reason ne ""} {
+      replace_cell [get_cells [$inst getName]] $master
+      puts "trim: [$inst getName] kept $master ($reason)"
+      continue
+    }
+    set setup_ends $setup_now
+    set hold_ends $hold_now
+    set loop_ends $loop_now
+    if {[string match *_SL $faster]} {
+      incr slvt_cells
+    }
+    lappend swaps [list [$inst getName] $master $faster $pin_name \
+                     [format %.1f $setup] [format %.1f [expr {$setup + $gain}]] \
+                     [format %.1f $hold]]
+  }
+  return $swaps
+}
+
+set setup_ends [endpoints_under max $setup_trim_target]
+set hold_ends [endpoints_under min $hold_trim_target]
+set loop_ends [loop_under $loop_trim_target]
+set setup_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  puts "setup trim round $round: [dict size $setup_ends] endpoints under $setup_trim_target ps"
+  set changed 0
+  foreach pin_name [dict keys $setup_ends] {
+    if {[llength [get_pins -quiet $pin_name]] != 1} {
+      continue
+    }
+    set swaps [speed_up_path $pin_name $setup_trim_target]
+    lappend setup_swaps {*}$swaps
+    incr changed [llength $swaps]
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Loop trim
+# ----------------------------------------------------------------------------
+set loop_before [dict size $loop_ends]
+set loop_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  puts "loop trim round $round: [dict size $loop_ends] bank loop ends under $loop_trim_target ps"
+  set changed 0
+  foreach pin_name [dict keys $loop_ends] {
+    set swaps [speed_up_path $pin_name $loop_trim_target]
+    lappend loop_swaps {*}$swaps
+    incr changed [llength $swaps]
   }
   if {$changed == 0} {
     break
@@ -397,10 +463,19 @@ puts $report "# Endpoints still under $setup_trim_target ps of setup: pin, setup
 foreach entry $setup_left {
   puts $report [join $entry "  "]
 }
+puts $report "# Vt swaps of the loop trim, in the same columns"
+foreach swap $loop_swaps {
+  puts $report [join $swap "  "]
+}
+puts $report "# Bank loop ends still under $loop_trim_target ps of setup: pin, setup slack"
+dict for {pin_name slack} $loop_ends {
+  puts $report "$pin_name  [format %.1f $slack]"
+}
 puts $report [format "# SLVT cells: %d of %d before, %d after (%.1f%%)" $slvt_before \
                 $standard_cells $slvt_cells [expr {100.0 * $slvt_cells / $standard_cells}]]
 close $report
 puts "setup trim: [llength $setup_swaps] Vt swaps, [llength $setup_left] endpoints still under $setup_trim_target ps"
+puts "loop trim: [llength $loop_swaps] Vt swaps, [dict size $loop_ends] of $loop_before bank loop ends still under $loop_trim_target ps"
 
 # Timing is recomputed in full before it is judged and reported. After
 # the setup trim's 29 swaps on run 17's repaired database, the session's
