@@ -5,58 +5,74 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff_steps
-passed=0
-failed=0
+steps=build/signoff_steps
+rm -rf $steps
+mkdir -p $steps
 
+# Each step's verdict is a line in results.txt, so that the two levels below
+# can run as separate processes and still be counted together.
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
-  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+  if "$@" > "$steps/$name.log" 2>&1; then
     echo "PASS $name"
-    passed=$((passed + 1))
+    echo "PASS $name" >> $steps/results.txt
   else
-    echo "FAIL $name (last lines of build/signoff_steps/$name.log follow)"
-    tail -30 "build/signoff_steps/$name.log"
-    failed=$((failed + 1))
+    echo "FAIL $name (last lines of $steps/$name.log follow)"
+    tail -30 "$steps/$name.log"
+    echo "FAIL $name" >> $steps/results.txt
   fi
+}
+
+summary() {
+  local passed failed
+  passed=$(grep -c '^PASS ' $steps/results.txt)
+  failed=$(grep -c '^FAIL ' $steps/results.txt)
+  echo "$passed passed, $failed failed"
+  test "$failed" -eq 0
 }
 
 # The design to GDS. Nothing after it can run without it.
 step layout make gds final-report
-if [ "$failed" -ne 0 ]; then
-  echo "$passed passed, $failed failed"
+if grep -q '^FAIL ' $steps/results.txt; then
+  summary
   exit 1
 fi
 
-# Sign-off, every check in both modes and at every corner
-step signoff signoff run signoff/tiering_engine.toml -j 8 ${SIGNOFF_ARGS:-}
-grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' build/signoff_steps/signoff.log
+# ----------------------------------------------------------------------------
+# Closed design
+# ----------------------------------------------------------------------------
+# Each level's sign-off takes seven threads, so that the late change's flow
+# or sign-off beside it keeps the machine's 15 cores busy and no more.
+closed_level() {
+  step signoff signoff run signoff/tiering_engine.toml -j 7 ${SIGNOFF_ARGS:-}
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/signoff.log
 
-# Own checks on the final database
-final="CHECKS_DB=build/flow/6_final.odb CHECKS_TREE=required"
-step scan_shift make check-scan $final
-step reset_simulation make check-reset
-step floorplan_targets env CHECK_DB=build/flow/6_final.odb \
-  CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
-  openroad -no_init -exit scripts/check_floorplan.tcl
-step physical_targets make check-physical $final
-step bank_loop make check-bank-loop $final
-step bad_inputs make check-bad-inputs $final
+  final="CHECKS_DB=build/flow/6_final.odb CHECKS_TREE=required"
+  step scan_shift make check-scan $final
+  step reset_simulation make check-reset
+  step floorplan_targets env CHECK_DB=build/flow/6_final.odb \
+    CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
+    openroad -no_init -exit scripts/check_floorplan.tcl
+  step physical_targets make check-physical $final
+  step bank_loop make check-bank-loop $final
+  step bad_inputs make check-bad-inputs $final
 
-# Hand-off views
-step views make views
-step views_check make check-views
+  step views make views
+  step views_check make check-views
+}
 
 # ----------------------------------------------------------------------------
 # Late change, as an ECO on the closed database
 # ----------------------------------------------------------------------------
-closed_failed=$failed
-step eco_layout make eco
-if [ "$failed" -eq "$closed_failed" ]; then
-  step eco_signoff signoff run signoff/tiering_engine_eco.toml -j 8 ${SIGNOFF_ARGS:-}
-  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' build/signoff_steps/eco_signoff.log
+eco_level() {
+  step eco_layout make eco
+  if grep -q '^FAIL eco_layout' $steps/results.txt; then
+    return
+  fi
+  step eco_signoff signoff run signoff/tiering_engine_eco.toml -j 7 ${SIGNOFF_ARGS:-}
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/eco_signoff.log
 
   eco="CHECKS_DB=build/eco/6_final.odb CHECKS_TREE=required CHECKS_BUILD=build/checks_eco"
   eco="$eco CHECKS_CHAINS=build/eco/reports/scan_chains.txt"
@@ -68,9 +84,19 @@ if [ "$failed" -eq "$closed_failed" ]; then
   step eco_physical_targets make check-physical $eco
   step eco_bank_loop make check-bank-loop $eco \
     CHECKS_LOOP_SPEF=build/signoff/tiering_engine-eco/parasitics/SS.spef
+}
+
+# The two levels share only the closed database, which neither writes. The
+# late change's output is printed once its level ends. The ECO's views come
+# last, because make views and views-eco both renew the flow's content
+# stamps, which two make processes must not write at once.
+eco_level > $steps/eco_level.out 2>&1 &
+eco_pid=$!
+closed_level
+wait $eco_pid
+cat $steps/eco_level.out
+if grep -q '^PASS eco_layout' $steps/results.txt; then
   step eco_views make views-eco
   step eco_views_check make check-views-eco
 fi
-
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+summary
