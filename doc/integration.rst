@@ -190,7 +190,7 @@ only, and M8 and M9 carry the supply mesh. A keep-out for the die's thermal
 sensor spans x 73.992 to 103.992 um and y 151.605 to 182.115 um. It holds no
 cells or macros, and a placement blockage and M1 to M5 obstructions keep the
 grid and all signals out of it. Block signals cross it on M6 and M7. The
-placement of run 16 is shown below, with the macros in grey, the keep-out
+placement of run 18 is shown below, with the macros in grey, the keep-out
 framed in red and the cells coloured by unit. The picture is drawn from the
 final database by ``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py``.
@@ -198,7 +198,7 @@ final database by ``scripts/layout_boxes.tcl`` and
 .. figure:: floorplan.png
    :width: 360
 
-   Placement of run 16, from its final database
+   Placement of run 18, from its final database
 
 6.2 Macros
 ----------

@@ -236,10 +236,207 @@ placement: a dont-touch cell gets no supply connection from
 
 The buffer is now held by dont-touch nets on both of its sides instead.
 Run 18 was restarted from the clock tree stage after the lift margin
-changed; its tree stage lifted one SRAM buffer level and added 507 hold
-cells (1,164 in run 17). The hold trim stage of commit 1d3cbb1 also trims
-setup by Vt swaps (on a copy of run 17's routed repair: 29 delay cells from
-RVT to LVT, setup -4.8 to +2.0 ps, hold unchanged), and run 18 takes it.
-Run 18 was in detailed routing when this record was written, so it has no
-routed figures here. It is the database that the late
-change is to start from.
+changed. Its tree stage lifted one SRAM buffer level (ten in run 17) and
+added 507 hold cells (1,164 in run 17). The setup trim of commit 1d3cbb1
+and the loop trim of commit 4584df4 were taken at the hold trim stage.
+
+4.1 Loop Room Before the Trim
+-----------------------------
+
+The bank loop check was run on run 18's detailed-routed database with the
+flow's own SS extraction, before the routed repair. It failed 17 of 32
+figures, 15 of them into ``held_data`` from the SRAM's read data (19.9 to
+52.9 ps), against 75.0 to 197.3 ps in run 17. The SRAM clock arrivals of
+the banks at the tree stage were within 20 ps of run 17's, so the clock
+is not the cause. The worst path (bank 4) shows it::
+
+  banks[4].counters.ram.macro/rd_out[20]     239.8   641.5
+  _090438_/Y (NOR2x1_ASAP7_75t_R)             16.8   663.1
+  ...
+  _090600_/Y (NOR2x1_ASAP7_75t_SL)            35.2   909.9
+  banks[4].counters.decrement_hook.buffer/Y   43.6   954.7   (BUFx2_ASAP7_75t_R)
+  _090582_/Y (BUFx2_ASAP7_75t_SL)             34.5   989.2
+  ...
+  banks[4].counters.held_data[24]/D                 1290.7   slack 19.9
+
+The hook buffer is an RVT BUFx2 with one load, a buffer that synthesis
+placed in front of the count and offer logic. Together they add about
+78 ps to every path through ``decrement_enable``, which carries most of
+the held word's paths from the read data.
+
+4.2 Loop Trim
+-------------
+
+The hold trim stage (``flow/route_eco.tcl``) now also keeps 64 ps of setup
+slack on every path into a bank's ``held_data`` and SRAM inputs: the
+specification's 60 ps and 4 ps for the difference between the flow's
+extraction and sign-off's. As in the setup trim, faster Vt flavors go on
+the worst path into each loop end short of that, one cell at a time, and a
+swap stays only if its end gains, hold at the cell's output keeps 7 ps, and
+no other end, setup or hold endpoint falls under its target or loses slack
+under it. The setup and loop trims share one procedure. On a copy of run
+17's repaired database the trim took 11 swaps and left no loop end under
+64 ps. On run 18 it found 189 loop ends under 64 ps and took 82 swaps
+(nine of them hook buffers, RVT to LVT or SLVT), after which none was
+left. 52 swaps were undone because another loop end lost slack and 18
+because the end gained nothing. SLVT cells went from 4,905 to 4,931 of
+92,231 (5.3%).
+
+=============================== ============= =============
+Figure, flow's extraction       Before trims  After trims
+=============================== ============= =============
+Setup at SS (ps)                +4.7          +4.7
+Hold at SS, FF, TT (ps)         +18.7, +7.8,  +18.7, +7.8,
+                                +14.0         +14.0
+Bank loop ends under 64 ps      189           0
+=============================== ============= =============
+
+The hook buffer's instance name stays, so the ECO still finds it.
+
+4.3 Sign-off of Run 18
+----------------------
+
+``make signoff`` ran on a clean checkout of commit cbd7042 with run 18's
+build folder, where every stage was current. Both configurations failed
+one check, ``rtl``, and passed all others (27 and 28)::
+
+  FAIL  rtl          5 of 6 items passed, 2580 s
+        fail registers: 187 of 12304 registers' next states differ from the RTL:
+        collect.slot_count[1][0], collect.slot_count[1][1], ... and 182 more
+        note: 57 registers of the final netlist have no partner: collect.slot_count[0][10], ...
+
+Yosys merges the unpacked arrays ``collect.slot_count``,
+``collect.slot_upper`` and ``registers.statistic`` into two wide words
+each, and names their bits by word. The netlist's ``slot_count[1][0]`` is
+the RTL's entry 8, while the RTL's entry 1 is the netlist's
+``slot_count[0][10]``. A trace of the synthesized netlist from
+``slot_count[0][0]``, ``[0][10]`` and ``[1][0]`` back to the banks'
+``offer_head`` found banks 0, 1 and 8. ``equiv`` (final netlist against the
+synthesized one), ``gatesim`` and ``bench`` passed. Commit 56f6a79 lists
+the three arrays as renamed by synthesis in both configurations, with that
+reason, and ``signoff run --only rtl`` then passed 7 of 7 on both
+databases, one compare point of about 39,500 resting on random cycles
+(``translate.capture_uncorrectable[2]``). Run 16's netlist had the same
+names and passed ``rtl``, for reasons that this record does not know.
+
+The own checks that ran on the closed database passed: scan shift (12,130
+flops on nine chains), reset simulation, floorplan targets, physical
+targets and the bank loop. The run was stopped during the bad-input
+runs, the views and the ECO's own checks, to start run 19 with the fix.
+
+4.4 Figures
+-----------
+
+Run 18's figures, from sign-off and the own checks of section 4.3, are
+listed in the following table beside run 17's.
+
+=========================================== ===================== =====================
+Figure                                      Run 17                Run 18
+=========================================== ===================== =====================
+Setup at SS, sign-off                       -4.8 ps               +4.7 ps
+Hold at SS, FF, TT, sign-off                +26.7, +7.6, +15.3 ps +18.3, +7.8, +14.0 ps
+Hold cells (delay cells)                    3,905 (3,547)         3,671 (3,670)
+core_clk insertion at SS, skew              360.3-465.8, 105.5 ps 363.4-457.5, 94.1 ps
+core_clk insertion at FF, skew              189.7-238.9, 49.2 ps  180.8-240.3, 59.4 ps
+mgmt_clk skew at SS, FF                     n/a                   7.1, 3.7 ps
+Clock pin slew at TT, sign-off              36.5 ps               30.9 ps
+Port register skew, sign-off                27.2 ps               32.6 ps
+SLVT share                                  6.8%                  6.1%
+Bank loop figures under 60 ps               2 of 32               0 of 32
+Bank channel density                        22.1 to 42.0%         17.4 to 42.1%
+Routing violations, DRC                     0, not run            0, 0
+Power (uniform workload, TT), IR drop       not run               119.5 mW, 2.62% (VDD)
+=========================================== ===================== =====================
+
+The flow's final report and sign-off read the slacks listed in the
+following table, in ps.
+
+============== ========= ========= ========= ========= ========= =========
+Figure         SS flow   SS sign   FF flow   FF sign   TT flow   TT sign
+============== ========= ========= ========= ========= ========= =========
+Setup, closed  +4.7      +4.7      +245.1    +245.2    +172.9    +172.3
+Hold, closed   +18.7     +18.3     +7.8      +7.8      +14.0     +14.0
+Setup, ECO     +1.9      +1.9      +245.0    +245.2    +172.8    +172.2
+Hold, ECO      +18.7     +18.4     +7.8      +7.8      +14.0     +14.0
+============== ========= ========= ========= ========= ========= =========
+
+The largest difference is 0.6 ps (setup at TT), within the 2 ps aim, and
+hold at FF keeps 7.8 ps at sign-off against the 6 ps margin of the
+integration notes.
+
+The hold cells by endpoint class at FF, sorted as in the record Hold
+Repair by Endpoint Class, are listed in the following table, with the
+median of capture minus launch clock arrival.
+
+================ ================= ================= =================
+Class            Run 16            Run 17            Run 18
+================ ================= ================= =================
+Scan shift       2,563 (1.4 ps)    233 (1.3 ps)      267 (1.0 ps)
+SRAM inputs      2,142 (13.1 ps)   1,825 (8.7 ps)    2,524 (16.3 ps)
+Register to D    95 (15.2 ps)      184 (1.2 ps)      246 (16.7 ps)
+Input ports      682               1,663             634
+Total            5,482             3,905             3,671
+================ ================= ================= =================
+
+The SRAM class grew again with one SRAM buffer level lifted instead of
+ten: the SRAMs are clocked at the depth of their neighbours, and their
+inputs need 50 ps of hold. The input port class fell back to run 16's size
+with the same SDC and a different tree, so its growth in run 17 is still
+not explained. The sort was made, as before, with OpenROAD scripts outside
+the repository.
+
+The bank loop figures of run 18 are listed in the following table.
+
+====  =========  =====  =====  =====  =====  =====  =======
+Bank  End        sram   held   op     other  gate   Channel
+====  =========  =====  =====  =====  =====  =====  =======
+0     held_data  67.2   173.5  372.4  -      33.8   31.2%
+0     SRAM in    317.1  599.3  103.8  -      -
+1     held_data  66.9   194.4  376.8  -      63.9   36.7%
+1     SRAM in    336.4  584.2  236.0  174.7  -
+2     held_data  65.5   206.7  375.6  -      57.1   29.0%
+2     SRAM in    352.2  592.3  154.8  105.9  -
+3     held_data  67.4   189.1  387.1  -      41.0   31.2%
+3     SRAM in    332.0  596.4  113.3  67.0   -
+4     held_data  65.9   145.5  351.9  -      63.2   36.7%
+4     SRAM in    311.3  576.3  182.7  127.7  -
+5     held_data  67.6   189.2  372.3  -      57.4   29.0%
+5     SRAM in    320.9  577.2  112.6  83.5   -
+6     held_data  68.7   197.5  365.5  -      50.9   42.1%
+6     SRAM in    318.3  602.8  153.7  134.4  -
+7     held_data  67.2   204.3  354.3  -      53.0   41.6%
+7     SRAM in    340.7  581.7  192.3  132.4  -
+8     held_data  65.6   205.4  354.9  -      47.9   42.1%
+8     SRAM in    303.8  603.4  119.2  73.2   -
+9     held_data  70.4   226.6  371.0  -      68.9   41.6%
+9     SRAM in    273.0  590.0  64.1   -      -
+10    held_data  66.5   213.1  372.8  -      64.8   17.4%
+10    SRAM in    303.5  584.9  146.4  75.7   -
+11    held_data  65.2   183.1  360.6  -      38.1   34.2%
+11    SRAM in    320.2  582.3  172.5  113.0  -
+12    held_data  64.6   182.4  360.6  -      43.9   30.4%
+12    SRAM in    275.2  579.0  90.8   75.3   -
+13    held_data  66.0   187.8  383.9  -      49.1   17.4%
+13    SRAM in    298.6  584.9  131.6  77.7   -
+14    held_data  65.4   184.0  384.7  -      60.5   34.2%
+14    SRAM in    344.4  591.4  137.0  69.1   -
+15    held_data  67.4   196.4  395.0  -      61.5   30.4%
+15    SRAM in    318.0  577.3  144.3  65.4   -
+====  =========  =====  =====  =====  =====  =====  =======
+
+Every figure is at least 64.1 ps, so the check passes. The slack through
+``decrement_enable`` (33.8 to 68.9 ps) is now below the loop figures in
+most banks: its worst paths end at the offer registers, which the loop
+trim does not cover. The ECO's gate fit in it (section 15 of the
+specification; setup +1.9 ps on the ECO database). The channels of banks
+0 and 3, 1 and 4, and so on are the same area, since the check measures a
+pair's shared channel once for each bank.
+
+5 Run 19: Release Sign-off
+==========================
+
+Run 19 is ``make signoff`` with ``SIGNOFF_ARGS=--release`` on a clean
+checkout of commit eabe82f with run 18's build folder, so no stage of the
+flow or of the ECO was redone. It signs off both configurations with the
+release bars and compares their figures with run 18's in
+``runs/signoff.csv``.

@@ -35,7 +35,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 15   d15d5bf  9c53fce         GDS, sign-off   +2.5      0         -0.15  0         0    11,422      Second Pass: Routed Repair
 16   d15d5bf  21cad4b         GDS, sign-off   +2.5      0         +4.3   0         0    11,422      Second Pass: Routed Repair
 17   a9b9ce2  48956d9         GDS, sign-off   -4.8      -9.9      +7.6   0         0    11,857      Third Pass: Closure
-18   8781d9e  1d3cbb1         detailed route  n/a       n/a       n/a    n/a       n/a  n/a         Third Pass: Closure
+18   8781d9e  4584df4         GDS, sign-off   +4.7      0         +7.8   0         0    11,474      Third Pass: Closure
+19   8781d9e  eabe82f         release run     +4.7      0         +7.8   0         0    11,474      Third Pass: Closure
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -66,5 +67,10 @@ a sign-off of its timing, parasitics and electrical groups only
 (``--only lock,corners,parasitics,slack,clocks,electrical``); its setup and
 hold figures are sign-off's. Run 18 is the flow with the hook buffer,
 started from synthesis, restarted from the clock tree at commit 0f02757,
-and given the setup trim of commit 1d3cbb1 before it reached the hold trim
-stage; it was in detailed routing when its row was written.
+and given the setup trim of commit 1d3cbb1 and the loop trim of commit
+4584df4 at the hold trim stage, then ``make signoff`` on commit cbd7042,
+which failed only ``rtl`` on both configurations. Run 19 is ``make
+signoff`` with the release bars on a clean checkout of commit eabe82f with
+run 18's build folder, so its layouts are run 18's; its figures are
+sign-off's on the closed design, and the README gives the ECO's beside
+them.
