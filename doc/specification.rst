@@ -687,7 +687,9 @@ bank, from its pin edge to the facing bank over its own height, must stay
 below 60% cell density. The check lists the worst slack of each bank by the
 start of the path (SRAM read data, ``held_data``, the operation registers
 with ``loading``, and the rest), and the slack through ``decrement_enable``,
-which is what the gate may take. ``op_apply`` is kept through synthesis,
+which is what the gate may take. On the late change's database the gate
+has taken that room, so the same check holds the loop there at 0 ps and
+the channels at 60%. ``op_apply`` is kept through synthesis,
 and ``decrement_enable`` is driven by a kit buffer behind the
 ``hook_buffer`` wrapper, so that the change finds both by name and every
 load of the decrement enable hangs on that one net. The flow marks both

@@ -82,7 +82,9 @@ eco_level() {
     CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
   step eco_physical_targets make check-physical $eco
-  step eco_bank_loop make check-bank-loop $eco \
+  # The change's gate takes the 60 ps kept for it, so the loop is held at
+  # 0 ps here (specification, Bank Loop Room)
+  step eco_bank_loop env LOOP_SLACK=0 make check-bank-loop $eco \
     CHECKS_LOOP_SPEF=build/signoff/tiering_engine-eco/parasitics/SS.spef
 }
 
