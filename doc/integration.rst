@@ -51,7 +51,7 @@ from the clock pin and so takes the block's clock latency as extra room
 (about 320 ps at SS). A chip top that times the block by its views must
 therefore bound each reset from its source to the block's pin within 1.0 ns
 less the delay inside the block, which the block's netlist and SPEF give
-(31 ps at most at SS in run 16, with the flop's setup time).
+(54 ps at most at SS in run 18, with the flop's setup time).
 
 3 Clock Structure
 =================
@@ -65,19 +65,19 @@ head a subtree of their own. ``mgmt_clk`` drives only the management half of
 the register bridge and the management scan chain.
 
 The port budgets count from the mean clock arrival at the block's
-registers. The mean arrivals measured by sign-off in run 16 are listed in the
+registers. The mean arrivals measured by sign-off in run 19 are listed in the
 following table, with the spread of the arrivals that the Liberty views give
 as minimum and maximum clock tree paths.
 
 ============ ======== ============ ================== ==================
 Clock        Corner   Mean (ps)    Liberty min (ps)   Liberty max (ps)
 ============ ======== ============ ================== ==================
-``core_clk`` SS       375.5        309.3              416.4
-``core_clk`` TT       282.4        233.7              318.2
-``core_clk`` FF       230.2        191.0              262.6
-``mgmt_clk`` SS       121.1        85.2               97.4
-``mgmt_clk`` TT       87.8         65.4               75.3
-``mgmt_clk`` FF       69.3         54.2               63.0
+``core_clk`` SS       368.3        299.9              404.6
+``core_clk`` TT       274.4        229.1              308.4
+``core_clk`` FF       221.8        185.3              253.3
+``mgmt_clk`` SS       124.2        88.1               98.3
+``mgmt_clk`` TT       90.0         67.6               75.6
+``mgmt_clk`` FF       70.8         55.8               62.5
 ============ ======== ============ ================== ==================
 
 The sign-off means count from the ``BUFx2`` that the block's SDC puts at
@@ -88,8 +88,8 @@ clock pin itself on the extraction of the views.
 The chip's tree must deliver each clock to the block's pin so that the
 block's registers and the chip's registers on the same interface are clocked
 together, within the port budgets of section 5. The register clock skew
-inside the block was 80.5 ps, the skew at the port registers 20.7 ps and the
-worst clock slew 53.3 ps at TT, all in run 16.
+inside the block was 91.9 ps, the skew at the port registers 32.6 ps and the
+worst clock slew 30.9 ps at TT, all in run 19.
 
 4 Fabric Requirements
 =====================
@@ -166,17 +166,20 @@ channels and have the same 500 ps budget.
 
 Every port also has a hold budget of 0 ps against the mean clock arrival.
 An input must not change before the block's mean arrival, and an output may
-change as soon as it. The hold slack that sign-off of run 16 left at the
+change as soon as it. The hold slack that sign-off of run 19 left at the
 ports is listed in the following table. An input that changes earlier than
 its budget by more than the input figure fails hold inside the block.
 
 ========== ========================================= ==========================================
 Corner     Worst input hold slack                    Worst output hold slack
 ========== ========================================= ==========================================
-SS         29.7 ps (``host_req_header[53]``)         95.0 ps (``mgmt_rdata[7]``)
-TT         17.1 ps (``mgmt_addr[7]``)                59.5 ps (``copy_wr_data[277]``)
-FF         6.1 ps (``host_req_header[39]``)          37.3 ps (``copy_wr_data[275]``)
+SS         18.3 ps (``scan_in[5]``)                  83.5 ps (``copy_wr_data[27]``)
+TT         15.1 ps (``scan_in[5]``)                  54.6 ps (``copy_wr_data[145]``)
+FF         9.1 ps (``host_req_header[7]``)           36.6 ps (``copy_wr_data[145]``)
 ========== ========================================= ==========================================
+
+The figures are those of the functional mode, read at the endpoints whose
+worst hold path starts or ends at a port.
 
 6 Floorplan
 ===========
@@ -206,7 +209,7 @@ final database by ``scripts/layout_boxes.tcl`` and
 The 22 SRAMs are listed in the following table, by master and then from
 west to east. The positions are the lower-left corners of the placed
 outlines, and every macro is fixed (``FIRM``). The table is generated from
-run 16's final database by ``flow/views_floorplan.tcl`` (``make pin-order``
+run 18's final database by ``flow/views_floorplan.tcl`` (``make pin-order``
 writes it beside the pin order).
 
 =================================== ================== ========= ========= ======
@@ -269,7 +272,7 @@ North        ``mgmt_``, ``scan_``, clocks and resets,             107        M5
 
 The order and position of every signal pin is in ``doc/pin_order.txt``,
 one line per pin with its edge, its order along the edge, its layer and its
-centre in um. The file is generated from run 16's final database by
+centre in um. The file is generated from run 18's final database by
 ``flow/views_floorplan.tcl`` (``make pin-order``), and its order counts from
 the south end of the west and east edges and from the west end of the north
 edge.
@@ -301,10 +304,11 @@ sensor keep-out below M6.
 
 The assumed power at 1 GHz is 76 mW in the macros (3 mW per counter bank,
 5 mW per remap SRAM and 4 mW per staging SRAM) and about 40 mW in the logic.
-Sign-off of run 16 measured 119.2 mW over the sustained workload of the
-testbench, 103.6 mW of it in the macros. The block holds its own static drop
-within 3% of the supply on each rail, measured from its pins, and run 16
-dropped 2.62% (18.4 mV). The chip grid must keep its own drop to the block's
+Sign-off of run 19 measured 119.5 mW over the sustained workload of the
+testbench, 103.6 mW of it in the macros, and 118.8 mW with the late change.
+The block holds its own static drop within 3% of the supply on each rail,
+measured from its pins, and run 19 dropped 2.62% (18.4 mV), 2.60% with the
+late change. The chip grid must keep its own drop to the block's
 pins within what remains of the chip's total budget, because the two drops
 add.
 
@@ -398,20 +402,22 @@ below the errors that the check is meant to catch (25 ps for a driving cell
 counted into the clock, and over 100 ps for a model written with the wrong
 corner loaded). The resets are left out for the reason given in section 2,
 and two inputs that reach no cell (``host_req_header[41:40]``) have no
-timing on either side. The results on run 16's final database are listed in
-the following table.
+timing on either side. The results on run 19's closed database are listed
+in the following table.
 
 ========= ========= =================== =======================================
 Corner    Ports     Largest difference  Where
 ========= ========= =================== =======================================
-SS        1,347     1.25 ps             ``copy_wr_data[230]``, setup, rising
-TT        1,347     1.21 ps             ``copy_wr_data[230]``, hold, rising
-FF        1,347     1.16 ps             ``copy_wr_data[230]``, setup, rising
+SS        1,347     0.98 ps             ``copy_wr_data[114]``, setup, rising
+TT        1,347     0.94 ps             ``copy_wr_data[114]``, setup, rising
+FF        1,347     0.92 ps             ``copy_wr_data[114]``, setup, rising
 ========= ========= =================== =======================================
 
-The views were built and checked from run 16's final database, not from a
-database that ``make`` had rebuilt, and the late change's views were not
-built, since its database did not exist yet. ``make check-bad-inputs`` runs
+The views were built and checked by ``make signoff`` in run 19, from the
+final database of run 18's build folder. The late change's views were
+built and checked in the same run from its own database, with the same
+largest differences (0.98, 0.94 and 0.92 ps).
+``make check-bad-inputs`` runs
 the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
-is 20 ps late, and expects it to fail. It failed on both edges of that port
-(19.7 ps apart) and on no other.
+is 20 ps late, and expects it to fail. In run 19 it failed on both edges of
+that port (19.7 ps apart) and on no other.

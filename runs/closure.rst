@@ -440,3 +440,46 @@ checkout of commit eabe82f with run 18's build folder, so no stage of the
 flow or of the ECO was redone. It signs off both configurations with the
 release bars and compares their figures with run 18's in
 ``runs/signoff.csv``.
+
+Both sign-off runs passed with the release bars::
+
+  SIGNOFF PASS tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tiering_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each ``rtl`` check proved every point but one of about 39,500, which rests
+on 20,000 random cycles (``translate.capture_uncorrectable[2]``), and each
+``record`` check found its figures within 2% of run 18's. ``make
+signoff`` ended with 17 steps passed and 2 failed, as listed in the
+following table.
+
+======================== ============== ============== =============================================
+Step                     Closed         ECO            Note
+======================== ============== ============== =============================================
+layout                   pass           pass           nothing redone
+signoff (release)        pass           pass
+scan shift               pass           pass           12,130 and 12,258 flops on nine chains
+reset simulation         pass           pass
+floorplan targets        pass           fail           ECO chains 1,504 to 1,537 flops, not balanced
+physical targets         pass           pass           core_clk skew 94.1 and 94.3 ps at SS
+bank loop                pass           fail           ECO at the 60 ps bar: 29.2 ps worst
+bad inputs               pass           n/a
+views and their check    pass           pass           0.98 ps worst against flat timing, both
+======================== ============== ============== =============================================
+
+The ECO's chains are not balanced because the stage puts each bank's eight
+new flops ahead of that bank's flop nearest the gate, and the counter
+banks' flops lie on chains 2 to 7 only (3 to 7 for most banks). Chains 0
+and 1 take none of the 128 new flops, so no choice among the banks' own
+flops can balance the eight chains. A trial assignment of two banks to
+each chain, made on a copy with the layout unchanged, stopped at bank 10
+for that reason and was not kept. Balancing needs the stage to move flops
+between chains at their boundaries, or to put new flops at the ends of
+chains 0 and 1, and was not done.
+
+The bank loop step of the ECO level applied the 60 ps kept for the gate to
+the database where the gate has taken it. Commit 524789d holds the loop
+there at 0 ps, as the specification's Bank Loop Room now states. The
+check rerun at that bar on the same ECO database passed: 29.2 ps worst into
+``held_data`` from the SRAM's read data, 1.9 ps through
+``decrement_enable`` (the gate's input), channels 17.9 to 42.5%. That
+rerun is outside run 19.

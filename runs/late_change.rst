@@ -82,12 +82,24 @@ removed, resized or moved. Sign-off counts 882 nets routed again against
 the stage's 680, since a net that lost its wire to a fill cell or to the
 new cells' access points is routed again too.
 
-3 Open
+3 Run 19
+========
+
+Run 19 signed the ECO off with the release bars (``SIGNOFF PASS
+tiering_engine-eco: 30 passed``) and ran its own checks. The scan shift
+simulation (12,258 flops on nine chains), the reset simulation and the
+physical targets (SLVT 6.1%, core_clk skew 94.3 ps at SS and 59.6 ps at
+FF) passed. The floorplan targets failed on the balance of the chains
+(1,504 to 1,537 flops), and the bank loop step failed at the 60 ps bar
+that the gate was given to take (29.2 ps worst). The record Third Pass:
+Closure, section 5, gives the cause of each and the 0 ps bar that the ECO
+level now applies.
+
+4 Open
 ======
 
-* The ECO's own checks (scan shift, reset simulation, floorplan and
-  physical targets, bank loop) and its views ran in run 19 only; their
-  results are in the README.
+* The eight new flops of each bank go into the chain of that bank's flop
+  nearest the gate, which leaves the core chains unbalanced by 33 flops.
 * Sign-off's mutant draw cannot be pointed at the change's logic. Its 17
   hand-made mutants were caught by the ``late_change`` bench run outside
   the repository's checks.

@@ -11,62 +11,68 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/routed.png" width="300" alt="Routed tiering engine, M3 to M7">
 
-The picture shows the routed layout of run 16 on M3 (red), M4 (green), M5
+The picture shows the routed layout of run 18 on M3 (red), M4 (green), M5
 (orange), M6 (blue) and M7 (violet): the remap ways in the south half, the
 counter banks in three columns in the north half, the staging SRAMs on the
-east edge (grey outlines), and the sensor keep-out below the bank band, which
-only M6 and M7 cross.
+east edge, and the sensor keep-out below the bank band, which only M6 and
+M7 cross.
 
 ## Targets and measured results
 
-The outline is fixed at 222.480 x 333.720 um. The signed-off figures come
-from run 16 of the table of runs: `make signoff` on a clean checkout of
-commit 21cad4b (RTL of commit d15d5bf) with `signoff` 1.6d, verdict
-`SIGNOFF PASS tiering_engine: 28 passed`. Since then the counter bank's RTL
-(commits a9b9ce2 and 8781d9e), the clock tree stage and the flow's
-extraction have changed for the late change's room, so the design at this
-commit is not signed off. Run 17 is the rebuild of commit 48956d9 with the
-timing, parasitics and electrical groups of sign-off and the own checks;
-its figures are in the third column. Run 18 (with the hook buffer,
-commit 1d3cbb1's flow) was in detailed routing when this README was
-written. The testbench figures at this commit come from a CI rehearsal on
-commit 1fc9acf.
+The outline is fixed at 222.480 x 333.720 um. The figures come from run
+19 of the table of runs, `make signoff` with `SIGNOFF_ARGS=--release` on a
+clean checkout of commit eabe82f (RTL of commit 8781d9e) with run 18's
+build folder, so that its layouts are run 18's, with `signoff` 1.6d. The
+closed design is `tiering_engine`, the late change's ECO on it is
+`tiering_engine-eco`. The verdicts are `SIGNOFF PASS tiering_engine: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
+`SIGNOFF PASS tiering_engine-eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`, with every figure within 2% of
+`runs/signoff.csv`. The closed design passed every own step of `make
+signoff`. The ECO failed two own steps: the balance
+of its scan chains, and the bank loop at the 60 ps bar, which the
+specification (section 13.1) now sets to 0 ps on the ECO database (see
+Open). The testbench figures are sign-off's bench runs on the RTL of each.
 
-| target | specification | measured (run 16, signed off) | run 17 (commit 48956d9) |
+| target | specification | closed design (run 19) | ECO (run 19) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +2.5 ps (a counter bank SRAM address), met | -4.8 ps at a staging SRAM input behind two hold cells, missed |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +10.6, +4.3, +9.8 ps, met | +26.7, +7.6, +15.3 ps, met |
-| Flow against sign-off | (own aim: within about 2 ps) | flow read setup up to 15 ps and hold up to 6 ps away | equal to 0.1 ps at SS, FF and TT |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 13 of 32 figures under 60 ps (2.5 ps worst), channels 16.6 to 42.1% | 2 of 32 under 60 ps (41.9 ps worst, banks 2 and 10), channels 22.1 to 42.0%, 92 to 177 ps through `decrement_enable` |
-| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 (bench, CI) |
-| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 (bench, CI) |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +1.9 ps |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +18.4, +7.8, +14.0 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | within 0.6 ps |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 29.2 ps worst (bar 0 ps on the ECO database, rerun after run 19; run 19 failed it at 60 ps), channels 17.9 to 42.5% |
+| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
+| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 67,671 `logic_cells` | 68,984 `logic_cells` |
-| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.02% | unchanged |
-| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | same (floorplan check) |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 57.4%, others at most 44.2% | copy 56.8%, others at most 43.5% |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | not run (`routing`) |
-| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 markers after the routed repair (router), sign-off not run |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | not run |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 283.6 ps at SS | `electrical` passes |
-| Clock pin slew | 60 ps at TT (sign-off) | 53.3 ps | 36.5 ps, `clocks` passes (port registers within 27.2 ps of the mean) |
-| Power, uniform workload | about 116 mW planned | 119.2 mW at 1 GHz, estimate | not run |
-| Static IR drop | within 3% per rail | VDD 2.62%, VSS 2.13%, estimate | not run |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 372 to 469 ps at SS (skew 97.0 ps), 186 to 242 ps at FF (56.3 ps) | 360 to 466 ps at SS (skew 105.5 ps, missed), 190 to 239 ps at FF (49.2 ps) |
-| Hold repair cells | (own figure) | 5,482, 5,465 of them delay cells | 3,905, 3,547 of them delay cells |
-| SLVT share | at most 25% | 6.7% | 6.8% |
-| Scan | full scan, 8 core chains and 1 management chain | 11,778 flops on 9 chains, shift simulation passes | 12,130 flops on 9 chains, shift simulation passes |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 (CI on commit 1fc9acf); ECO design the same |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.3% (CI); ECO design 99.6%, 99.5% |
-| Late change (ECO) | under 2% of instances touched, same limits | not started | bench 15 of 15 on the patched RTL, ECO stage trialled only on a stand-in database (0.72% touched) |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 588 cells added, none removed, resized or moved: 0.73% |
+| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
+| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | copy 53.8%, others at most 44.1% |
+| Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
+| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0, 0, 0 |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | the same |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.4 ps at FF | the same |
+| Clock pin slew | 60 ps at TT (sign-off) | 30.9 ps | 30.9 ps |
+| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW |
+| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 458 ps at SS (skew 94.1 ps), 181 to 240 ps at FF (59.4 ps) | 363 to 458 ps at SS (94.3 ps), 181 to 240 ps at FF (59.6 ps) |
+| Hold repair cells | (own figure) | 3,671, 3,670 of them delay cells | unchanged |
+| SLVT share | at most 25% | 6.1% | 6.1% |
+| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, shift simulation passes; chains 1,504 to 1,537 flops, not balanced (missed) |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | the same, within 0.98 ps |
 
 ## Status
 
-Closed: the first full pass to GDS and sign-off, with RTL freeze (run 16,
-`SIGNOFF PASS tiering_engine: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and all eight steps of `make signoff`).
+Closed: the first full pass to GDS with RTL freeze (run 16), and the third
+pass, with room for the late change and the late change itself as an ECO.
+Run 19 signs off both configurations with the release bars, `SIGNOFF
+PASS tiering_engine: 29 passed` and `SIGNOFF PASS tiering_engine-eco: 30
+passed`. The closed design passes every own step of `make signoff`, and
+the ECO all but two, listed under Open.
 
-Done since, at this commit:
+Done in the third pass:
 
 - The bank loop check (`scripts/check_bank_loop.tcl`, a step of `make
   signoff`, bad input `tests/cases/bank_loop_slowed.tcl`) and the counter
@@ -75,9 +81,14 @@ Done since, at this commit:
   64-bit source select through per-slot copies. `op_apply` is a kept net
   and `decrement_enable` the output of a kept hook buffer, both held by
   dont-touch nets, so that the late change finds them by name.
+- The loop trim of the hold trim stage: faster Vt flavors on every path
+  into a bank's held word and SRAM inputs with less than 64 ps, which took
+  run 18 from 189 such ends to none with 82 swaps (`runs/closure.rst`,
+  section 4).
 - Hold repair by class (`runs/hold_repair.rst`) and its fixes in the tree
   stage: scan chains re-ordered by leaf net, far sinks split, SRAM clocks
-  lifted by up to two buffer levels.
+  lifted while they stay 40 ps after the earliest register. Hold cells went
+  from 5,482 (run 16) to 3,671 (run 18).
 - The flow's extraction and timing equal to sign-off's (no `-lef_res`, the
   SPEF read per corner before the SDC), and a hold margin of 7 ps so that
   6 ps are kept at FF (`runs/flow_signoff.rst`). The code that the hold trim
@@ -92,35 +103,46 @@ Done since, at this commit:
 - The late change: specification section 15 and interface section 13, the
   patches in `eco/` (RTL, reference model, testbench with a `late_change`
   run), `make eco-sources`, `bench-eco` and `function-eco` (in CI), the ECO
-  stage `make eco`, `signoff/tiering_engine_eco.toml` with `[frozen]` and
-  the goal on touched instances, and the ECO level in `make signoff`.
+  stage `make eco` (`runs/late_change.rst`),
+  `signoff/tiering_engine_eco.toml` with `[frozen]` and the goal on
+  touched instances, and the ECO level in `make signoff`, which runs beside
+  the closed design's level.
 - Hand-off views at SS, TT and FF with supply pins and early models, their
-  check against flat timing (`make check-views`, within 1.25 ps on run 16),
-  the pin order (`doc/pin_order.txt`) and the floorplan note in the
-  integration notes.
+  check against flat timing (`make check-views`), the pin order
+  (`doc/pin_order.txt`) and the floorplan note in the integration notes.
 
 Open:
 
-- The closed design at this commit is not signed off. Run 17 misses setup
-  at SS by 4.8 ps (a staging SRAM input behind two HB4 delay cells), core
-  clock skew at SS by 5.5 ps (a lifted staging SRAM, now held 40 ps after
-  the earliest register), and the loop room of banks 2 and 10 (41.9 and
-  45.7 ps into the SRAM address, from the offer fill count through
-  `op_apply` and the fetch grant). `signoff/pending` lists the three
-  misses with run 17's figures.
-- Run 18 (the hook buffer, the 40 ps lift margin and the new setup trim of
-  the hold trim stage, which took run 17's routed repair from -4.8 to +2.0
-  ps on a copy) is the database that the late change is to start from; the ECO
-  has not been run on it, and neither configuration has a full sign-off at
-  this commit. The ECO stage was tried only on stand-in databases
-  (`runs/eco_trial.rst`); its Vt trim ran only for syntax.
+- The ECO's scan chains are not balanced (1,504 to 1,537 flops against a
+  bar of one flop), so its floorplan targets fail in run 19. The stage puts
+  each bank's new flops into the chain of that bank's nearest flop, and the
+  banks' flops lie on chains 2 to 7 only. The fix, moving flops between
+  chains or adding new ones at the ends of chains 0 and 1, was not made.
+- Run 19's ECO bank loop step failed at the 60 ps bar, which is the room
+  kept for the gate that the ECO adds. Commit 524789d holds the loop at
+  0 ps on the ECO database, and that step passed on run 19's ECO database
+  outside run 19 (29.2 ps worst). `make signoff` has not been run with it.
+- The release run was not made from an empty build folder: run 19 reused
+  run 18's, in which every stage was current for its commit.
+- Both configurations list `collect.slot_count`, `collect.slot_upper` and
+  `registers.statistic` as renamed by synthesis, so their next states rest
+  on `rtl`'s random runs, not on its proof. Yosys merges each array into
+  two wide words whose bit names collide with the RTL's entry names. A
+  synthesis that keeps the flops' names would remove the listing and needs
+  a rebuild.
+- The slack through `decrement_enable` is 33.8 to 68.9 ps on run 18,
+  below the loop figures, since its worst paths end at the offer registers,
+  which the loop trim does not cover.
+- In shift mode the physical check finds no clock arrival at 8,994 of the
+  12,064 core clock pins, so its shift-mode skew covers 3,070 pins only.
+  Sign-off's `clocks` check finds all 12,159 clock pins in both modes.
+- The input-port hold class grew from 682 to 1,663 cells in run 17 and
+  fell to 634 in run 18; the cause of the swing is not settled.
+- The delay cells (`HB*xp67`), which the platform bars, carry the hold
+  repair (3,670 in run 18).
 - Sign-off's mutant draw cannot be pointed at the late change's logic; 17
   hand-made mutants of it were all caught by `late_change`, outside the
   repository's checks.
-- The input-port hold class grew from 682 to 1,663 cells in run 17; its
-  cause is not settled.
-- The delay cells (`HB*xp67`), which the platform bars, carry the hold
-  repair (3,547 in run 17).
 - A copy operation waits for the fabric's read latency more than once for a
   second write to a staged outgoing line, and under heavy traffic to the two
   pages of a swap a header can wait up to about 400 cycles at the queue head.
@@ -133,10 +155,8 @@ Open:
   top-level testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 40 minutes (8 steps; rehearsals on clean clones of
-  commits 1fc9acf and 508b8fd passed 8 of 8 in 40 minutes 41 seconds and
-  37 minutes, beside flow runs), over the 20-minute aim; global placement and the two mutant runs
-  are most of it.
+- CI takes about 40 minutes (8 steps; a rehearsal on a clean clone of commit eabe82f passed 8 of 8 in 90 minutes at low priority beside the two sign-off runs of run 19; earlier rehearsals took 37 to 41 minutes), over the 20-minute
+  aim; global placement and the two mutant runs are most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
 
@@ -145,7 +165,7 @@ Open:
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: unit test, flow through detailed placement, floorplan and scan targets, early sign-off, reset simulation, SLVT share and utilization, and `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy |
-| `make signoff` | from a clean checkout, the flow to GDS, `signoff run signoff/tiering_engine.toml`, the own checks and views, then the same for the late change's ECO with `signoff/tiering_engine_eco.toml` (several hours) |
+| `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml`, the own checks and views) and the late change's (`make eco`, `signoff/tiering_engine_eco.toml`, its own checks), then the ECO's views; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
