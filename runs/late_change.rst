@@ -42,8 +42,8 @@ FF.
 ==========
 
 Sign-off of run 18 passed 28 checks of ``tiering_engine-eco`` and failed
-``rtl`` on the array names that the record Third Pass: Closure describes
-(section 4.3). The frozen layout and the goal on touched instances read
+``rtl`` on the array names that the record Third Pass: Closure for the
+Late Change describes (section 4.3). The frozen layout and the goal on touched instances read
 as follows::
 
   PASS  frozen       5 of 5 items passed
@@ -92,7 +92,7 @@ physical targets (SLVT 6.1%, core_clk skew 94.3 ps at SS and 59.6 ps at
 FF) passed. The floorplan targets failed on the balance of the chains
 (1,504 to 1,537 flops), and the bank loop step failed at the 60 ps bar
 that the gate was given to take (29.2 ps worst). The record Third Pass:
-Closure, section 5, gives the cause of each and the 0 ps bar that the ECO
+Closure for the Late Change, section 5, gives the cause of each and the 0 ps bar that the ECO
 level now applies.
 
 4 Open

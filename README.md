@@ -83,15 +83,15 @@ Done in the third pass:
   dont-touch nets, so that the late change finds them by name.
 - The loop trim of the hold trim stage: faster Vt flavors on every path
   into a bank's held word and SRAM inputs with less than 64 ps, which took
-  run 18 from 189 such ends to none with 82 swaps (`runs/closure.rst`,
-  section 4).
-- Hold repair by class (`runs/hold_repair.rst`) and its fixes in the tree
+  run 18 from 189 such ends to none with 82 swaps (the record Third
+  Pass: Closure for the Late Change, section 4).
+- Hold repair by class (the record Hold Repair by Endpoint Class) and its fixes in the tree
   stage: scan chains re-ordered by leaf net, far sinks split, SRAM clocks
   lifted while they stay 40 ps after the earliest register. Hold cells went
   from 5,482 (run 16) to 3,671 (run 18).
 - The flow's extraction and timing equal to sign-off's (no `-lef_res`, the
   SPEF read per corner before the SDC), and a hold margin of 7 ps so that
-  6 ps are kept at FF (`runs/flow_signoff.rst`). The code that the hold trim
+  6 ps are kept at FF (the record Flow Timing Against Sign-off). The code that the hold trim
   repeated from the routed repair is folded into `flow/corners.tcl` and
   `flow/stage_extract.tcl`.
 - The planned size is the trial figure, about 68,000 `logic_cells` at
@@ -99,11 +99,11 @@ Done in the third pass:
   with its reason in the specification.
 - Two of run 16's surviving mutants and four of a draw held to the counter
   bank are now caught; the rest are listed with the reason that no port
-  input reaches them (`runs/mutant_survivors.rst`).
+  input reaches them (the record Mutant Survivors of Run 16).
 - The late change: specification section 15 and interface section 13, the
   patches in `eco/` (RTL, reference model, testbench with a `late_change`
   run), `make eco-sources`, `bench-eco` and `function-eco` (in CI), the ECO
-  stage `make eco` (`runs/late_change.rst`),
+  stage `make eco` (the record Late Change: ECO on Run 18),
   `signoff/tiering_engine_eco.toml` with `[frozen]` and the goal on
   touched instances, and the ECO level in `make signoff`, which runs beside
   the closed design's level.
