@@ -181,6 +181,13 @@ FF         9.1 ps (``host_req_header[7]``)           36.6 ps (``copy_wr_data[145
 The figures are those of the functional mode, read at the endpoints whose
 worst hold path starts or ends at a port.
 
+Inside the block, the hold repair aims at 7 ps of hold slack at every
+corner on the flow's own extraction, so that sign-off keeps at least 6 ps
+at FF (7.8 ps in run 19, on a register-to-SRAM path of ``banks[2]``). That
+is the block's hold margin for a chip top that times it flat. Where the
+top's extraction, derates or clock arrival at the block's pins make a path
+inside the block lose more than 6 ps of hold, the top must repair it.
+
 6 Floorplan
 ===========
 
