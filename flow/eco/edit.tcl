@@ -409,6 +409,112 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
 puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 
 # ----------------------------------------------------------------------------
+# Chain balance
+# ----------------------------------------------------------------------------
+# The closed flow stitches every flop in one order by place and cuts that
+# order into the core chains, so that the last flop of chain k lies beside
+# the first flop of chain k+1. The banks' new flops lengthen only the chains
+# that pass the banks. The core chains are balanced again by moving the
+# first flops of chain k+1 to the end of chain k, boundary by boundary, each
+# move three pin changes beside that boundary:
+#   the first flop's SI      from the scan input's path  to the last flop's QN
+#   flop m+1's SI            from flop m's path          to the scan input's path
+#   the scan output's path   from the last flop's QN     to flop m's path
+
+# Flops of a chain from its scan input to its scan output, each with the
+# net on its SI; and the first pin of the path to the scan output
+proc walk_chain {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_out\[$chain\]]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "eco: scan_out\[$chain\] is missing or unconnected"
+  }
+  set net [$port getNet]
+  set flops {}
+  set exit_pin ""
+  set exit_net ""
+  for {set step 0} {1} {incr step} {
+    if {$step > 100000} {
+      error "eco: chain $chain does not end"
+    }
+    set entered 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_in\[$chain\]"} {
+        set entered 1
+      }
+    }
+    if {$entered} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "eco: chain $chain is broken at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend flops [list $inst [[$inst findITerm SI] getNet]]
+      if {$exit_pin eq ""} {
+        error "eco: the last flop of chain $chain drives scan_out\[$chain\] without a buffer"
+      }
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        error "eco: chain $chain passes [$inst getName] ([[$inst getMaster] getName]), not a buffer"
+      }
+      if {![llength $flops]} {
+        set exit_pin $input
+        set exit_net [$input getNet]
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list [lreverse $flops] $exit_pin]
+}
+
+set rewired_nets {}
+set chain_lengths {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chain_lengths [llength [lindex [walk_chain $chain] 0]]
+}
+set total [tcl::mathop::+ {*}$chain_lengths]
+set shortfall 0
+set moves {}
+for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
+  # Longer chains last, as the closed flow cuts them
+  set target [expr {$total / $core_chains + ($chain >= $core_chains - $total % $core_chains)}]
+  incr shortfall [expr {$target - [lindex $chain_lengths $chain]}]
+  lappend moves $shortfall
+}
+puts "eco: core chains after the banks' flops: $chain_lengths, moves between neighbours: $moves"
+for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
+  set count [lindex $moves $chain]
+  if {$count == 0} {
+    continue
+  }
+  if {$count < 0} {
+    error "eco: chain $chain would give $count flops to chain [expr {$chain + 1}]; only moves to the lower chain are written"
+  }
+  lassign [walk_chain $chain] lower exit_pin
+  set upper [lindex [walk_chain [expr {$chain + 1}]] 0]
+  if {$count >= [llength $upper] - 1} {
+    error "eco: chain [expr {$chain + 1}] has too few flops to give $count"
+  }
+  set last [lindex $lower end 0]
+  set last_net [[$last findITerm QN] getNet]
+  lassign [lindex $upper 0] first entry_net
+  lassign [lindex $upper $count] next middle_net
+  [$first findITerm SI] disconnect
+  [$first findITerm SI] connect $last_net
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $entry_net
+  $exit_pin disconnect
+  $exit_pin connect $middle_net
+  lappend rewired_nets $last_net $entry_net $middle_net
+  puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain"
+}
+
+# ----------------------------------------------------------------------------
 # Room beside each bank
 # ----------------------------------------------------------------------------
 # Fill cells around each anchor give way to the new cells; the rest of the
@@ -525,8 +631,8 @@ puts [format "eco: new cells placed at most %.1f um from their anchor" $farthest
 # ----------------------------------------------------------------------------
 # Scan chain report
 # ----------------------------------------------------------------------------
-# The closed design's report with each chain's new length, in the format
-# that scan_stitch.tcl writes
+# Each chain's length, walked from its scan output, in the format that
+# scan_stitch.tcl writes. The closed report gives the chains' number.
 set handle [open $::env(ECO_CHAINS)]
 set chain_lines [split [string trimright [read $handle]] \n]
 close $handle
@@ -535,9 +641,7 @@ foreach line $chain_lines {
   if {![regexp {^chain\s+(\d+)\s+(\d+)\s+flops$} $line -> chain length]} {
     error "eco: unparsed line in $::env(ECO_CHAINS): $line"
   }
-  if {[dict exists $chain_inserts $chain]} {
-    incr length [dict get $chain_inserts $chain]
-  }
+  set length [llength [lindex [walk_chain $chain] 0]]
   puts $report [format "chain %d  %6d flops" $chain $length]
 }
 close $report
@@ -556,6 +660,9 @@ if {$route} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach net $rewired_nets {
+    dict set touched [$net getName] $net
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
