@@ -64,6 +64,13 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
   read_db $database
   set ::clock_tree_built 1
   read_sdc flow/constraints/$mode.sdc
+  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+  # so under the shift constraints every gated register would lose its
+  # arrival. Shift arrivals are taken with scan_en free: the gates' clock
+  # arcs are the same, and only their enables change with the mode.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   source $platform_dir/setRC.tcl
 
   # Extracted parasitics once the nets are routed, estimates before
@@ -113,8 +120,7 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
     set skew_report [sta::redirect_string_end]
 
     foreach clock $clocks {
-      # A pin that the mode's case analysis cuts off the clock has no
-      # arrival, and is named instead of counted.
+      # A pin without an arrival is named, and fails the check below.
       set arrivals {}
       set unclocked {}
       foreach pin [all_registers -clock $clock -clock_pins] {
@@ -126,7 +132,7 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
         lappend arrivals $arrival
       }
       if {[llength $unclocked]} {
-        puts "scene-note $corner $clock [llength $unclocked] pins without an arrival: [lrange $unclocked 0 2]"
+        puts "scene-unclocked $corner $clock [llength $unclocked] [lrange $unclocked 0 2]"
       }
       if {![llength $arrivals]} {
         stop "no clock arrival of $clock in $mode at $corner"
@@ -281,9 +287,6 @@ foreach mode $modes {
     stop "timing of $mode did not finish"
   }
   set lines [lsearch -all -inline -regexp [split $output \n] {^(scene|FAIL)}]
-  foreach note [lsearch -all -inline -regexp $lines {^scene-note }] {
-    puts "note  $mode [string range $note 11 end]"
-  }
   foreach corner $corners {
     foreach clock $clocks {
       set figures [lsearch -inline -regexp $lines "^scene $corner $clock "]
@@ -292,6 +295,10 @@ foreach mode $modes {
         stop "figures of $clock in $mode at $corner not found"
       }
       lassign $figures - - - earliest latest path_skew sinks
+      set unclocked [lsearch -inline -regexp $lines "^scene-unclocked $corner $clock "]
+      set missing [expr {$unclocked eq "" ? 0 : [lindex $unclocked 3]}]
+      check {$missing == 0} [format "%-5s %s %-8s every register clock pin has an arrival (%d without%s)" \
+        $mode $corner $clock $missing [expr {$missing ? ", first [lrange $unclocked 4 end]" : ""}]]
       set skew [expr {$latest - $earliest}]
       set scene [format "%-5s %s %-8s" $mode $corner $clock]
       check {$latest <= $insertion_limit} [format "%s insertion %6.1f to %6.1f ps within %d ps" \

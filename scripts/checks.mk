@@ -64,10 +64,11 @@ $(BAD)/%.odb: tests/cases/%.tcl FORCE
 # The skew case needs a clock tree, and the bank loop case a routed layout
 # with its parasitics, so both run where the tree is required.
 SKEW_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/mgmt_clock_skewed.odb)
+GATE_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/clock_gate_held.odb)
 LOOP_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/bank_loop_slowed.odb)
 
 check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/keepout_wire.odb \
-    $(SKEW_CASE) $(LOOP_CASE)
+    $(SKEW_CASE) $(GATE_CASE) $(LOOP_CASE)
 	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
 	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
 	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
@@ -85,6 +86,10 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/
 	  PHYSICAL_DB=$(SKEW_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical \
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
 	  @echo "note  mgmt_clock_skewed left out: CHECKS_TREE is not required")
+	$(if $(GATE_CASE),$(call expect_failure,clock_gate_held,^FAIL  func  SS core_clk +every register clock pin has an arrival, \
+	  PHYSICAL_DB=$(GATE_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical_gate \
+	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
+	  @echo "note  clock_gate_held left out: CHECKS_TREE is not required")
 	$(if $(LOOP_CASE),$(call expect_failure,bank_loop_slowed,^FAIL  bank  3 held_data +worst setup slack, \
 	  LOOP_DB=$(LOOP_CASE) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(BAD)/bank_loop \
 	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl), \

@@ -133,9 +133,6 @@ Open:
 - The slack through `decrement_enable` is 33.8 to 68.9 ps on run 18,
   below the loop figures, since its worst paths end at the offer registers,
   which the loop trim does not cover.
-- In shift mode the physical check finds no clock arrival at 8,994 of the
-  12,064 core clock pins, so its shift-mode skew covers 3,070 pins only.
-  Sign-off's `clocks` check finds all 12,159 clock pins in both modes.
 - The input-port hold class grew from 682 to 1,663 cells in run 17 and
   fell to 634 in run 18; the cause of the swing is not settled.
 - The delay cells (`HB*xp67`), which the platform bars, carry the hold
