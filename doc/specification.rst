@@ -748,7 +748,8 @@ Deciding bit        ``r[0]`` before the advance. 1 allows the decrement.
 Seed                ``8'hA5 ^ b``, so 0xA5 in bank 0 to 0xAA in bank 15
 Advance             Once per decision, whether it allows or refuses
 Reset               The bank's synchronous reset loads the seed
-Scan                Ordinary flops on the bank's gated clock, in the chains
+Scan                Ordinary flops on the bank's gated clock, in the chains;
+                    the core chains stay balanced within one flop
 =================== ==========================================================
 
 A decision is made in every cycle in which the bank applies an operation

@@ -417,9 +417,14 @@ puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 # that pass the banks. The core chains are balanced again by moving the
 # first flops of chain k+1 to the end of chain k, boundary by boundary, each
 # move three pin changes beside that boundary:
-#   the first flop's SI      from the scan input's path  to the last flop's QN
+#   the first flop's SI      from the scan input's path  to the last flop's QN,
+#                            through a new delay cell
 #   flop m+1's SI            from flop m's path          to the scan input's path
 #   the scan output's path   from the last flop's QN     to flop m's path
+# The last flop of chain k and the first of chain k+1 sit on different leaves
+# of the tree: joined directly, three of the seven boundaries of run 18's
+# database missed hold at FF in shift by up to 16.7 ps. A delay cell of
+# eco_chain_hold_cell, placed beside the first flop, is put between them.
 
 # Flops of a chain from its scan input to its scan output, each with the
 # net on its SI; and the first pin of the path to the scan output
@@ -504,13 +509,25 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
   set last_net [[$last findITerm QN] getNet]
   lassign [lindex $upper 0] first entry_net
   lassign [lindex $upper $count] next middle_net
+  set delay [odb::dbInst_create $block [$db findMaster $eco_chain_hold_cell] eco_chain${chain}_hold]
+  if {$delay eq "NULL"} {
+    error "eco: no delay cell $eco_chain_hold_cell for chain $chain"
+  }
+  set delayed_net [odb::dbNet_create $block eco_chain${chain}_hold]
+  [$delay findITerm A] connect $last_net
+  [$delay findITerm Y] connect $delayed_net
+  $delay setLocation {*}[$first getLocation]
+  $delay setPlacementStatus PLACED
+  lappend new_cells $delay
+  dict set anchors chain$chain [$first getLocation]
+  dict set bank_cells chain$chain [list $delay]
   [$first findITerm SI] disconnect
-  [$first findITerm SI] connect $last_net
+  [$first findITerm SI] connect $delayed_net
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect $entry_net
   $exit_pin disconnect
   $exit_pin connect $middle_net
-  lappend rewired_nets $last_net $entry_net $middle_net
+  lappend rewired_nets $last_net $entry_net $middle_net $delayed_net
   puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain"
 }
 
@@ -533,7 +550,7 @@ set removed_fill 0
 set taken [dict create]
 set taken_fill {}
 if {[llength $fillers]} {
-  for {set bank 0} {$bank < $eco_banks} {incr bank} {
+  foreach bank [dict keys $anchors] {
     set anchor [dict get $anchors $bank]
     set need 0.0
     foreach inst [dict get $bank_cells $bank] {

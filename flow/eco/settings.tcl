@@ -16,8 +16,13 @@ set eco_cut_net          decrement_enable
 # The banks' synchronous reset is the true output of this register
 set eco_reset_register   core_reset_sync.synchronizer.q
 
-# New gates and flops, as edit.tcl names them
-set eco_new_cells        {eco_bank* *decrement_lfsr*}
+# New gates and flops, as edit.tcl names them, and the delay cells at the
+# core chains' boundaries
+set eco_new_cells        {eco_bank* *decrement_lfsr* eco_chain*}
+
+# Delay cell between the last flop of one core chain and the first flop that
+# moves to it (edit.tcl, Chain balance)
+set eco_chain_hold_cell  HB2xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement
