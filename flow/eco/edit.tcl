@@ -424,7 +424,9 @@ puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 # The last flop of chain k and the first of chain k+1 sit on different leaves
 # of the tree: joined directly, three of the seven boundaries of run 18's
 # database missed hold at FF in shift by up to 16.7 ps. A delay cell of
-# eco_chain_hold_cell, placed beside the first flop, is put between them.
+# eco_chain_hold_cell, placed beside the first flop, is put between them:
+# HB4xp67 gives 34 to 48 ps at FF at these loads and slews (Liberty table),
+# HB2xp67 18 to 30 ps, which would leave about 3 ps on the worst join.
 
 # Flops of a chain from its scan input to its scan output, each with the
 # net on its SI; and the first pin of the path to the scan output

@@ -22,7 +22,7 @@ set eco_new_cells        {eco_bank* *decrement_lfsr* eco_chain*}
 
 # Delay cell between the last flop of one core chain and the first flop that
 # moves to it (edit.tcl, Chain balance)
-set eco_chain_hold_cell  HB2xp67_ASAP7_75t_R
+set eco_chain_hold_cell  HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement
