@@ -218,7 +218,7 @@ proc bank_reset {bank anchor} {
     return [nearest_copy $reset_roots $anchor]
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] eco_bank${bank}_reset]
-  set net [odb::dbNet_create $block eco_bank${bank}_reset]
+  set net [odb::dbNet_create $block eco_bank${bank}_reset_true]
   [$inst findITerm A] connect [nearest_copy $reset_qn $anchor]
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$anchor
@@ -515,7 +515,8 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
   if {$delay eq "NULL"} {
     error "eco: no delay cell $eco_chain_hold_cell for chain $chain"
   }
-  set delayed_net [odb::dbNet_create $block eco_chain${chain}_hold]
+  # A net never takes a cell's name: Verilog gives both one name space
+  set delayed_net [odb::dbNet_create $block eco_chain${chain}_delayed]
   [$delay findITerm A] connect $last_net
   [$delay findITerm Y] connect $delayed_net
   $delay setLocation {*}[$first getLocation]
