@@ -429,7 +429,10 @@ puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 # HB2xp67 18 to 30 ps, which would leave about 3 ps on the worst join.
 
 # Flops of a chain from its scan input to its scan output, each with the
-# net on its SI; and the first pin of the path to the scan output
+# net on its SI; and the pin where the path to the scan output leaves the
+# last flop's logic. Walking back from the port, that pin moves upstream
+# only while each net on the way has no load but the path: a buffer that
+# also feeds the function stays where it is, with the pin just after it.
 proc walk_chain {chain} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_out\[$chain\]]
@@ -439,7 +442,7 @@ proc walk_chain {chain} {
   set net [$port getNet]
   set flops {}
   set exit_pin ""
-  set exit_net ""
+  set exclusive 1
   for {set step 0} {1} {incr step} {
     if {$step > 100000} {
       error "eco: chain $chain does not end"
@@ -469,9 +472,16 @@ proc walk_chain {chain} {
       if {$input eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         error "eco: chain $chain passes [$inst getName] ([[$inst getMaster] getName]), not a buffer"
       }
-      if {![llength $flops]} {
+      if {![llength $flops] && $exclusive} {
         set exit_pin $input
-        set exit_net [$input getNet]
+        set loads 0
+        foreach iterm [[$input getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [[$input getNet] getBTerms]]
+        set exclusive [expr {$loads == 1}]
       }
       set net [$input getNet]
     }
@@ -531,7 +541,8 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
   $exit_pin disconnect
   $exit_pin connect $middle_net
   lappend rewired_nets $last_net $entry_net $middle_net $delayed_net
-  puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain"
+  puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain,\
+    scan output path from [[$exit_pin getInst] getName]"
 }
 
 # ----------------------------------------------------------------------------
