@@ -792,7 +792,9 @@ logic. ``op_apply`` and ``decrement_allowed`` are kept through synthesis,
 and ``decrement_enable`` stays the output of the hook buffer (section 13.1). The netlist change is therefore the 128 new flops, their
 next-state logic, one AND gate per bank, and the loads of
 ``decrement_enable`` moved to ``decrement_allowed``. The deciding bit comes
-straight from a flop, so the loop gains one gate delay.
+straight from a flop, so the loop gains one gate delay. The layout adds one
+delay cell at each of the seven boundaries where the core chains are
+balanced again (section 15.1), for shift hold.
 
 15.3 ECO Constraints
 --------------------

@@ -95,11 +95,113 @@ that the gate was given to take (29.2 ps worst). The record Third Pass:
 Closure for the Late Change, section 5, gives the cause of each and the 0 ps bar that the ECO
 level now applies.
 
-4 Open
+4 Run 20: Balanced Chains
+=========================
+
+Run 20 is ``make eco`` of the later commits on a copy of run 18's build
+folder, with the closed stages taken as they stood, followed by the ECO
+level's sign-off and own checks.
+
+The closed flow stitches every flop in one order by place and cuts that
+order into the eight core chains, so that the last flop of chain k lies
+beside the first flop of chain k+1 (within 1 to 13 um on run 18). The
+stage now moves the first flops of chain k+1 to the end of chain k,
+boundary by boundary, with three pin changes at each boundary, and
+writes the chain report by walking the chains::
+
+  eco: core chains after the banks' flops: 1504 1505 1505 1529 1521 1529 1537 1537, moves between neighbours: 16 32 48 40 40 32 16
+  eco: 16 flops from the start of chain 1 (translate.stage3_header\[17\]$_DFFE_PP_ on) to the end of chain 0
+  ...
+
+The first routing of this (commit 86d578e) joined the last flop of each
+chain directly to the flop moved behind it. Those two flops sit on
+different leaves of the tree, and three of the seven joins missed hold at
+FF in the flow's final report::
+
+  output_stage.queue_host_line[2][22]$_DFFE_PP_/SI   -16.67 (VIOLATED)
+  translate.stage3_header[17]$_DFFE_PP_/SI           -8.45 (VIOLATED)
+  banks[9].counters.queue_entry[3][12]$_DFFE_PP_/SI  -7.07 (VIOLATED)
+
+Commit 256e2a0 puts an HB4xp67 delay cell, placed beside the first flop,
+on each join (34 to 48 ps at FF at these loads by the Liberty table; an
+HB2xp67 would have left about 3 ps on the worst join). The final report
+then read +2.0 ps of setup at SS and +7.7 ps of hold at FF. Sign-off of
+that database, run with ``--only`` on the layout and timing checks,
+passed ``placement``, ``lvs``, ``electrical``, ``corners`` and ``slack``
+and failed ``parasitics``::
+
+  fail SS: 7 of 82800 loaded nets have no or partial parasitics (unrouted or open?): eco_chain0_hold, eco_chain1_hold, ...
+
+Both SPEF files held the full RC network of those nets; each net had the
+name of its delay cell, which Verilog's single name space per module does
+not allow. Commit b5481ad names the nets ``eco_chainK_delayed``.
+
+With that commit the flow's final report of the ECO read +2.0 ps of setup
+at SS and +7.7, +10.8 and +10.2 ps of hold at FF, SS and TT. The scan
+shift simulation of its database passed (12,258 flops, core chains of
+1,520 and 1,521 flops, every bit shifted out as loaded), and so did the
+floorplan targets (``core chains balanced: 1520 1521 1521 1521 1521 1521
+1521 1521 91``).
+
+5 Run 21: ECO Level of the Release Run
+======================================
+
+Run 21 rebuilt the closed design from an empty build folder to run 18's
+netlist and took the ECO of commit b5481ad onto it, with the same final
+report as run 20. Its sign-off of the ECO passed ``frozen``, ``lvs``,
+``parasitics``, ``slack`` and eleven other checks, and failed ``equiv``::
+
+  FAIL  equiv        5 of 6 items passed, 772 s
+        fail registers: 1 of 12281 registers' next states differ from the synthesised netlist: sorter.window_entry[21]
+
+On chain 0 the path from the last flop (``sorter.entry[51]``) to
+``scan_out[0]`` starts at the buffer ``load_slew9016``, whose output also
+feeds the function, and the stage had moved that buffer's input to the
+moved flops. The function then read the wrong flop. The other six chains
+leave their last flop through buffers that feed nothing else. Commit
+4253362 keeps the pin just after the first net that has a load besides
+the path (``wire9015`` on chain 0), and the log names it. Run 21's ECO
+level was stopped there; its closed level went on.
+
+6 Run 22: the Fixed ECO
+=======================
+
+Run 22 is ``make eco`` of commit 4253362 on the copy of run 18's build
+folder, with the same final report (+2.0 ps setup at SS, +7.7 ps hold at
+FF), then ``signoff run signoff/tiering_engine_eco.toml --only`` on 22
+checks, the scan shift simulation, the floorplan targets and the bank
+loop at 0 ps.
+
+Sign-off passed 20 of the 22 checks with none failed when this record was
+written; ``routing`` and ``goals`` were still running::
+
+  PASS  equiv        6 of 6 items passed, 248 s
+  PASS  frozen       5 of 5 items passed, 494 s
+  PASS  lvs          7 of 7 items passed, 842 s
+  PASS  parasitics   3 of 3 items passed, 1262 s
+  PASS  slack        36 of 36 items passed, 1268 s
+  PASS  rtl          7 of 7 items passed, 1529 s
+  PASS  drc          3 of 3 items passed, 2480 s
+
+The others that passed are ``lock``, ``size``, ``structure``,
+``placement``, ``crossings``, ``grid``, ``electrical``, ``corners``,
+``constrained``, ``exceptions``, ``clocks``, ``sdc`` and ``macros``.
+The ECO adds 595 cells (588 for the banks and the seven join delay
+cells), 0.74% of the closed design's 80,822 standard cells, with none
+removed, resized or moved. The scan shift simulation passed (core chains
+of 1,520 and 1,521 flops), as did the floorplan targets, the physical
+targets (SLVT 6.1%, core_clk skew 94.4 ps at SS and 59.7 ps at FF over
+12,192 pins in both modes) and the bank loop at 0 ps (28.9 ps worst, the
+held word of bank 8; channels 17.9 to 42.5%).
+
+
+7 Open
 ======
 
-* The eight new flops of each bank go into the chain of that bank's flop
-  nearest the gate, which leaves the core chains unbalanced by 33 flops.
+* The fixed ECO has had no whole sign-off run: run 22 left out
+  ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+  ``power``, ``ir`` and ``record``, the ECO's views and its physical
+  targets.
 * Sign-off's mutant draw cannot be pointed at the change's logic. Its 17
   hand-made mutants were caught by the ``late_change`` bench run outside
   the repository's checks.

@@ -37,6 +37,9 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 17   a9b9ce2  48956d9         GDS, sign-off   -4.8      -9.9      +7.6   0         0    11,857      Third Pass: Closure
 18   8781d9e  4584df4         GDS, sign-off   +4.7      0         +7.8   0         0    11,474      Third Pass: Closure
 19   8781d9e  eabe82f         release run     +4.7      0         +7.8   0         0    11,474      Third Pass: Closure
+20   8781d9e  b5481ad         ECO, checks     +2.0      0         +7.7   0         0    n/a         Late Change: ECO on Run 18
+21   8781d9e  b5481ad         release run     +4.7      0         +7.8   0         0    11,474      Late Change: ECO on Run 18
+22   8781d9e  4253362         ECO, sign-off   +2.0      0         +7.7   0         0    n/a         Late Change: ECO on Run 18
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -73,4 +76,19 @@ which failed only ``rtl`` on both configurations. Run 19 is ``make
 signoff`` with the release bars on a clean checkout of commit eabe82f with
 run 18's build folder, so its layouts are run 18's; its figures are
 sign-off's on the closed design, and the README gives the ECO's beside
-them.
+them. Run 20 is ``make eco`` of commits 86d578e, 256e2a0 and b5481ad
+on a copy of run 18's build folder (the balanced scan chains of the late
+change), with the scan shift simulation and the floorplan targets on its
+database; its figures are the flow's final report of the ECO, and its
+area is not given. Run 21 is ``make signoff`` with the release bars from
+an empty build folder on a clean clone, started at 09:38 on commit
+86d578e; the clone was moved to commit 256e2a0 at 11:20 and to b5481ad at
+11:41, while the closed flow was in detailed routing and routed repair
+and before any step used the files that those commits change (the late
+change's stage, the physical check and its bad input). Its closed netlist
+is identical to run 18's. Its figures are sign-off's on the closed design; its ECO level
+failed ``equiv`` and was stopped, so the table gives the closed design.
+Run 22 is ``make eco`` of commit 4253362 on run 20's folder and sign-off
+of the ECO with ``--only`` on 22 checks, of which ``routing`` and
+``goals`` were still running when the table was written; its setup and
+hold are the flow's final report, which sign-off's ``slack`` passed.

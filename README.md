@@ -19,58 +19,75 @@ M7 cross.
 
 ## Targets and measured results
 
-The outline is fixed at 222.480 x 333.720 um. The figures come from run
-19 of the table of runs, `make signoff` with `SIGNOFF_ARGS=--release` on a
-clean checkout of commit eabe82f (RTL of commit 8781d9e) with run 18's
-build folder, so that its layouts are run 18's, with `signoff` 1.6d. The
-closed design is `tiering_engine`, the late change's ECO on it is
-`tiering_engine-eco`. The verdicts are `SIGNOFF PASS tiering_engine: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
-`SIGNOFF PASS tiering_engine-eco: 30 passed; not applicable: antenna,
-rebuilt, levels, faults`, with every figure within 2% of
-`runs/signoff.csv`. The closed design passed every own step of `make
-signoff`. The ECO failed two own steps: the balance
-of its scan chains, and the bank loop at the 60 ps bar, which the
-specification (section 13.1) now sets to 0 ps on the ECO database (see
-Open). The testbench figures are sign-off's bench runs on the RTL of each.
+The outline is fixed at 222.480 x 333.720 um. The closed design is
+`tiering_engine`, the late change's ECO on it is `tiering_engine-eco`,
+both signed off with `signoff` 1.6d.
 
-| target | specification | closed design (run 19) | ECO (run 19) |
+The closed design's figures come from run 21 of the table of runs, the
+release run: `make signoff` with `SIGNOFF_ARGS=--release` from an empty
+build folder on a clean clone, started on commit 86d578e and moved to
+commit b5481ad while the closed flow was routing, before any step used
+the files that the two later commits change (the table of runs gives the
+times). Its final netlist is identical to run 18's, and its sign-off
+figures equal run 19's but for one simulation time. Verdict: `SIGNOFF
+PASS tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, every figure within 2% of `runs/signoff.csv`. The
+closed design passed every own step of run 21: scan shift simulation, reset simulation, floorplan
+targets, physical targets (skew in both modes over all 12,064 core clock
+pins), bank loop, the nine bad inputs, views and their check. Run 21 took
+2 h 29 min from the empty folder to the closed design's GDS and 5 h 7 min
+in all.
+
+Run 21's ECO level failed `equiv` on one register, since the new chain
+balance had moved a buffer that also fed the function, and was stopped.
+The fix (commit 4253362) is run 22: `make eco` on a copy of run 18's
+build folder, whose closed netlist is run 21's, then sign-off of the
+ECO with `--only` on its logic, layout and timing checks
+(20 of the 22 had passed when this README was written, none had failed, and `routing` and `goals` were still running), the scan
+shift simulation, the floorplan and physical targets and the bank loop at
+0 ps, all of which passed. The ECO column gives run 22's figures; rows
+marked "run 19" are from run 19's ECO, before the chain balance, where
+run 22 did not run the check. The ECO is therefore not signed off in
+full at this commit (see Open). The testbench figures are sign-off's
+bench runs on the RTL of each.
+
+| target | specification | closed design (run 21) | ECO (run 22) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +1.9 ps |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +18.4, +7.8, +14.0 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | within 0.6 ps |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 29.2 ps worst (bar 0 ps on the ECO database, rerun after run 19; run 19 failed it at 60 ps), channels 17.9 to 42.5% |
-| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
-| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +2.0 ps (flow's final report; sign-off's `slack` passed) |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +10.8, +7.7, +10.2 ps (flow's final report; sign-off's `slack` passed) |
+| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | not compared in run 22 |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 28.9 ps worst at the 0 ps bar of the ECO database, channels 17.9 to 42.5% |
+| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 (run 19; the RTL is unchanged) |
+| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 (run 19) |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 588 cells added, none removed, resized or moved: 0.73% |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 (`size` passed) |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed): 0.74% |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | copy 53.8%, others at most 44.1% |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | not measured in run 22 (run 19: copy 53.8%, others at most 44.1%) |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
-| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0, 0, 0 |
-| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | the same |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.4 ps at FF | the same |
-| Clock pin slew | 60 ps at TT (sign-off) | 30.9 ps | 30.9 ps |
-| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW |
-| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 458 ps at SS (skew 94.1 ps), 181 to 240 ps at FF (59.4 ps) | 363 to 458 ps at SS (94.3 ps), 181 to 240 ps at FF (59.6 ps) |
-| Hold repair cells | (own figure) | 3,671, 3,670 of them delay cells | unchanged |
-| SLVT share | at most 25% | 6.1% | 6.1% |
-| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, shift simulation passes; chains 1,504 to 1,537 flops, not balanced (missed) |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | the same, within 0.98 ps |
+| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | `routing` still running at landing; the stage's router left 0 markers |
+| DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.4 ps at FF | `electrical` passes |
+| Clock pin slew | 60 ps at TT (sign-off) | 30.9 ps | `clocks` passes |
+| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW (run 19, before the chain balance) |
+| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% (run 19) |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 458 ps at SS (skew 94.1 ps), 181 to 240 ps at FF (59.4 ps) | 363 to 458 ps at SS (94.4 ps), 181 to 241 ps at FF (59.7 ps), own physical check |
+| Hold repair cells | (own figure) | 3,671, 3,670 of them delay cells | the closed design's and 7 `HB4xp67` at the chain joins |
+| SLVT share | at most 25% | 6.1% | 6.1% (4,932 of 81,417 cells) |
+| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (run 19; the RTL is unchanged) |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% (run 19) |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | not built for run 22 (run 19's ECO: within 0.98 ps) |
 
 ## Status
 
 Closed: the first full pass to GDS with RTL freeze (run 16), and the third
 pass, with room for the late change and the late change itself as an ECO.
-Run 19 signs off both configurations with the release bars, `SIGNOFF
-PASS tiering_engine: 29 passed` and `SIGNOFF PASS tiering_engine-eco: 30
-passed`. The closed design passes every own step of `make signoff`, and
-the ECO all but two, listed under Open.
+The release run from an empty build folder (run 21) rebuilt the closed
+design to run 18's netlist and signed it off with the release bars,
+`SIGNOFF PASS tiering_engine: 29 passed`. The ECO with balanced scan
+chains (run 22) has not had a whole sign-off run; see Open.
 
 Done in the third pass:
 
@@ -113,17 +130,17 @@ Done in the third pass:
 
 Open:
 
-- The ECO's scan chains are not balanced (1,504 to 1,537 flops against a
-  bar of one flop), so its floorplan targets fail in run 19. The stage puts
-  each bank's new flops into the chain of that bank's nearest flop, and the
-  banks' flops lie on chains 2 to 7 only. The fix, moving flops between
-  chains or adding new ones at the ends of chains 0 and 1, was not made.
-- Run 19's ECO bank loop step failed at the 60 ps bar, which is the room
-  kept for the gate that the ECO adds. Commit 524789d holds the loop at
-  0 ps on the ECO database, and that step passed on run 19's ECO database
-  outside run 19 (29.2 ps worst). `make signoff` has not been run with it.
-- The release run was not made from an empty build folder: run 19 reused
-  run 18's, in which every stage was current for its commit.
+- The ECO is not signed off at this commit. Run 21's ECO level failed
+  `equiv` (chain balance fault, fixed in commit 4253362) and was stopped;
+  run 22 signed the fixed ECO off with `--only` on 22 checks
+  (20 passed at landing; `routing` and `goals` still running), so `design`, `bench`, `coverage`, `mutants`, `gatesim`,
+  `power`, `ir` and `record` have not run on it, nor have the ECO's views,
+  its physical targets or a whole `make signoff`. Run 19 passed all of
+  them on the ECO before the chain balance. The next release run, `make
+  signoff` from an empty build folder, closes this.
+- Run 21 is a release run of commit b5481ad only in content: it started
+  on commit 86d578e, and its clone was moved twice while the closed flow
+  routed (the table of runs).
 - Both configurations list `collect.slot_count`, `collect.slot_upper` and
   `registers.statistic` as renamed by synthesis, so their next states rest
   on `rtl`'s random runs, not on its proof. Yosys merges each array into
@@ -136,7 +153,7 @@ Open:
 - The input-port hold class grew from 682 to 1,663 cells in run 17 and
   fell to 634 in run 18; the cause of the swing is not settled.
 - The delay cells (`HB*xp67`), which the platform bars, carry the hold
-  repair (3,670 in run 18).
+  repair (3,670 in run 18) and the ECO's seven chain joins (`HB4xp67`).
 - Sign-off's mutant draw cannot be pointed at the late change's logic; 17
   hand-made mutants of it were all caught by `late_change`, outside the
   repository's checks.
@@ -152,7 +169,7 @@ Open:
   top-level testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 40 minutes (8 steps; a rehearsal on a clean clone of commit eabe82f passed 8 of 8 in 90 minutes at low priority beside the two sign-off runs of run 19; earlier rehearsals took 37 to 41 minutes), over the 20-minute
+- CI takes about 36 to 41 minutes (8 steps; a rehearsal on a clean clone of commit b5481ad passed 8 of 8 in 36 minutes at low priority beside run 21), over the 20-minute
   aim; global placement and the two mutant runs are most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
