@@ -194,14 +194,38 @@ targets (SLVT 6.1%, core_clk skew 94.4 ps at SS and 59.7 ps at FF over
 12,192 pins in both modes) and the bank loop at 0 ps (28.9 ps worst, the
 held word of bank 8; channels 17.9 to 42.5%).
 
+The run of ``routing`` and ``goals`` was ended with the session before
+they finished. On the same database, sign-off was then run with
+``--only`` on the ten checks that run 22 had not finished or left out,
+and ``make views-eco`` and ``make check-views-eco`` were run::
+
+  PASS  design       14 of 14 items passed, 48 s
+  PASS  bench        15 of 15 items passed, 158 s
+  PASS  coverage     3 of 3 items passed, 162 s
+  PASS  power        4 of 4 items passed, 910 s
+  PASS  gatesim      22 of 22 items passed, 1469 s
+  PASS  mutants      2 of 2 items passed, 1772 s
+  PASS  ir           2 of 2 items passed, 1855 s
+  PASS  routing      6 of 6 items passed, 2035 s
+  ERROR goals        4 of 6 items passed, 0 s
+        error die_area_um2: this run measured no figure die_area_um2; ...
+        error eco_touched_pct: this run measured no figure cells_added; ...
+  PASS  record       8 of 8 items passed, 0 s
+
+``goals`` judges figures that ``placement`` and ``frozen`` measure, which
+this run left out, so its two errors say only that the run was partial;
+the goal on touched instances was not judged on the fixed ECO by either
+run. The power figure is 118.8 mW. The ECO's views were built and their
+check passed (1,347 ports within 0.97, 0.94 and 0.92 ps of the flat
+timing at SS, TT and FF).
+
 
 7 Open
 ======
 
-* The fixed ECO has had no whole sign-off run: run 22 left out
-  ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-  ``power``, ``ir`` and ``record``, the ECO's views and its physical
-  targets.
+* The fixed ECO has had no whole sign-off run: its checks passed in two
+  partial runs on one database, and ``goals`` was not judged with the
+  figures that it needs.
 * Sign-off's mutant draw cannot be pointed at the change's logic. Its 17
   hand-made mutants were caught by the ``late_change`` bench run outside
   the repository's checks.

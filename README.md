@@ -42,13 +42,14 @@ Run 21's ECO level failed `equiv` on one register, since the new chain
 balance had moved a buffer that also fed the function, and was stopped.
 The fix (commit 4253362) is run 22: `make eco` on a copy of run 18's
 build folder, whose closed netlist is run 21's, then sign-off of the
-ECO with `--only` on its logic, layout and timing checks
-(20 of the 22 had passed when this README was written, none had failed, and `routing` and `goals` were still running), the scan
+ECO with `--only` on 22 logic, layout and timing checks (20 passed;
+`routing` and `goals` were ended unfinished with the session), the scan
 shift simulation, the floorplan and physical targets and the bank loop at
-0 ps, all of which passed. The ECO column gives run 22's figures; rows
-marked "run 19" are from run 19's ECO, before the chain balance, where
-run 22 did not run the check. The ECO is therefore not signed off in
-full at this commit (see Open). The testbench figures are sign-off's
+0 ps, all of which passed. A second `--only` run on the same database
+passed the ten checks that the first left out or did not finish but for
+`goals`, which could not judge figures of checks left out, and the ECO's
+views and their check passed. The ECO column gives run 22's figures. The
+ECO is therefore not signed off in one run at this commit (see Open). The testbench figures are sign-off's
 bench runs on the RTL of each.
 
 | target | specification | closed design (run 21) | ECO (run 22) |
@@ -57,28 +58,28 @@ bench runs on the RTL of each.
 | Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +10.8, +7.7, +10.2 ps (flow's final report; sign-off's `slack` passed) |
 | Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | not compared in run 22 |
 | Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 28.9 ps worst at the 0 ps bar of the ECO database, channels 17.9 to 42.5% |
-| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 (run 19; the RTL is unchanged) |
-| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 (run 19) |
+| Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
+| Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
 | Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 (`size` passed) |
 | Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed): 0.74% |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | not measured in run 22 (run 19: copy 53.8%, others at most 44.1%) |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | copy 53.8%, others at most 44.1% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
-| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | `routing` still running at landing; the stage's router left 0 markers |
+| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations (`routing` passed) |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
 | Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.4 ps at FF | `electrical` passes |
 | Clock pin slew | 60 ps at TT (sign-off) | 30.9 ps | `clocks` passes |
-| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW (run 19, before the chain balance) |
-| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% (run 19) |
+| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW |
+| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
 | Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 458 ps at SS (skew 94.1 ps), 181 to 240 ps at FF (59.4 ps) | 363 to 458 ps at SS (94.4 ps), 181 to 241 ps at FF (59.7 ps), own physical check |
 | Hold repair cells | (own figure) | 3,671, 3,670 of them delay cells | the closed design's and 7 `HB4xp67` at the chain joins |
 | SLVT share | at most 25% | 6.1% | 6.1% (4,932 of 81,417 cells) |
 | Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (run 19; the RTL is unchanged) |
-| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% (run 19) |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | not built for run 22 (run 19's ECO: within 0.98 ps) |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | within 0.97, 0.94 and 0.92 ps at SS, TT and FF on 1,347 ports |
 
 ## Status
 
@@ -132,12 +133,11 @@ Open:
 
 - The ECO is not signed off at this commit. Run 21's ECO level failed
   `equiv` (chain balance fault, fixed in commit 4253362) and was stopped;
-  run 22 signed the fixed ECO off with `--only` on 22 checks
-  (20 passed at landing; `routing` and `goals` still running), so `design`, `bench`, `coverage`, `mutants`, `gatesim`,
-  `power`, `ir` and `record` have not run on it, nor have the ECO's views,
-  its physical targets or a whole `make signoff`. Run 19 passed all of
-  them on the ECO before the chain balance. The next release run, `make
-  signoff` from an empty build folder, closes this.
+  run 22 passed every check of the fixed ECO in two `--only` runs on one
+  database, but for `goals`, which neither run could judge, and its views
+  passed their check. The fixed ECO has not had a whole `make signoff`.
+  The next release run, `make signoff` from an empty build folder, closes
+  this.
 - Run 21 is a release run of commit b5481ad only in content: it started
   on commit 86d578e, and its clone was moved twice while the closed flow
   routed (the table of runs).
