@@ -421,9 +421,11 @@ FF        1,347     0.92 ps             ``copy_wr_data[114]``, setup, rising
 ========= ========= =================== =======================================
 
 The views were built and checked by ``make signoff`` in run 19, from the
-final database of run 18's build folder. The late change's views were
-built and checked in the same run from its own database, with the same
-largest differences (0.98, 0.94 and 0.92 ps).
+final database of run 18's build folder, and again in run 23, the release
+run from an empty build folder, whose closed netlist is run 18's, with the
+same largest differences. The late change's views of run 23 were built
+and checked from its own database, with largest differences of 0.97, 0.94
+and 0.92 ps.
 ``make check-bad-inputs`` runs
 the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
 is 20 ps late, and expects it to fail. In run 19 it failed on both edges of

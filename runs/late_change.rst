@@ -220,12 +220,62 @@ check passed (1,347 ports within 0.97, 0.94 and 0.92 ps of the flat
 timing at SS, TT and FF).
 
 
-7 Open
+7 Run 23: the Release Run
+=========================
+
+Run 23 is ``make signoff`` with ``SIGNOFF_ARGS=--release`` from an empty
+build folder on a clean clone of commit f31b465, which carries the ECO
+stage of commit 4253362; the clone stayed on that commit throughout. The
+closed flow reached GDS in 2 h 21 min with run 18's netlist, and ``make
+eco`` wrote the same ECO netlist as run 22 in 51 min, with the same final
+report (+2.0 ps of setup at SS; hold +10.8, +7.7 and +10.2 ps at SS, FF
+and TT). Sign-off of the two levels, run side by side::
+
+  SIGNOFF PASS tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tiering_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's sign-off figures are +2.0 ps of setup at SS and +10.4, +7.7 and
++10.6 ps of hold at SS, FF and TT, within 0.4 ps of the flow's final
+report. ``frozen`` found no change to ports, pins, pin order, outline or
+placement, 595 cells added, none removed, resized or moved, and 918 nets
+routed again. ``goals`` passed its seven items; the item on touched
+instances reads ``0.73619 (at most 2)`` for ``eco_touched_pct`` in
+sign-off's report.
+
+``record`` passed on both (21 items on the ECO), so the recorded figures
+stand. Every own step passed on the ECO: scan shift simulation (12,258
+flops, core chains of 1,520 and 1,521), reset simulation, floorplan
+targets (copy region 53.8%), physical targets (SLVT 6.1%, core_clk skew
+94.4 ps at SS and 59.7 ps at FF over 12,192 pins), the bank loop at 0 ps
+(28.9 ps worst, bank 8's held word; channels 17.9 to 42.5%), and the
+ECO's views, built last, passed their check (1,347 ports within 0.97,
+0.94 and 0.92 ps of the flat timing at SS, TT and FF). The run took 4 h
+55 min and passed its 19 steps, as its results file lists them::
+
+  PASS layout
+  PASS eco_layout
+  PASS signoff
+  PASS scan_shift
+  PASS reset_simulation
+  PASS floorplan_targets
+  PASS physical_targets
+  PASS bank_loop
+  PASS eco_signoff
+  PASS eco_scan_shift
+  PASS eco_reset_simulation
+  PASS bad_inputs
+  PASS eco_floorplan_targets
+  PASS eco_physical_targets
+  PASS views
+  PASS eco_bank_loop
+  PASS views_check
+  PASS eco_views
+  PASS eco_views_check
+
+
+8 Open
 ======
 
-* The fixed ECO has had no whole sign-off run: its checks passed in two
-  partial runs on one database, and ``goals`` was not judged with the
-  figures that it needs.
 * Sign-off's mutant draw cannot be pointed at the change's logic. Its 17
   hand-made mutants were caught by the ``late_change`` bench run outside
   the repository's checks.

@@ -40,6 +40,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 20   8781d9e  b5481ad         ECO, checks     +2.0      0         +7.7   0         0    n/a         Late Change: ECO on Run 18
 21   8781d9e  b5481ad         release run     +4.7      0         +7.8   0         0    11,474      Late Change: ECO on Run 18
 22   8781d9e  4253362         ECO, sign-off   +2.0      0         +7.7   0         0    n/a         Late Change: ECO on Run 18
+23   8781d9e  f31b465         release run     +4.7      0         +7.8   0         0    11,474      Late Change: ECO on Run 18
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -91,4 +92,12 @@ failed ``equiv`` and was stopped, so the table gives the closed design.
 Run 22 is ``make eco`` of commit 4253362 on run 20's folder and sign-off
 of the ECO with ``--only`` on 22 checks, of which ``routing`` and
 ``goals`` were still running when the table was written; its setup and
-hold are the flow's final report, which sign-off's ``slack`` passed.
+hold are the flow's final report, which sign-off's ``slack`` passed. Its
+remaining checks and the ECO's views ran later on the same folder (the
+record Late Change: ECO on Run 18, section 6). Run 23 is ``make signoff``
+with the release bars from an empty build folder on a clean clone of
+commit f31b465, left on that commit throughout. Its closed netlist is
+identical to runs 18 and 21 and its ECO netlist to run 22's; both
+configurations gave ``SIGNOFF PASS``. The table gives the closed design's
+sign-off figures; the ECO's are +2.0 ps of setup at SS, +7.7 ps of hold
+at FF and 11,563 um2. The README figures come from run 23.

@@ -23,46 +23,35 @@ The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine`, the late change's ECO on it is `tiering_engine-eco`,
 both signed off with `signoff` 1.6d.
 
-The closed design's figures come from run 21 of the table of runs, the
-release run: `make signoff` with `SIGNOFF_ARGS=--release` from an empty
-build folder on a clean clone, started on commit 86d578e and moved to
-commit b5481ad while the closed flow was routing, before any step used
-the files that the two later commits change (the table of runs gives the
-times). Its final netlist is identical to run 18's, and its sign-off
-figures equal run 19's but for one simulation time. Verdict: `SIGNOFF
-PASS tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, every figure within 2% of `runs/signoff.csv`. The
-closed design passed every own step of run 21: scan shift simulation, reset simulation, floorplan
-targets, physical targets (skew in both modes over all 12,064 core clock
-pins), bank loop, the nine bad inputs, views and their check. Run 21 took
-2 h 29 min from the empty folder to the closed design's GDS and 5 h 7 min
-in all.
-
-Run 21's ECO level failed `equiv` on one register, since the new chain
-balance had moved a buffer that also fed the function, and was stopped.
-The fix (commit 4253362) is run 22: `make eco` on a copy of run 18's
-build folder, whose closed netlist is run 21's, then sign-off of the
-ECO with `--only` on 22 logic, layout and timing checks (20 passed;
-`routing` and `goals` were ended unfinished with the session), the scan
-shift simulation, the floorplan and physical targets and the bank loop at
-0 ps, all of which passed. A second `--only` run on the same database
-passed the ten checks that the first left out or did not finish but for
-`goals`, which could not judge figures of checks left out, and the ECO's
-views and their check passed. The ECO column gives run 22's figures. The
-ECO is therefore not signed off in one run at this commit (see Open). The testbench figures are sign-off's
+Both columns' figures come from run 23 of the table of runs, the release
+run: `make signoff` with `SIGNOFF_ARGS=--release` from an empty build
+folder on a clean clone of commit f31b465, left on that commit for the
+whole run. The closed flow reached GDS in 2 h 21 min, with a final
+netlist identical to runs 18 and 21; the late change's stage then wrote
+an ECO netlist identical to run 22's. Verdicts: `SIGNOFF PASS
+tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` and `SIGNOFF PASS tiering_engine-eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`, each figure within 2% of
+`runs/signoff.csv` (`record` passed on both). Every own step of run 23
+passed: on both designs the scan shift simulation, reset simulation,
+floorplan targets, physical targets (SLVT share, utilization, skew and
+insertion in both modes), bank loop (at the 0 ps bar for the ECO), views
+and their check, and on the closed design the nine bad inputs, each of
+which the check under it failed. Run 23 took 4 h 55 min in all, and its 19 steps passed.
+The testbench figures are sign-off's
 bench runs on the RTL of each.
 
-| target | specification | closed design (run 21) | ECO (run 22) |
+| target | specification | closed design (run 23) | ECO (run 23) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +2.0 ps (flow's final report; sign-off's `slack` passed) |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +10.8, +7.7, +10.2 ps (flow's final report; sign-off's `slack` passed) |
-| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | not compared in run 22 |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +2.0 ps |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +10.4, +7.7, +10.6 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | within 0.4 ps at every corner (final report: +2.0 setup at SS, hold +10.8, +7.7, +10.2 ps) |
 | Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 28.9 ps worst at the 0 ps bar of the ECO database, channels 17.9 to 42.5% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 (`size` passed) |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed): 0.74% |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 `logic_cells` |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 918 nets routed again): 0.74% of 80,822, `goals` passed |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
 | Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | copy 53.8%, others at most 44.1% |
@@ -85,10 +74,12 @@ bench runs on the RTL of each.
 
 Closed: the first full pass to GDS with RTL freeze (run 16), and the third
 pass, with room for the late change and the late change itself as an ECO.
-The release run from an empty build folder (run 21) rebuilt the closed
-design to run 18's netlist and signed it off with the release bars,
-`SIGNOFF PASS tiering_engine: 29 passed`. The ECO with balanced scan
-chains (run 22) has not had a whole sign-off run; see Open.
+Release 1.0 is run 23: `make signoff` with the release bars from an
+empty build folder on a clean clone of commit f31b465 gave `SIGNOFF PASS`
+for both `tiering_engine` and `tiering_engine-eco`, and every own step
+passed on both. No check is open, waived or pending; the aims not met and
+the weaknesses are listed under Open. The commits after f31b465 change
+only the README and the records in `runs/` and `doc/`.
 
 Done in the third pass:
 
@@ -125,22 +116,16 @@ Done in the third pass:
   `signoff/tiering_engine_eco.toml` with `[frozen]` and the goal on
   touched instances, and the ECO level in `make signoff`, which runs beside
   the closed design's level.
+- The ECO keeps the eight core chains balanced (1,520 and 1,521 flops) by
+  moving flops across each chain boundary, with a delay cell at each of
+  the seven new joins for shift hold (specification, section 15), and
+  moves the scan-out path only where it leaves the function.
 - Hand-off views at SS, TT and FF with supply pins and early models, their
   check against flat timing (`make check-views`), the pin order
   (`doc/pin_order.txt`) and the floorplan note in the integration notes.
 
-Open:
+Open (weaknesses and aims not met; no check is waived or pending):
 
-- The ECO is not signed off at this commit. Run 21's ECO level failed
-  `equiv` (chain balance fault, fixed in commit 4253362) and was stopped;
-  run 22 passed every check of the fixed ECO in two `--only` runs on one
-  database, but for `goals`, which neither run could judge, and its views
-  passed their check. The fixed ECO has not had a whole `make signoff`.
-  The next release run, `make signoff` from an empty build folder, closes
-  this.
-- Run 21 is a release run of commit b5481ad only in content: it started
-  on commit 86d578e, and its clone was moved twice while the closed flow
-  routed (the table of runs).
 - Both configurations list `collect.slot_count`, `collect.slot_upper` and
   `registers.statistic` as renamed by synthesis, so their next states rest
   on `rtl`'s random runs, not on its proof. Yosys merges each array into
@@ -169,10 +154,14 @@ Open:
   top-level testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 36 to 41 minutes (8 steps; a rehearsal on a clean clone of commit b5481ad passed 8 of 8 in 36 minutes at low priority beside run 21), over the 20-minute
+- CI takes about 33 to 41 minutes (8 steps; the landing of commit f31b465 passed in 33 minutes), over the 20-minute
   aim; global placement and the two mutant runs are most of it.
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
+- The ECO stage's log line `eco: 588 cells added` is printed before the
+  seven join delay cells are added; sign-off's `frozen` counts 595. The
+  line is left, since changing it changes the stage's content and would
+  need a new release run.
 
 ## Using the repository
 
