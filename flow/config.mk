@@ -44,4 +44,7 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export SYNTH_HIERARCHICAL = 0
 
+# Register arrays written entry by entry keep their entries' names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+
 export NUM_CORES = 8

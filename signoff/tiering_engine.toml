@@ -70,21 +70,6 @@ modes  = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
-# Registers renamed by synthesis
-# ----------------------------------------------------------------------------
-# Yosys merges each of these unpacked arrays into two wide words, of eight
-# entries for the collector's 16 slots and of four for the eight
-# statistics. The final netlist's slot_count[1][0] then holds the RTL's
-# slot_count[8][0], and the RTL's slot_count[1][0] is named
-# slot_count[0][10]. Matched by name, the two collide, and every bit of
-# entry 1 reads as different. A trace of run 18's synthesized netlist from
-# slot_count[0][0], [0][10] and [1][0] back to the banks' offer_head found
-# banks 0, 1 and 8. These registers' next states rest on the random runs.
-[[retimed]]
-registers = ["collect.slot_count", "collect.slot_upper", "registers.statistic"]
-reason    = "synthesis merges these arrays into two wide words whose names collide with the RTL's entry names"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -406,7 +406,6 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
   puts "eco: bank $bank, [llength $bank_registers] flops, [expr {[llength [dict get $bank_cells $bank]] - [llength $bank_registers]}] gates,\
     [llength $cut_loads] loads moved, chain $chain ahead of [$neighbour getName]"
 }
-puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 
 # ----------------------------------------------------------------------------
 # Chain balance
@@ -544,6 +543,10 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
   puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain,\
     scan output path from [[$exit_pin getInst] getName]"
 }
+
+# The count that the frozen check reports: the banks' cells and the chain
+# joins' delay cells
+puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 
 # ----------------------------------------------------------------------------
 # Room beside each bank
