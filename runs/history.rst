@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------------
+.. history.rst  Passes and releases of the tiering engine
+.. ----------------------------------------------------------------------------
+
+=======
+History
+=======
+
+The tiering engine was built in three passes and released as a closed design
+with its late change applied by ECO. Each pass has its own records, which the
+table of runs lists. This record keeps what each pass and release delivered.
+
+1 First and Second Passes
+=========================
+
+The first two passes took the design to GDS and froze its RTL. The second
+added the routed repair and the hold trim stage, which bring the flow's
+timing within sign-off's, and ended with run 16 (commit 21cad4b), the first
+``SIGNOFF PASS`` (28 checks passed). Their records are First Pass to GDS and
+Second Pass: Routed Repair.
+
+2 Third Pass
+============
+
+The third pass made room for the late change and took it as an ECO on the
+closed database. It delivered the following.
+
+* The bank loop check (``scripts/check_bank_loop.tcl``, a step of ``make
+  signoff``, bad input ``tests/cases/bank_loop_slowed.tcl``) and the counter
+  bank restructured at its paths' causes: the input queue's head and the
+  held-word hit are registers, and ``loading`` and ``op_slot`` reach the
+  64-bit source select through per-slot copies. ``op_apply`` is a kept net
+  and ``decrement_enable`` the output of a kept hook buffer, both held by
+  dont-touch nets, so that the late change finds them by name.
+* The loop trim of the hold trim stage: faster Vt flavors on every path
+  into a bank's held word and SRAM inputs with less than 64 ps, which took
+  run 18 from 189 such ends to none with 82 swaps (the record Third
+  Pass: Closure for the Late Change, section 4).
+* Hold repair by class (the record Hold Repair by Endpoint Class) and its fixes in the tree
+  stage: scan chains re-ordered by leaf net, far sinks split, SRAM clocks
+  lifted while they stay 40 ps after the earliest register. Hold cells went
+  from 5,482 (run 16) to 3,671 (run 18).
+* The flow's extraction and timing equal to sign-off's (no ``-lef_res``, the
+  SPEF read per corner before the SDC), and a hold margin of 7 ps so that
+  6 ps are kept at FF (the record Flow Timing Against Sign-off). The code that the hold trim
+  repeated from the routed repair is folded into ``flow/corners.tcl`` and
+  ``flow/stage_extract.tcl``.
+* The planned size is the trial figure, about 68,000 ``logic_cells`` at
+  ``SORTER_DEPTH`` 16, and the copy region's budget is 60% after routing, each
+  with its reason in the specification.
+* Two of run 16's surviving mutants and four of a draw held to the counter
+  bank are now caught; the rest are listed with the reason that no port
+  input reaches them (the record Mutant Survivors of Run 16).
+* The late change: specification section 15 and interface section 13, the
+  patches in ``eco/`` (RTL, reference model, testbench with a ``late_change``
+  run), ``make eco-sources``, ``bench-eco`` and ``function-eco`` (in CI), the ECO
+  stage ``make eco`` (the record Late Change: ECO on Run 18),
+  ``signoff/tiering_engine_eco.toml`` with ``[frozen]`` and the goal on
+  touched instances, and the ECO level in ``make signoff``, which runs beside
+  the closed design's level.
+* The ECO keeps the eight core chains balanced (1,520 and 1,521 flops) by
+  moving flops across each chain boundary, with a delay cell at each of
+  the seven new joins for shift hold (specification, section 15), and
+  moves the scan-out path only where it leaves the function.
+* Hand-off views at SS, TT and FF with supply pins and early models, their
+  check against flat timing (``make check-views``), the pin order
+  (``doc/pin_order.txt``) and the floorplan note in the integration notes.
+
+3 Release 1.0
+=============
+
+Release 1.0 is run 23: ``make signoff`` with ``SIGNOFF_ARGS=--release``
+from an empty build folder on a clean clone of commit f31b465, left on that
+commit for the whole run (4 h 55 min). The closed flow reached GDS in 2 h 21
+min with a final netlist identical to runs 18 and 21, and the late change's
+stage wrote an ECO netlist identical to run 22's. Both configurations gave
+``SIGNOFF PASS`` (``tiering_engine``: 29 passed, ``tiering_engine-eco``: 30
+passed), ``record`` passed on both, and all 19 steps of the run passed. The
+figures of both designs are in the record Late Change: ECO on Run 18,
+section 7. Release 1.0 can be built again from commit f31b465 with the same
+command.
