@@ -11,7 +11,13 @@ CHECKS_TREE     ?= optional
 CHECKS_OPENROAD := openroad -no_init -exit
 CHECKS_LOOP_SPEF ?= build/signoff/tiering_engine/parasitics/SS.spef
 
-.PHONY: check-scan check-reset check-physical check-bank-loop check-bad-inputs
+# Sign-off's FF parasitics belong to the final database only. Without them
+# the parasitics are estimated or extracted as in the flow's stages.
+HOLD_DB     ?= $(FLOW_BUILD)/6_final.odb
+HOLD_SPEF   ?= $(if $(filter $(FLOW_BUILD)/6_final.odb,$(HOLD_DB)),$(wildcard build/signoff/tiering_engine/parasitics/FF.spef))
+HOLD_STAGES ?= $(foreach stage,4_1_clock_tree 5_1_global_route 5_3_route_repair,$(FLOW_BUILD)/$(stage).odb)
+
+.PHONY: check-scan check-reset check-physical check-bank-loop check-bad-inputs hold-classes
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -31,6 +37,13 @@ check-physical:
 check-bank-loop:
 	LOOP_DB=$(CHECKS_DB) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(CHECKS_BUILD)/bank_loop \
 	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl
+
+# ----------------------------------------------------------------------------
+# Hold repair cells by endpoint class
+# ----------------------------------------------------------------------------
+hold-classes:
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_STAGES="$(HOLD_STAGES)" \
+	  HOLD_OUT=$(CHECKS_BUILD)/hold_classes openroad -no_init -threads 2 -exit scripts/hold_classes.tcl
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -94,6 +107,9 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/
 	  LOOP_DB=$(LOOP_CASE) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(BAD)/bank_loop \
 	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl), \
 	  @echo "note  bank_loop_slowed left out: CHECKS_TREE is not required")
+	$(call expect_failure,hold_cells_absent,^FAIL  no hold cell , \
+	  HOLD_DB=$(FLOW_BUILD)/3_2_detail_place.odb HOLD_OUT=$(BAD)/hold_classes \
+	  openroad -no_init -threads 2 -exit scripts/hold_classes.tcl)
 	$(call expect_failure,view_clock_to_output_late,^FAIL  FF fab_req_valid setup_(rise|fall) slack, \
 	  sh -c "CASE_VIEWS=$(VIEWS_DIR) CASE_OUT=$(BAD)/views tclsh tests/cases/view_clock_to_output_late.tcl \
 	  && CHECK_VIEWS_OUT=$(BAD)/check_views scripts/check_views.sh $(BAD)/views ff")
