@@ -184,12 +184,15 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
-# The SDC is read again with the tree built: clocks are propagated and the
-# port budgets count from the mean arrival at the registers.
+# The SDC is read again with the tree built and its wires estimated: clocks
+# are propagated and the port budgets count from the register nearest the
+# mean arrival, which the SDC picks as it is read. Picked from a tree
+# without wires, that register can lie well off the mean once the wires
+# are counted, and every input port path is then repaired for that offset.
 set ::clock_tree_built 1
-read_flow_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_flow_constraints
 
 # ----------------------------------------------------------------------------
 # SRAM clocks ahead of their registers

@@ -42,6 +42,9 @@ stop_on_overflow $reports/global_route_congestion.rpt
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+# Port budgets from the routed tree, as in the clock tree stage
+read_flow_constraints
 report_corners $reports/global_route_before_repair.txt
 puts [exec head -4 $reports/global_route_before_repair.txt]
 
