@@ -170,10 +170,30 @@ foreach net [$block getNets] {
   }
   set x [expr {(($dx + $sum_x / [llength $loads]) / 2.0) / $dbu}]
   set y [expr {(($dy + $sum_y / [llength $loads]) / 2.0) / $dbu}]
+  # A leaf net feeds no buffer
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
   incr far_fixes
   insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
     -buffer_name clkbuf_far_$far_fixes -net_name clknet_far_$far_fixes
   [[lindex $load_iterms 0] getNet] setSigType CLOCK
+
+  # On a leaf net, the new buffer is hung beside the leaf buffer, on the net
+  # that feeds it, so that the far sinks keep the depth of their leaf.
+  # Below the leaf buffer, the two far sinks of run 24 came 13 and 21 ps
+  # after every other clock pin, and core_clk skew at SS reached 108.5 ps.
+  # A net that also feeds buffers keeps the new buffer below it.
+  set buffer [[[[lindex $load_iterms 0] getNet] getFirstOutput] getInst]
+  set leaf_input [[[$net getFirstOutput] getInst] findITerm A]
+  if {$leaf && $leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect [$leaf_input getNet]
+  }
   puts [format "far sinks: %d of %s behind a buffer at %.1f %.1f um, the farthest %.1f um away" \
     [llength $loads] [$net getName] $x $y [expr {double($far_distance) / $dbu}]]
 }
