@@ -41,6 +41,9 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 21   8781d9e  b5481ad         release run     +4.7      0         +7.8   0         0    11,474      Late Change: ECO on Run 18
 22   8781d9e  4253362         ECO, sign-off   +2.0      0         +7.7   0         0    n/a         Late Change: ECO on Run 18
 23   8781d9e  f31b465         release run     +4.7      0         +7.8   0         0    11,474      Late Change: ECO on Run 18
+24   8781d9e  fa59677         sign-off        +6.9      0         +7.8   0         0    11,542      Release 1.0.1
+25   8781d9e  b806673 trial   global route    -2.5      n/a       -1.5   0         n/a  n/a         Release 1.0.1
+26   8781d9e  5afd9e4 trial   clock tree      -0.3      n/a       +4.3   n/a       n/a  n/a         Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -100,4 +103,18 @@ commit f31b465, left on that commit throughout. Its closed netlist is
 identical to runs 18 and 21 and its ECO netlist to run 22's; both
 configurations gave ``SIGNOFF PASS``. The table gives the closed design's
 sign-off figures; the ECO's are +2.0 ps of setup at SS, +7.7 ps of hold
-at FF and 11,563 um2. The README figures come from run 23.
+at FF and 11,563 um2.
+
+Run 24 is ``make signoff`` from an empty build folder on a clean clone of
+commit fa59677, which maps three register arrays to flip-flops by entry in
+synthesis; its figures are sign-off's on the closed design, and the ECO's
+are +2.7 ps of setup at SS, +6.4 ps of hold at FF and 11,630 um2. Both
+configurations gave ``SIGNOFF PASS``; the physical check failed on core_clk
+skew (108.5 ps at SS).
+Run 25 is the tree and global route stages of commit b806673 on a copy of
+run 24's detailed placement, at two and four threads; its figures are the
+global route stage's own, before the routed repair, and equal run 24's at
+that stage. Run 26 is the tree stage of commit 5afd9e4 on the same copy
+at two threads, with the far-sink buffers beside their leaf buffers; its
+figures are the stage's own on placement estimates. The README figures come
+from run 23, release 1.0.

@@ -9,37 +9,24 @@ swaps a hot slow page with the coldest fast page of its set through a staging
 buffer while host traffic continues. It is one flat level, `tiering_engine`,
 in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
-<img src="runs/routed.png" width="300" alt="Routed tiering engine, M3 to M7">
+<img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture shows the routed layout of run 18 on M3 (red), M4 (green), M5
-(orange), M6 (blue) and M7 (violet): the remap ways in the south half, the
-counter banks in three columns in the north half, the staging SRAMs on the
-east edge, and the sensor keep-out below the bank band, which only M6 and
-M7 cross.
+The picture is the final layout of run 24, drawn by `make picture`: the 22
+SRAMs in grey with their pin edges in yellow, the floorplan regions framed
+in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
+copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
+whose names lost their unit in synthesis take the unit of their net
+neighbours.
 
 ## Targets and measured results
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
-`tiering_engine`, the late change's ECO on it is `tiering_engine-eco`,
-both signed off with `signoff` 1.6d.
-
-Both columns' figures come from run 23 of the table of runs, the release
-run: `make signoff` with `SIGNOFF_ARGS=--release` from an empty build
-folder on a clean clone of commit f31b465, left on that commit for the
-whole run. The closed flow reached GDS in 2 h 21 min, with a final
-netlist identical to runs 18 and 21; the late change's stage then wrote
-an ECO netlist identical to run 22's. Verdicts: `SIGNOFF PASS
-tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults` and `SIGNOFF PASS tiering_engine-eco: 30 passed; not
-applicable: antenna, rebuilt, levels, faults`, each figure within 2% of
-`runs/signoff.csv` (`record` passed on both). Every own step of run 23
-passed: on both designs the scan shift simulation, reset simulation,
-floorplan targets, physical targets (SLVT share, utilization, skew and
-insertion in both modes), bank loop (at the 0 ps bar for the ECO), views
-and their check, and on the closed design the nine bad inputs, each of
-which the check under it failed. Run 23 took 4 h 55 min in all, and its 19 steps passed.
-The testbench figures are sign-off's
-bench runs on the RTL of each.
+`tiering_engine` and the late change's ECO on it `tiering_engine-eco`. The
+figures below are release 1.0's, from run 23: `make signoff` with
+`SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
+commit f31b465, which gave `SIGNOFF PASS` for both designs (29 and 30
+checks passed) with every own step passing. The testbench figures are
+sign-off's bench runs on the RTL of each.
 
 | target | specification | closed design (run 23) | ECO (run 23) |
 |---|---|---|---|
@@ -72,73 +59,35 @@ bench runs on the RTL of each.
 
 ## Status
 
-Closed: the first full pass to GDS with RTL freeze (run 16), and the third
-pass, with room for the late change and the late change itself as an ECO.
-Release 1.0 is run 23: `make signoff` with the release bars from an
-empty build folder on a clean clone of commit f31b465 gave `SIGNOFF PASS`
-for both `tiering_engine` and `tiering_engine-eco`, and every own step
-passed on both. No check is open, waived or pending; the aims not met and
-the weaknesses are listed under Open. The commits after f31b465 change
-only the README and the records in `runs/` and `doc/`.
+Closed: release 1.0, run 23 of the table of runs, signed off at both
+levels. It can be built again from commit f31b465 with `make signoff
+SIGNOFF_ARGS=--release` on a clean clone.
 
-Done in the third pass:
+In work: release 1.0.1, with the findings of release 1.0's hand-off fixed
+(the record Release 1.0.1). Run 24, `make signoff` from an empty build
+folder on commit fa59677, gave `SIGNOFF PASS` for both designs with every
+register proved equal to the RTL and no `[[retimed]]` entry, but its own
+physical check failed on core_clk skew (108.5 ps at SS against 100 ps).
+The release run has not been made.
 
-- The bank loop check (`scripts/check_bank_loop.tcl`, a step of `make
-  signoff`, bad input `tests/cases/bank_loop_slowed.tcl`) and the counter
-  bank restructured at its paths' causes: the input queue's head and the
-  held-word hit are registers, and `loading` and `op_slot` reach the
-  64-bit source select through per-slot copies. `op_apply` is a kept net
-  and `decrement_enable` the output of a kept hook buffer, both held by
-  dont-touch nets, so that the late change finds them by name.
-- The loop trim of the hold trim stage: faster Vt flavors on every path
-  into a bank's held word and SRAM inputs with less than 64 ps, which took
-  run 18 from 189 such ends to none with 82 swaps (the record Third
-  Pass: Closure for the Late Change, section 4).
-- Hold repair by class (the record Hold Repair by Endpoint Class) and its fixes in the tree
-  stage: scan chains re-ordered by leaf net, far sinks split, SRAM clocks
-  lifted while they stay 40 ps after the earliest register. Hold cells went
-  from 5,482 (run 16) to 3,671 (run 18).
-- The flow's extraction and timing equal to sign-off's (no `-lef_res`, the
-  SPEF read per corner before the SDC), and a hold margin of 7 ps so that
-  6 ps are kept at FF (the record Flow Timing Against Sign-off). The code that the hold trim
-  repeated from the routed repair is folded into `flow/corners.tcl` and
-  `flow/stage_extract.tcl`.
-- The planned size is the trial figure, about 68,000 `logic_cells` at
-  `SORTER_DEPTH` 16, and the copy region's budget is 60% after routing, each
-  with its reason in the specification.
-- Two of run 16's surviving mutants and four of a draw held to the counter
-  bank are now caught; the rest are listed with the reason that no port
-  input reaches them (the record Mutant Survivors of Run 16).
-- The late change: specification section 15 and interface section 13, the
-  patches in `eco/` (RTL, reference model, testbench with a `late_change`
-  run), `make eco-sources`, `bench-eco` and `function-eco` (in CI), the ECO
-  stage `make eco` (the record Late Change: ECO on Run 18),
-  `signoff/tiering_engine_eco.toml` with `[frozen]` and the goal on
-  touched instances, and the ECO level in `make signoff`, which runs beside
-  the closed design's level.
-- The ECO keeps the eight core chains balanced (1,520 and 1,521 flops) by
-  moving flops across each chain boundary, with a delay cell at each of
-  the seven new joins for shift hold (specification, section 15), and
-  moves the scan-out path only where it leaves the function.
-- Hand-off views at SS, TT and FF with supply pins and early models, their
-  check against flat timing (`make check-views`), the pin order
-  (`doc/pin_order.txt`) and the floorplan note in the integration notes.
+Pending: `clock_skew` in `signoff/pending`, run 24's skew miss, with its
+figure and cause. Nothing is waived.
 
-Open (weaknesses and aims not met; no check is waived or pending):
+Open (weaknesses and aims not met):
 
-- Both configurations list `collect.slot_count`, `collect.slot_upper` and
-  `registers.statistic` as renamed by synthesis, so their next states rest
-  on `rtl`'s random runs, not on its proof. Yosys merges each array into
-  two wide words whose bit names collide with the RTL's entry names. A
-  synthesis that keeps the flops' names would remove the listing and needs
-  a rebuild.
-- The slack through `decrement_enable` is 33.8 to 68.9 ps on run 18,
-  below the loop figures, since its worst paths end at the offer registers,
-  which the loop trim does not cover.
-- The input-port hold class grew from 682 to 1,663 cells in run 17 and
-  fell to 634 in run 18; the cause of the swing is not settled.
+- Two fixes of the tree and global route stages have been tried on run 24's
+  placement only, not taken to GDS: the port budgets' reference register
+  picked after the parasitics (commit b806673), which takes the global
+  route stage's cells behind `copy_rd_rsp_data` from 300 to 138, and the
+  far sinks' buffers beside their leaf buffers (commit 5afd9e4), which takes
+  core_clk skew at the tree stage from 103.2 to 82.1 ps at SS.
+- The routed repair puts a delay cell at each register pin, so a port net
+  with three registers under the hold margin takes three cells.
+- The slack through `decrement_enable` lies below the bank loop figures,
+  since its worst paths end at the offer registers, which the loop trim
+  does not cover.
 - The delay cells (`HB*xp67`), which the platform bars, carry the hold
-  repair (3,670 in run 18) and the ECO's seven chain joins (`HB4xp67`).
+  repair and the ECO's seven chain joins (`HB4xp67`).
 - Sign-off's mutant draw cannot be pointed at the late change's logic; 17
   hand-made mutants of it were all caught by `late_change`, outside the
   repository's checks.
@@ -150,30 +99,33 @@ Open (weaknesses and aims not met; no check is waived or pending):
   query, waits without bound while two alternating words saturate the bank's
   SRAM port.
 - The scrub against a remap update (second review, case 4) cannot be reached
-  from the ports; it is covered by the lookup unit test, not by the
-  top-level testbench.
+  from the ports; only the lookup unit test reaches it, not the top-level
+  testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 33 to 41 minutes (8 steps; the landing of commit f31b465 passed in 33 minutes), over the 20-minute
-  aim; global placement and the two mutant runs are most of it.
+- CI takes about 33 minutes against the 20-minute aim (39 minutes in a
+  rehearsal under load). The flow through detailed placement is its whole
+  critical path, and global placement alone takes 22 minutes; the function
+  checks of both designs run beside it (the record Release 1.0.1,
+  section 5).
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
-- The ECO stage's log line `eco: 588 cells added` is printed before the
-  seven join delay cells are added; sign-off's `frozen` counts 595. The
-  line is left, since changing it changes the stage's content and would
-  need a new release run.
+
+The passes, releases and what each delivered are in the record History.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: unit test, flow through detailed placement, floorplan and scan targets, early sign-off, reset simulation, SLVT share and utilization, and `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy |
+| `make ci` | the test command of CI: the flow through detailed placement, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
 | `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml`, the own checks and views) and the late change's (`make eco`, `signoff/tiering_engine_eco.toml`, its own checks), then the ECO's views; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
 | `make check-views`, `pin-order` | the views timed in a wrapper against the block's flat timing; the pin order file |
 | `make check-scan`, `check-reset`, `check-physical`, `check-bank-loop`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, clock skew and insertion delay, bank loop room) and their runs on bad inputs |
+| `make hold-classes` | the hold repair cells of a database by endpoint class and adding stage, and the input ports' hold paths, in `build/checks/hold_classes` |
+| `make picture` | `runs/layout.png` from the final database and GDS |
 | `make eco-sources`, `bench-eco`, `function-eco` | the late change's patched copy of the RTL and testbench, and its bench, coverage and mutants |
 | `make eco` | the late change on the closed final database, to `build/eco/6_final.odb` and its GDS |
 | `make model` | the two Murphi models of the swap (needs Debian's `rumur`; outside CI) |
