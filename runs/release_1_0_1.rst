@@ -317,9 +317,12 @@ Routing added 5.3 ps to the tree stage's skew at SS in run 24 (103.2 to
 * Release 1.0.1 itself: ``make signoff SIGNOFF_ARGS="--release --record"``
   from an empty build folder on a clean clone of a commit that holds the
   fixes of sections 2 and 6. Neither fix has been to GDS.
-* Run 24's own steps after the bank loop (bad inputs, views and the
-  ECO's own checks) had not all ended when this record was written; the
-  runs table gives what had.
+* Run 24's last two steps, the ECO's views and their check, had not ended
+  when this record was written. Of its other 17 steps, 15 passed and the
+  physical targets failed on both designs, on core_clk skew (108.5 ps on
+  the closed design, 108.7 ps on the ECO, at SS). Run 24's checkout
+  predates the bad input of ``make hold-classes``, which was run by hand
+  and failed as it should (``FAIL  no hold cell``).
 * The SRAM class of run 24 is 240 cells larger than run 23's; its cause is
   not given.
 * The routed repair still puts a delay cell at each register pin, so a
