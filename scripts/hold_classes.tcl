@@ -471,6 +471,43 @@ if {!$listed_ports} {
   emit "no input port with hold cells or under $port_slack_bar ps of hold slack"
 }
 emit ""
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# The cells whose worst path ends at each macro, and the early arrival at
+# its clock pin against its clock's mean arrival
+set sram_cells [dict create]
+dict for {name record} $worst {
+  if {[dict get $record class] eq "sram"} {
+    dict incr sram_cells [file dirname [dict get $record end_name]]
+  }
+}
+emit [format "%-34s %6s %8s %8s %8s" SRAM Cells Clock Mean Diff]
+emit [format "%-34s %6s %8s %8s %8s" "" "" "(ps)" "(ps)" "(ps)"]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+foreach macro [lsort -dictionary $macros] {
+  set macro_name [string map {\\ {}} $macro]
+  set clock_pins [get_pins -of_objects [get_cells $macro] -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    stop "SRAM $macro_name has [llength $clock_pins] register clock pins"
+  }
+  set clock_pin [lindex $clock_pins 0]
+  set arrival [get_property $clock_pin arrival_min_rise]
+  set clock_name [get_property [lindex [get_property $clock_pin clocks] 0] name]
+  if {![dict exists $means $clock_name]} {
+    dict set means $clock_name [mean_clock_arrival $clock_name]
+  }
+  set mean [dict get $means $clock_name]
+  set count [expr {[dict exists $sram_cells $macro_name] ? [dict get $sram_cells $macro_name] : 0}]
+  emit [format "%-34s %6d %8.1f %8.1f %8.1f" $macro_name $count $arrival $mean [expr {$arrival - $mean}]]
+}
+emit ""
 emit "mean arrival per clock at FF: [join [lmap {clock mean} $means {format "%s %.1f ps" $clock $mean}] {, }]"
 close $report
 
