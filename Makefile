@@ -42,7 +42,9 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout this rebuilds everything to GDS, which takes hours.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the
+# release bars. signoff refuses the two together, so the record is written
+# in a run of its own before the release run.
 signoff:
 	scripts/signoff.sh
 

@@ -79,3 +79,20 @@ passed), ``record`` passed on both, and all 19 steps of the run passed. The
 figures of both designs are in the record Late Change: ECO on Run 18,
 section 7. Release 1.0 can be built again from commit f31b465 with the same
 command.
+
+4 Release 1.0.1 (in work)
+=========================
+
+Release 1.0.1 takes up the findings of release 1.0's hand-off (the record
+Release 1.0.1). Synthesis now maps the collector's and register file's
+arrays to flip-flops by entry, so that ``rtl`` proves every register and
+neither configuration has a ``[[retimed]]`` entry. The tree and global
+route stages pick the port budgets' reference register after their
+parasitics, and the tree stage hangs a far sink's buffer beside its leaf
+buffer. ``make hold-classes`` sorts the hold cells by class, stage and
+SRAM, and ``make picture`` draws the README's picture. Run 24 (commit
+fa59677) signed off both designs but missed the core_clk skew target.
+Run 27 (commit 00d88be) carries every fix and passed every own step; its
+sign-off steps stopped on the options given, and were run on its layouts
+with ``--record`` alone, which gave ``SIGNOFF PASS`` for both designs. The
+release run itself has not been made.

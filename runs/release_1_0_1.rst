@@ -17,8 +17,17 @@ synthesis fix of section 1 and none of the flow changes of section 2.
 Both sign-offs of run 24 passed (``SIGNOFF PASS tiering_engine: 29 passed``
 and ``SIGNOFF PASS tiering_engine-eco: 30 passed``), with ``rtl`` proving
 every register on both. Its own physical check failed: core_clk skew at SS
-is 108.5 ps against the specification's 100 ps (section 6). Run 24 is
-therefore not a release, and the fixes of sections 2 and 6 follow it.
+is 108.5 ps against the specification's 100 ps (section 6).
+
+Run 27 was meant as the release run: ``make signoff`` with
+``SIGNOFF_ARGS="--release --record"`` from an empty build folder on a clean
+clone of commit 00d88be, which holds the fixes of sections 2 and 6. Its
+layout reached GDS, but ``signoff`` refuses the two options together, so
+neither sign-off ran in it. Both were run again on run 27's layouts with
+``--record`` alone, which renewed ``runs/signoff.csv``, and every own step
+ran (section 7). Release 1.0.1 is therefore not yet made. Its release run,
+``--release`` alone on the commit that carries run 27's record, is the next
+step.
 
 1 Equivalence on Every Register
 ===============================
@@ -67,9 +76,19 @@ from the run's log, the others are items of the check's report::
         macros: 1942 of 1942 macro inputs proved equal to the RTL
 
 The ECO's ``rtl`` check proved 12,432 of 12,432 registers' next states
-and all 691 outputs. The ECO stage added the same 595 cells as release 1.0
+and all 691 outputs. Run 27's sign-offs gave the same on both designs,
+again with empty lists of points not proved. The first two lines are the
+closed design's and the last two the ECO's::
+
+  PASS  rtl          6 of 6 items passed, 1474 s
+        registers: 12304 of 12304 registers' next states proved equal to the RTL
+  PASS  rtl          6 of 6 items passed, 1496 s
+        registers: 12432 of 12432 registers' next states proved equal to the RTL
+
+In run 24 the ECO stage added the same 595 cells as release 1.0
 (``frozen``: none removed, resized or moved, 906 nets routed again;
-``eco_touched_pct`` 0.730).
+``eco_touched_pct`` 0.730), and in run 27 the same 595 (902 nets,
+0.732).
 
 2 Input-Port Hold Class
 =======================
@@ -91,6 +110,7 @@ Run    4_1    5_1    5_3    Total   Cells on bit 100's path, slack at FF
 17     n/a    n/a    n/a    1,528   two HB4xp67, +68.7 ps
 18/23  512    0      0      512     one HB4xp67, +23.2 ps
 24     514    300    0      814     one HB4xp67, +22.4 ps
+27     545    111    0      656     one HB4xp67, +24.5 ps
 =====  =====  =====  =====  ======  ===================================
 
 Run 17's stage databases are no longer kept; of its 1,663 input-port cells
@@ -173,8 +193,15 @@ still takes 138 cells there, since 260 of the port's ends come under the
 margin on its parasitics even with the reference at the mean: the tree
 stage leaves them a few ps above the margin on its placement estimates.
 Setup and hold at the end of the global route stage are unchanged (-2.5 ps
-and -1.5 ps, repaired after routing). The fix changes the flow from the tree stage on, so
-run 24 does not carry it; the release run of 1.0.1 does.
+and -1.5 ps, repaired after routing). The fix changes the flow from the
+tree stage on, so run 24 does not carry it.
+
+Run 27 carries it. Its tree stage repeats trial 26 of section 6 (82.1 ps of
+core_clk skew at SS and 2,546 hold buffers in the stage log, as there), and
+its global route stage at the flow's eight
+threads added 186 hold cells, of which 111 sit behind ``copy_rd_rsp_data``
+(table of section 2.1). The input-port class of the final database fell from
+917 cells in run 24 to 753 (section 3).
 
 3 Hold Classes from the Repository
 ==================================
@@ -218,10 +245,69 @@ Total                     4,173  3,654  374    145
 ========================  =====  =====  =====  =====  =============================
 
 Against run 23, the input port class gained the 336 cells of the global
-route stage (section 2), and the SRAM class 240 cells of the tree stage,
-whose cause this record does not give. Every cell of run 24 is an
-``HB4xp67`` RVT but 143 ``HB1xp67``, 11 ``HB4xp67`` LVT, one ``HB2xp67``
-and one ``BUFx2``.
+route stage (section 2), and the SRAM class 240 cells of the tree stage
+(section 3.1). Every cell of run 24 is an ``HB4xp67`` RVT but 143
+``HB1xp67``, 11 ``HB4xp67`` LVT, one ``HB2xp67`` and one ``BUFx2``.
+
+Run 27's final database, which carries the fixes of sections 2 and 6, on its
+sign-off FF parasitics, gives the following table (read by the script of
+commit 7d14154 from run 27's build folder).
+
+========================  =====  =====  =====  =====  =============================
+Class                     Cells  4_1    5_1    5_3    Skew (ps), p10 / median / p90
+========================  =====  =====  =====  =====  =============================
+Scan shift (SI pin)       247    194    17     36     -2.9 / 1.1 / 7.4
+SRAM inputs               2,785  2,657  30     98     6.1 / 25.5 / 38.3
+Input port to register    753    603    134    16     n/a
+Register to register (D)  236    230    5      1      0.1 / 12.3 / 21.2
+Output ports              0      0      0      0      n/a
+Total                     4,021  3,684  186    151
+========================  =====  =====  =====  =====  =============================
+
+Against run 24, the global route stage added half the cells (186 against
+374), and the input port class lost 164. Against release 1.0 (run 23) the
+total is 350 cells higher: 119 more behind the input ports, of which 111
+are the global route stage's cells behind ``copy_rd_rsp_data``, and 261
+more at the SRAM inputs. Every cell of run 27 is an ``HB4xp67`` RVT but
+151 ``HB1xp67`` (the routed repair) and 12 ``HB4xp67`` LVT.
+
+3.1 Growth of the SRAM Class
+----------------------------
+
+The SRAM class grew in the tree stage, and almost all of it at one macro.
+``make hold-classes`` now also lists, for each SRAM, the cells whose worst
+path ends at it and the early clock arrival at its clock pin against the
+mean register arrival. Run on the tree stage databases (placement
+estimates, FF), it gives the following for the two staging SRAMs.
+
+==========================  ==========  ==========  ==========
+Tree stage database         Run 23      Run 24      Run 27
+==========================  ==========  ==========  ==========
+``staging_high`` clock net  ``3_3_0``   ``5_14_0``  ``5_14_0``
+``staging_high`` (ps)       +0.1        +22.2       +22.2
+``staging_high`` cells      509         848         848
+``staging_low`` (ps)        +22.0       +18.4       +18.4
+``staging_low`` cells       859         777         777
+SRAM class, all 22 macros   2,424       2,702       2,702
+==========================  ==========  ==========  ==========
+
+Each SRAM's clock buffer starts on the leaf net nearest its clock pin, and
+the tree stage lifts it up to two buffer levels while the pin stays 40 ps
+after the earliest register at SS and at FF. In run 23 the buffer of
+``copy.staging_high`` was lifted one level, from ``clknet_5_14_0`` to
+``clknet_3_3_0``. In runs 24 and 27 the earliest register came 5.9 ps later
+at FF (208.8 ps against 202.9 ps in the stage's log), and one level up
+would have left the pin about 1 ps inside the margin at FF, so no buffer
+was lifted (``SRAM clocks: 0 buffer levels lifted`` in the stage's log).
+The 1 ps was read with OpenROAD on run 27's tree stage database, outside
+the repository's scripts: the buffer above takes 19.5 ps at FF, which would
+have put the pin at 245.4 ps against a bar of 246.6 ps. The SRAM is then
+clocked about 22 ps later, and its write-data inputs, launched from the
+response entries, take 339 more hold cells at the tree stage. The other 20
+macros together changed by 21 cells. The lift decides all or nothing within
+a ps or so of its margin. The rule is left as it is in this release,
+since changing it would move the tree of the closed design once more.
+
 
 4 README and Picture
 ====================
@@ -277,6 +363,8 @@ function checks, which ran after one another beside the flow (about 24
 minutes), now end well inside it. CI therefore stays at about 33 minutes
 against the 20-minute aim; a shorter CI needs a faster global placement,
 which changes the layout and is left for a later rebuild.
+CI's own run on the landing of run 24's records (commit 783d492) passed in
+2,164 s (36 min). This release changes nothing that CI runs.
 
 6 Clock Skew of Run 24
 ======================
@@ -309,22 +397,93 @@ Hold buffers (stage log)        2,595        2,546
 ==============================  ===========  ===========
 
 Routing added 5.3 ps to the tree stage's skew at SS in run 24 (103.2 to
-108.5 ps). The fix has not yet been through routing or sign-off.
+108.5 ps). Run 27 took the fix through routing. Its tree stage gave 82.1 ps
+at SS, as the trial did, and the physical check on its final database
+reads the following, on its own extraction of the routed nets::
 
-7 Not Done
+  pass  func  SS core_clk insertion  361.2 to  445.5 ps within 500 ps
+  pass  func  SS core_clk skew   84.3 ps within 100 ps over 12064 pins (worst path 207.8 ps)
+  pass  func  FF core_clk skew   56.3 ps within 100 ps over 12064 pins (worst path 130.7 ps)
+
+The skew at SS is 24.2 ps below run 24's and 9.8 ps below release 1.0's
+(94.1 ps).
+
+7 Run 27
+========
+
+Run 27 is ``make signoff SIGNOFF_ARGS="--release --record"`` from an empty
+build folder on a clean clone of commit 00d88be. The flow took 2 h 31 min
+to the final database. Synthesis gave run 24's figures (75,903 cells), and
+the tree stage trial 26's skew and hold buffer count. Both sign-off steps
+stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``signoff`` therefore judged nothing in the script. The own steps went on,
+and 17 of the run's 19 steps passed: layout, the ECO's layout, scan shift,
+reset simulation, floorplan and physical targets, bank loop on both
+designs, bad inputs, and the views and their check on both. The two bank
+loop steps read the SS parasitics of the two sign-off runs below, which
+had been written before those steps started. Both sign-offs were then run
+on run 27's layouts in the same folder, ``signoff run`` with ``-j 7`` and
+``--record`` alone::
+
+  SIGNOFF PASS tiering_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tiering_engine-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote ``runs/signoff.csv`` instead of comparing it. The main
+figures are given in the following table, with run 24's and release 1.0's.
+
+======================================  ========  ========  ========
+Sign-off figure                         Run 23    Run 24    Run 27
+======================================  ========  ========  ========
+Setup at SS, closed (ps)                +4.7      +6.9      +9.8
+Hold at SS, closed (ps)                 +18.3     +12.4     +10.5
+Hold at FF, closed (ps)                 +7.8      +7.8      +7.8
+Hold at TT, closed (ps)                 +14.0     +13.3     +12.6
+Setup at SS, ECO (ps)                   +2.0      +2.7      +5.3
+Hold at SS, ECO (ps)                    +10.4     +8.8      +10.4
+Hold at FF, ECO (ps)                    +7.7      +6.4      +4.4
+Hold at TT, ECO (ps)                    +10.6     +13.5     +13.5
+core_clk skew at SS, own check (ps)     94.1      108.5     84.3
+Bank loop, worst of 32, closed (ps)     64.1      64.1      64.0
+Cell area, closed (um2)                 11,474    11,542    11,526
+Power, closed (mW)                      119.5     119.6     119.6
+======================================  ========  ========  ========
+
+The flow's final report lay within 0.4 ps of sign-off at every corner on
+the closed design and within 0.8 ps on the ECO (setup at TT). Every margin of the issue holds but one: hold at FF on the
+ECO is +4.4 ps against the 6 ps that the integration notes promise. Its
+path is a scan hop inside the late change, from
+``banks[7].counters.offer_second[23]`` to the SI pin of the new flop
+``banks[7].counters.query_count[8]``, which the ECO stage puts into the
+chain just ahead of ``offer_second[27]`` and clocks from that flop's net.
+In the flow's final report the capture clock arrives 39.8 ps after the
+launch clock at FF (213.2 and 253.0 ps) and the path has no delay cell.
+The same path was the ECO's worst in run 24 (+6.4 ps); the tree of run 27
+moved it by 2 ps. The ECO stage puts delay cells only at the seven chain
+joins, so a hop into a bank's new flops gets none.
+
+8 Not Done
 ==========
 
-* Release 1.0.1 itself: ``make signoff SIGNOFF_ARGS="--release --record"``
-  from an empty build folder on a clean clone of a commit that holds the
-  fixes of sections 2 and 6. Neither fix has been to GDS.
-* Run 24's last two steps, the ECO's views and their check, had not ended
-  when this record was written. Of its other 17 steps, 15 passed and the
-  physical targets failed on both designs, on core_clk skew (108.5 ps on
-  the closed design, 108.7 ps on the ECO, at SS). Run 24's checkout
-  predates the bad input of ``make hold-classes``, which was run by hand
-  and failed as it should (``FAIL  no hold cell``).
-* The SRAM class of run 24 is 240 cells larger than run 23's; its cause is
-  not given.
+* Release 1.0.1 itself. The ECO's hold at FF must first be brought back
+  over 6 ps (section 7), which changes the ECO database and its record.
+  A delay cell on each bank's first hop adds 16 cells, which moves
+  ``eco_touched_pct`` by more than the record's 2%. Putting the new flops
+  just after the flop that they stand beside, instead of ahead of it,
+  would make the hops into and out of them launch from that flop's clock
+  net, as its own hop to the next flop does now, without a new cell.
+  Neither has been tried.
+  The release run is then ``make signoff SIGNOFF_ARGS=--release`` from an
+  empty build folder on a clean clone, with ``runs/signoff.csv`` recorded
+  from the same layouts.
+* The copy of ``runs/signoff.csv`` committed with this record comes from
+  run 27's two ``--record`` runs. A release run on a later commit compares
+  with it; the closed design's flow is unchanged since commit 00d88be, so
+  its figures are expected to repeat.
 * The routed repair still puts a delay cell at each register pin, so a
   port net with three registers that comes under the margin after the tree
   stage takes three cells instead of one.
+* The lift of ``copy.staging_high``'s clock buffer (section 3.1) is left
+  as it is.

@@ -44,6 +44,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 24   8781d9e  fa59677         sign-off        +6.9      0         +7.8   0         0    11,542      Release 1.0.1
 25   8781d9e  b806673 trial   global route    -2.5      n/a       -1.5   0         n/a  n/a         Release 1.0.1
 26   8781d9e  5afd9e4 trial   clock tree      -0.3      n/a       +4.3   n/a       n/a  n/a         Release 1.0.1
+27   8781d9e  00d88be         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -116,5 +117,13 @@ run 24's detailed placement, at two and four threads; its figures are the
 global route stage's own, before the routed repair, and equal run 24's at
 that stage. Run 26 is the tree stage of commit 5afd9e4 on the same copy
 at two threads, with the far-sink buffers beside their leaf buffers; its
-figures are the stage's own on placement estimates. The README figures come
-from run 23, release 1.0.
+figures are the stage's own on placement estimates.
+
+Run 27 is ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` from an
+empty build folder on a clean clone of commit 00d88be, which carries both
+flow fixes. Its layouts reached GDS, and ``signoff`` refused the two options
+together in both sign-off steps. Both configurations were then signed off
+on the same folder with ``--record`` alone, which renewed
+``runs/signoff.csv``; the table gives the closed design's figures, and the
+ECO's are +5.3 ps of setup at SS, +4.4 ps of hold at FF and 11,615 um2.
+The README figures come from run 27.

@@ -11,7 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 24, drawn by `make picture`: the 22
+The picture is the final layout of run 27, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -22,40 +22,41 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`. The
-figures below are release 1.0's, from run 23: `make signoff` with
-`SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
-commit f31b465, which gave `SIGNOFF PASS` for both designs (29 and 30
-checks passed) with every own step passing. The testbench figures are
-sign-off's bench runs on the RTL of each.
+figures below are run 27's: `make signoff` from an empty build folder on a
+clean clone of commit 00d88be, whose two sign-off steps were then run on the
+same layouts with `--record`, giving `SIGNOFF PASS` for both designs (28
+and 29 checks passed, `record` writing rather than comparing). It is
+not a release run (Status below). The testbench figures are sign-off's
+bench runs on the RTL of each.
 
-| target | specification | closed design (run 23) | ECO (run 23) |
+| target | specification | closed design (run 27) | ECO (run 27) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +4.7 ps (a staging SRAM input) | +2.0 ps |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +18.3, +7.8, +14.0 ps | +10.4, +7.7, +10.6 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 0.6 ps at every corner | within 0.4 ps at every corner (final report: +2.0 setup at SS, hold +10.8, +7.7, +10.2 ps) |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 17.4 to 42.1%, 33.8 to 68.9 ps through `decrement_enable` | 28.9 ps worst at the 0 ps bar of the ECO database, channels 17.9 to 42.5% |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +9.8 ps (a staging SRAM input) | +5.3 ps (a bank's SRAM read) |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +10.5, +7.8, +12.6 ps | +10.4, +4.4, +13.5 ps (FF under the 6 ps margin, Status) |
+| Flow against sign-off | (own aim: within about 2 ps) | within 0.4 ps at every corner | within 0.8 ps at every corner |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.0 ps worst of 32 figures, channels 21.5 to 42.4% | 19.8 ps worst at the 0 ps bar of the ECO database, channels 22.2 to 42.7% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,849 `logic_cells` | 69,407 `logic_cells` |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 918 nets routed again): 0.74% of 80,822, `goals` passed |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,880 `logic_cells` | 69,589 `logic_cells` |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 595 cells added (588 for the banks, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 902 nets routed again): 0.73% of 81,327, `goals` passed |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 53.8%, others at most 43.8% | copy 53.8%, others at most 44.1% |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 55.4%, others at most 43.8% | copy 55.4%, others at most 44.2% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
 | Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations (`routing` passed) |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.4 ps at FF | `electrical` passes |
-| Clock pin slew | 60 ps at TT (sign-off) | 30.9 ps | `clocks` passes |
-| Power, uniform workload | about 116 mW planned | 119.5 mW at 1 GHz, estimate | 118.8 mW |
-| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 458 ps at SS (skew 94.1 ps), 181 to 240 ps at FF (59.4 ps) | 363 to 458 ps at SS (94.4 ps), 181 to 241 ps at FF (59.7 ps), own physical check |
-| Hold repair cells | (own figure) | 3,671, 3,670 of them delay cells | the closed design's and 7 `HB4xp67` at the chain joins |
-| SLVT share | at most 25% | 6.1% | 6.1% (4,932 of 81,417 cells) |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 266.6 ps at SS | 0 pins over, worst transition 286.6 ps at SS |
+| Clock pin slew | 60 ps at TT (sign-off) | 32.7 ps | 32.7 ps |
+| Power, uniform workload | about 116 mW planned | 119.6 mW at 1 GHz, estimate | 118.8 mW |
+| Static IR drop | within 3% per rail | VDD 2.63%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 361 to 446 ps at SS (skew 84.3 ps), 184 to 240 ps at FF (56.3 ps) | 362 to 446 ps at SS (84.2 ps), 184 to 240 ps at FF (56.3 ps), own physical check |
+| Hold repair cells | (own figure) | 4,021, all of them delay cells | the closed design's and 7 `HB4xp67` at the chain joins |
+| SLVT share | at most 25% | 6.5% | 6.4% (5,269 of 81,922 cells) |
 | Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.98 ps of flat timing on 1,347 ports | within 0.97, 0.94 and 0.92 ps at SS, TT and FF on 1,347 ports |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.27 ps of flat timing on 1,347 ports | within 1.27, 1.17 and 1.15 ps at SS, TT and FF on 1,347 ports |
 
 ## Status
 
@@ -64,28 +65,33 @@ levels. It can be built again from commit f31b465 with `make signoff
 SIGNOFF_ARGS=--release` on a clean clone.
 
 In work: release 1.0.1, with the findings of release 1.0's hand-off fixed
-(the record Release 1.0.1). Run 24, `make signoff` from an empty build
-folder on commit fa59677, gave `SIGNOFF PASS` for both designs with every
-register proved equal to the RTL and no `[[retimed]]` entry, but its own
-physical check failed on core_clk skew (108.5 ps at SS against 100 ps).
-The release run has not been made.
+(the record Release 1.0.1). Run 27, `make signoff` with
+`SIGNOFF_ARGS="--release --record"` from an empty build folder on commit
+00d88be, which holds every fix, reached GDS, and every own step passed on
+both designs (core_clk skew 84.3 ps at SS). `signoff` refuses `--release`
+and `--record` together, so both sign-off steps stopped at once. Run on
+the same layouts with `--record` alone, they gave `SIGNOFF PASS` for both
+designs with every register proved equal to the RTL, and renewed
+`runs/signoff.csv`. The late change's hold at FF (+4.4 ps) is under the
+6 ps margin that the release must keep (Open, first item), so the ECO stage
+needs a fix first. The release run, `--release` alone from an empty build
+folder on a commit that carries the record, has not been made.
 
-Pending: nothing is listed in `signoff/pending`, so that the release run
-can start with nothing open. Run 24's core_clk skew miss (108.5 ps at SS
-against 100 ps) stays open below until a run with commit 5afd9e4 passes the
-own physical check. Nothing is waived.
+Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- core_clk skew: run 24 (commit fa59677) read 108.5 ps at SS against the
-  100 ps target, from two far sinks behind buffers below their leaf buffers
-  (13 and 21 ps after every other clock pin).
-- Two fixes of the tree and global route stages have been tried on run 24's
-  placement only, not taken to GDS: the port budgets' reference register
-  picked after the parasitics (commit b806673), which takes the global
-  route stage's cells behind `copy_rd_rsp_data` from 300 to 138, and the
-  far sinks' buffers beside their leaf buffers (commit 5afd9e4), which takes
-  core_clk skew at the tree stage from 103.2 to 82.1 ps at SS.
+- Hold at FF on the ECO: sign-off of run 27 reads +4.4 ps on
+  `tiering_engine-eco`, under the 6 ps that the integration notes promise
+  (run 24: +6.4 ps on the same path). The path is a scan hop inside the late
+  change, from `banks[7].counters.offer_second[23]` to the SI pin of the new
+  flop `banks[7].counters.query_count[8]`, whose clock arrives 39.8 ps after
+  the launching flop's at FF in the flow's final report. The ECO stage puts delay cells only at the
+  seven chain joins. The closed design keeps +7.8 ps.
+- The staging SRAM `copy.staging_high` is clocked about 22 ps later than in
+  release 1.0, because the tree stage's lift of its clock buffer misses its
+  40 ps margin by about 1 ps at FF; its inputs take about 340 more hold
+  cells (the record Release 1.0.1, section 3.1).
 - The routed repair puts a delay cell at each register pin, so a port net
   with three registers under the hold margin takes three cells.
 - The slack through `decrement_enable` lies below the bank loop figures,
@@ -108,8 +114,8 @@ Open (weaknesses and aims not met):
   testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 33 minutes against the 20-minute aim (39 minutes in a
-  rehearsal under load). The flow through detailed placement is its whole
+- CI takes about 33 to 36 minutes against the 20-minute aim (2,164 s in
+  CI's own run on commit 783d492, 39 minutes in a rehearsal under load). The flow through detailed placement is its whole
   critical path, and global placement alone takes 22 minutes; the function
   checks of both designs run beside it (the record Release 1.0.1,
   section 5).
@@ -123,7 +129,7 @@ The passes, releases and what each delivered are in the record History.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: the flow through detailed placement, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
-| `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml`, the own checks and views) and the late change's (`make eco`, `signoff/tiering_engine_eco.toml`, its own checks), then the ECO's views; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs (several hours from an empty build folder) |
+| `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml`, the own checks and views) and the late change's (`make eco`, `signoff/tiering_engine_eco.toml`, its own checks), then the ECO's views; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs, never both at once, since `signoff` writes the record only in a run of its own (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
