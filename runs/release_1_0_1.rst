@@ -454,27 +454,38 @@ Power, closed (mW)                      119.5     119.6     119.6
 The flow's final report lay within 0.4 ps of sign-off at every corner on
 the closed design and within 0.8 ps on the ECO (setup at TT). Every margin of the issue holds but one: hold at FF on the
 ECO is +4.4 ps against the 6 ps that the integration notes promise. Its
-path is a scan hop inside the late change, from
-``banks[7].counters.offer_second[23]`` to the SI pin of the new flop
-``banks[7].counters.query_count[8]``, which the ECO stage puts into the
-chain just ahead of ``offer_second[27]`` and clocks from that flop's net.
-In the flow's final report the capture clock arrives 39.8 ps after the
-launch clock at FF (213.2 and 253.0 ps) and the path has no delay cell.
-The same path was the ECO's worst in run 24 (+6.4 ps); the tree of run 27
-moved it by 2 ps. The ECO stage puts delay cells only at the seven chain
-joins, so a hop into a bank's new flops gets none.
+path is a scan hop between two flops of the closed design, from
+``banks[7].counters.offer_second[23]`` to the SI pin of
+``banks[7].counters.query_count[8]``, which keeps +10.3 ps on the closed
+design. The ECO stage clocks bank 7's eight new flops from the clock net of
+the flop that they stand beside, ``offer_second[27]``, which is also the
+net of ``query_count[8]``. Sign-off's clock arrivals at FF show the extra
+load on that leaf:
+
+================================  ==========  ==========
+Clock pin, FF (ps)                Closed      ECO
+================================  ==========  ==========
+``offer_second[23]`` (launch)     228.1       228.9
+``offer_second[27]``              231.0       235.5
+``query_count[8]`` (capture)      231.8       236.6
+================================  ==========  ==========
+
+The capture clock comes 4.0 ps later against the launch, which is most of
+the 5.9 ps lost, and the hop has no delay cell. The same path was the
+ECO's worst in run 24 (+6.4 ps). The ECO stage puts delay cells
+only at the seven chain joins, and does not look at hops onto a leaf that
+its new flops load.
 
 8 Not Done
 ==========
 
 * Release 1.0.1 itself. The ECO's hold at FF must first be brought back
   over 6 ps (section 7), which changes the ECO database and its record.
-  A delay cell on each bank's first hop adds 16 cells, which moves
-  ``eco_touched_pct`` by more than the record's 2%. Putting the new flops
-  just after the flop that they stand beside, instead of ahead of it,
-  would make the hops into and out of them launch from that flop's clock
-  net, as its own hop to the next flop does now, without a new cell.
-  Neither has been tried.
+  The new flops' clock load moves every hold path that ends on their leaf.
+  Either the ECO stage gives the new flops a clock buffer of their own on
+  that leaf, or it repairs the hold of the paths onto the leaf after its
+  edit, as the flow's routed repair does. Any added cell moves
+  ``eco_touched_pct`` and calls for a new record. Neither has been tried.
   The release run is then ``make signoff SIGNOFF_ARGS=--release`` from an
   empty build folder on a clean clone, with ``runs/signoff.csv`` recorded
   from the same layouts.

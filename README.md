@@ -83,11 +83,13 @@ Open (weaknesses and aims not met):
 
 - Hold at FF on the ECO: sign-off of run 27 reads +4.4 ps on
   `tiering_engine-eco`, under the 6 ps that the integration notes promise
-  (run 24: +6.4 ps on the same path). The path is a scan hop inside the late
-  change, from `banks[7].counters.offer_second[23]` to the SI pin of the new
-  flop `banks[7].counters.query_count[8]`, whose clock arrives 39.8 ps after
-  the launching flop's at FF in the flow's final report. The ECO stage puts delay cells only at the
-  seven chain joins. The closed design keeps +7.8 ps.
+  (run 24: +6.4 ps on the same path). The path is a scan hop between two
+  flops of the closed design, `banks[7].counters.offer_second[23]` to the
+  SI pin of `query_count[8]` (+10.3 ps on the closed design). Bank 7's
+  eight new flops load the capture flop's clock net, which then arrives
+  4.0 ps later against the launch, and the ECO stage repairs no hold but
+  at its seven chain joins (the record Release 1.0.1, section 7). The
+  closed design keeps +7.8 ps.
 - The staging SRAM `copy.staging_high` is clocked about 22 ps later than in
   release 1.0, because the tree stage's lift of its clock buffer misses its
   40 ps margin by about 1 ps at FF; its inputs take about 340 more hold
