@@ -137,7 +137,7 @@ The passes, releases and what each delivered are in the record History.
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
 | `make check-views`, `pin-order` | the views timed in a wrapper against the block's flat timing; the pin order file |
 | `make check-scan`, `check-reset`, `check-physical`, `check-bank-loop`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, clock skew and insertion delay, bank loop room) and their runs on bad inputs |
-| `make hold-classes` | the hold repair cells of a database by endpoint class and adding stage, and the input ports' hold paths, in `build/checks/hold_classes` |
+| `make hold-classes` | the hold repair cells of a database by endpoint class and adding stage, the input ports' hold paths, and each SRAM's cells and clock arrival, in `build/checks/hold_classes` |
 | `make picture` | `runs/layout.png` from the final database and GDS |
 | `make eco-sources`, `bench-eco`, `function-eco` | the late change's patched copy of the RTL and testbench, and its bench, coverage and mutants |
 | `make eco` | the late change on the closed final database, to `build/eco/6_final.odb` and its GDS |
