@@ -364,7 +364,10 @@ minutes), now end well inside it. CI therefore stays at about 33 minutes
 against the 20-minute aim; a shorter CI needs a faster global placement,
 which changes the layout and is left for a later rebuild.
 CI's own run on the landing of run 24's records (commit 783d492) passed in
-2,164 s (36 min). This release changes nothing that CI runs.
+2,164 s (36 min). A rehearsal of ``.ci/run`` on a clean clone of commit
+3da7c98, with an empty home folder and nothing else on the machine, passed
+9 of 9 steps in about 37 minutes (flow through detailed placement 2,059 s,
+function checks 801 and 883 s beside it).
 
 6 Clock Skew of Run 24
 ======================
