@@ -258,8 +258,9 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
     }
   }
 
-  # The bank's scan flop nearest the anchor gives clock, scan enable and
-  # the place in a chain. Its clock must come from the bank's own gate.
+  # The bank's scan flop nearest the anchor gives the clock leaf, scan
+  # enable and the place in a chain. Its clock must come from the bank's
+  # own gate.
   set neighbour ""
   foreach inst [dict get $bank_flops $bank] {
     set gap [distance [$inst getLocation] $anchor]
@@ -283,12 +284,39 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
     error "eco: the clock of [$neighbour getName] does not come from the bank's clock gate"
   }
 
+  # The new flops get a clock buffer of their own, hung on the neighbour's
+  # leaf beside the neighbour. Hung on that leaf themselves, whose 7 to 16
+  # sinks they would have joined, they delayed its closed flops: in run
+  # 27, bank 7's leaf went from 16 to 24 sinks, its arrival at FF moved
+  # 4.0 ps later against the scan launch from the next leaf, and the hop
+  # offer_second[23] to query_count[8] kept +4.4 ps of hold. A copy of the
+  # leaf buffer on the parent net instead put one BUFx12 input on each
+  # parent, which clocked bank 12's SRAM 3.1 ps later and left +5.8 ps of
+  # hold on its address (trial 28; both in the record Release 1.0.1,
+  # sections 7 and 8). eco_clock_leaf_cell has about the smallest input
+  # of the buffers, and beside the neighbour's clock pin adds little wire
+  # to the leaf. The new flops are clocked one buffer later than their leaf; the
+  # paths from them had over 400 ps of setup slack at SS in trial 28.
+  set bank_clock [odb::dbInst_create $block [$db findMaster $eco_clock_leaf_cell] eco_bank${bank}_clock]
+  if {$bank_clock eq "NULL"} {
+    error "eco: no clock buffer $eco_clock_leaf_cell for bank $bank"
+  }
+  set bank_clock_net [odb::dbNet_create $block eco_bank${bank}_clock_leaf]
+  $bank_clock_net setSigType CLOCK
+  [$bank_clock findITerm A] connect $clock_net
+  [$bank_clock findITerm Y] connect $bank_clock_net
+  $bank_clock setLocation {*}[$neighbour getLocation]
+  $bank_clock setPlacementStatus PLACED
+  lappend new_cells $bank_clock
+  dict set anchors clock$bank [$neighbour getLocation]
+  dict set bank_cells clock$bank [list $bank_clock]
+
   # Cut netlist nets that the closed design has: the inputs of the cut
   set known [dict create \
     op_apply.i         [find_net ${prefix}op_apply] \
     decrement_enable.i $cut_net \
     reset              [bank_reset $bank $anchor] \
-    bank_clk.i         $clock_net]
+    bank_clk.i         $bank_clock_net]
 
   # Nets that some gate reads, and the bit of each register's QN
   set used [dict create decrement_allowed 1]
@@ -365,9 +393,21 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
   if {[llength $bank_registers] % 2} {
     error "eco: an odd number of new flops in bank $bank would invert its chain"
   }
+  # The hop into the first new flop is captured one buffer later than it
+  # is launched: it takes a delay cell of eco_chain_hold_cell, as the chain
+  # joins do. The hop out of the last one is launched that buffer later,
+  # which adds to its hold slack.
   set scan_in [[$neighbour findITerm SI] getNet]
   [$neighbour findITerm SI] disconnect
-  set net $scan_in
+  set hold [odb::dbInst_create $block [$db findMaster $eco_chain_hold_cell] eco_bank${bank}_scan_hold]
+  if {$hold eq "NULL"} {
+    error "eco: no delay cell $eco_chain_hold_cell for bank $bank"
+  }
+  dict lappend bank_cells $bank $hold
+  lappend new_cells $hold
+  [$hold findITerm A] connect $scan_in
+  set net [odb::dbNet_create $block eco_bank${bank}_scan_delayed]
+  [$hold findITerm Y] connect $net
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank_registers] {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -394,17 +434,19 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
   }
   dict incr chain_inserts $chain [llength $bank_registers]
 
-  # Start places: flops at the neighbour, gates at the anchor
+  # Start places: flops and their scan delay cell at the neighbour, gates
+  # at the anchor
   foreach inst [dict get $bank_cells $bank] {
-    if {$inst in $bank_registers} {
+    if {$inst in $bank_registers || $inst eq $hold} {
       $inst setLocation {*}[$neighbour getLocation]
     } else {
       $inst setLocation {*}$anchor
     }
     $inst setPlacementStatus PLACED
   }
-  puts "eco: bank $bank, [llength $bank_registers] flops, [expr {[llength [dict get $bank_cells $bank]] - [llength $bank_registers]}] gates,\
-    [llength $cut_loads] loads moved, chain $chain ahead of [$neighbour getName]"
+  puts "eco: bank $bank, [llength $bank_registers] flops, [expr {[llength [dict get $bank_cells $bank]] - [llength $bank_registers] - 1}] gates, 1 scan delay cell,\
+    [llength $cut_loads] loads moved, chain $chain ahead of [$neighbour getName],\
+    clock buffer on [$clock_net getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -544,8 +586,8 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
     scan output path from [[$exit_pin getInst] getName]"
 }
 
-# The count that the frozen check reports: the banks' cells and the chain
-# joins' delay cells
+# The count that the frozen check reports: the banks' cells with their scan
+# delay cells and clock buffers, and the chain joins' delay cells
 puts "eco: [llength $new_cells] cells added, $moved_loads loads moved"
 
 # ----------------------------------------------------------------------------

@@ -21,8 +21,14 @@ set eco_reset_register   core_reset_sync.synchronizer.q
 set eco_new_cells        {eco_bank* *decrement_lfsr* eco_chain*}
 
 # Delay cell between the last flop of one core chain and the first flop that
-# moves to it (edit.tcl, Chain balance)
+# moves to it (edit.tcl, Chain balance), and ahead of each bank's first new
+# flop
 set eco_chain_hold_cell  HB4xp67_ASAP7_75t_R
+
+# Clock buffer of each bank's new flops, on the neighbour's leaf: of the
+# two buffers with the smallest input (0.60 fF at FF, BUFx2 and BUFx4; the
+# tree's BUFx12 has 1.39 fF), the stronger, in the tree's Vt
+set eco_clock_leaf_cell  BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement

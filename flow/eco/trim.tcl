@@ -55,7 +55,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set changed 0
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
+      # The banks' clock leaf buffers keep their flavor: a swap would move
+      # the new flops' clock arrival
+      if {![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
         continue
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
