@@ -57,10 +57,18 @@ closed_level() {
     openroad -no_init -exit scripts/check_floorplan.tcl
   step physical_targets make check-physical $final
   step bank_loop make check-bank-loop $final
+
+  # check-bad-inputs and views renew the flow's content stamps, as make eco
+  # does, and two make processes must not write them at once: they wait
+  # for the late change's layout to end.
+  while [ ! -e $steps/eco_layout.done ]; do
+    sleep 20
+  done
   step bad_inputs make check-bad-inputs $final
 
   step views make views
   step views_check make check-views
+  touch $steps/closed_level.done
 }
 
 # ----------------------------------------------------------------------------
@@ -68,11 +76,14 @@ closed_level() {
 # ----------------------------------------------------------------------------
 eco_level() {
   step eco_layout make eco
+  touch $steps/eco_layout.done
   if grep -q '^FAIL eco_layout' $steps/results.txt; then
     return
   fi
-  step eco_signoff signoff run signoff/tiering_engine_eco.toml -j 7 ${SIGNOFF_ARGS:-}
-  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/eco_signoff.log
+  # Sign-off runs beside the own checks and views, none of which reads its
+  # output but the bank loop check, which comes after it.
+  step eco_signoff signoff run signoff/tiering_engine_eco.toml -j 7 ${SIGNOFF_ARGS:-} &
+  local signoff_pid=$!
 
   eco="CHECKS_DB=build/eco/6_final.odb CHECKS_TREE=required CHECKS_BUILD=build/checks_eco"
   eco="$eco CHECKS_CHAINS=build/eco/reports/scan_chains.txt"
@@ -82,6 +93,18 @@ eco_level() {
     CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
   step eco_physical_targets make check-physical $eco
+
+  # make views and views-eco both renew the flow's content stamps, which two
+  # make processes must not write at once: the ECO's views wait for the
+  # closed level to end.
+  while [ ! -e $steps/closed_level.done ]; do
+    sleep 20
+  done
+  step eco_views make views-eco
+  step eco_views_check make check-views-eco
+
+  wait $signoff_pid
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/eco_signoff.log
   # The change's gate takes the 60 ps kept for it, so the loop is held at
   # 0 ps here (specification, Bank Loop Room)
   step eco_bank_loop env LOOP_SLACK=0 make check-bank-loop $eco \
@@ -89,16 +112,10 @@ eco_level() {
 }
 
 # The two levels share only the closed database, which neither writes. The
-# late change's output is printed once its level ends. The ECO's views come
-# last, because make views and views-eco both renew the flow's content
-# stamps, which two make processes must not write at once.
+# late change's output is printed once its level ends.
 eco_level > $steps/eco_level.out 2>&1 &
 eco_pid=$!
 closed_level
 wait $eco_pid
 cat $steps/eco_level.out
-if grep -q '^PASS eco_layout' $steps/results.txt; then
-  step eco_views make views-eco
-  step eco_views_check make check-views-eco
-fi
 summary
