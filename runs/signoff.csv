@@ -22,17 +22,17 @@ tiering_engine-eco,bench_hotpage_dropped,0
 tiering_engine-eco,bench_hotpage_lost_cycles,0
 tiering_engine-eco,bench_uniform_dropped,0
 tiering_engine-eco,bench_uniform_lost_cycles,0
-tiering_engine-eco,cell_area_um2,11614.7
+tiering_engine-eco,cell_area_um2,11618
 tiering_engine-eco,core_area_um2,71861.9
 tiering_engine-eco,die_area_um2,74246
-tiering_engine-eco,eco_touched_pct,0.731614
+tiering_engine-eco,eco_touched_pct,0.770962
 tiering_engine-eco,excepted_endpoints,356
 tiering_engine-eco,exceptions,14
-tiering_engine-eco,hold_slack_ns,0.004384
+tiering_engine-eco,hold_slack_ns,0.007834
 tiering_engine-eco,max_delays_ns,1
 tiering_engine-eco,period_ns,1
-tiering_engine-eco,power_mw,118.829
-tiering_engine-eco,setup_slack_ns,0.005297
+tiering_engine-eco,power_mw,118.837
+tiering_engine-eco,setup_slack_ns,0.00589
 tiering_engine-eco,synth_cells,76812
 tiering_engine-eco,timed_endpoints,54308
-tiering_engine-eco,wire_length_um,617735
+tiering_engine-eco,wire_length_um,617858
