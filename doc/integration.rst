@@ -19,9 +19,10 @@ defined in the Hot-Page Tiering Engine Interface. These notes give what the
 chip needs around the block.
 
 The measured figures in these notes come from run 27 of the table of runs,
-built from an empty folder on commit 00d88be and signed off on its layouts
-(``SIGNOFF PASS`` for the closed design and the late change). The release
-run of release 1.0.1 has not been made.
+built from an empty folder on commit 00d88be and signed off on its layout
+(``SIGNOFF PASS``), and for the late change from run 29, the ECO of commit
+eec522f on run 27's closed database, signed off in the same way
+(``SIGNOFF PASS``). The release run of release 1.0.1 has not been made.
 
 2 Clocks and Resets
 ===================
@@ -191,10 +192,8 @@ Inside the block, the hold repair aims at 7 ps of hold slack at every
 corner on the flow's own extraction, so that sign-off keeps at least 6 ps
 at FF (7.8 ps in run 27, on a register-to-SRAM path of
 ``remap.way_ram[0]``). That is the block's hold margin for a chip top that
-times it flat. The late change's database of run 27 keeps 4.4 ps at FF, on
-a scan path between two flops of ``banks[7]``, and does not yet meet that
-margin. Where the
-top's extraction, derates or clock arrival at the block's pins make a path
+times it flat. The late change's database of run 29 keeps 7.8 ps at FF, on
+the same path. Where the top's extraction, derates or clock arrival at the block's pins make a path
 inside the block lose more than 6 ps of hold, the top must repair it.
 
 6 Floorplan
@@ -323,10 +322,11 @@ sensor keep-out below M6.
 The assumed power at 1 GHz is 76 mW in the macros (3 mW per counter bank,
 5 mW per remap SRAM and 4 mW per staging SRAM) and about 40 mW in the logic.
 Sign-off of run 27 measured 119.6 mW over the sustained workload of the
-testbench, 103.6 mW of it in the macros, and 118.8 mW with the late change.
+testbench, 103.6 mW of it in the macros, and run 29 118.8 mW with the late
+change.
 The block holds its own static drop within 3% of the supply on each rail,
-measured from its pins, and run 27 dropped 2.63% (18.4 mV), 2.60% with the
-late change. The chip grid must keep its own drop to the block's
+measured from its pins, and run 27 dropped 2.63% (18.4 mV), run 29 2.60%
+with the late change. The chip grid must keep its own drop to the block's
 pins within what remains of the chip's total budget, because the two drops
 add.
 
@@ -433,7 +433,8 @@ FF        1,347     1.15 ps             ``copy_wr_data[352]``, setup, rising
 
 The views were built and checked by ``make signoff`` in run 27, from the
 final databases of its own build folder. The late change's views were built
-and checked from the ECO database, with largest differences of 1.27, 1.17 and 1.15 ps.
+and checked from run 29's ECO database, with largest differences of 1.27,
+1.18 and 1.15 ps.
 ``make check-bad-inputs`` runs
 the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
 is 20 ps late, and expects it to fail. In run 27 it failed on both edges of

@@ -94,5 +94,9 @@ SRAM, and ``make picture`` draws the README's picture. Run 24 (commit
 fa59677) signed off both designs but missed the core_clk skew target.
 Run 27 (commit 00d88be) carries every fix and passed every own step; its
 sign-off steps stopped on the options given, and were run on its layouts
-with ``--record`` alone, which gave ``SIGNOFF PASS`` for both designs. The
-release run itself has not been made.
+with ``--record`` alone, which gave ``SIGNOFF PASS`` for both designs.
+Its late change kept only +4.4 ps of hold at FF; the ECO stage now gives
+each bank's new flops a clock buffer of their own on their neighbour's
+leaf, and run 29 signed that ECO off on run 27's closed database with
++7.8 ps at FF and renewed the record. The release run itself has not been
+made.

@@ -25,9 +25,14 @@ clone of commit 00d88be, which holds the fixes of sections 2 and 6. Its
 layout reached GDS, but ``signoff`` refuses the two options together, so
 neither sign-off ran in it. Both were run again on run 27's layouts with
 ``--record`` alone, which renewed ``runs/signoff.csv``, and every own step
-ran (section 7). Release 1.0.1 is therefore not yet made. Its release run,
-``--release`` alone on the commit that carries run 27's record, is the next
-step.
+ran (section 7). Run 27's ECO kept only +4.4 ps of hold at FF, under the
+6 ps margin; section 8 traces that to the load of the new flops on a clock
+leaf of the closed design and fixes it in the ECO stage. Run 29 took the
+fix through both sign-offs with ``--record``, which renewed the ECO's rows
+of ``runs/signoff.csv`` (``SIGNOFF PASS`` on both designs, ECO hold +7.8 ps
+at FF). Release 1.0.1 is not yet made: its release run, ``--release``
+alone from an empty build folder on a commit that carries run 29's record,
+is the next step.
 
 1 Equivalence on Every Register
 ===============================
@@ -367,7 +372,10 @@ CI's own run on the landing of run 24's records (commit 783d492) passed in
 2,164 s (36 min). A rehearsal of ``.ci/run`` on a clean clone of commit
 3da7c98, with an empty home folder and nothing else on the machine, passed
 9 of 9 steps in about 37 minutes (flow through detailed placement 2,059 s,
-function checks 801 and 883 s beside it).
+function checks 801 and 883 s beside it). A rehearsal on a clean clone of
+commit c0948f2, beside run 29's sign-off, passed 9 of 9 steps in 33 min
+16 s (flow through detailed placement 1,863 s, function checks 749 and
+745 s).
 
 6 Clock Skew of Run 24
 ======================
@@ -477,25 +485,132 @@ The capture clock comes 4.0 ps later against the launch, which is most of
 the 5.9 ps lost, and the hop has no delay cell. The same path was the
 ECO's worst in run 24 (+6.4 ps). The ECO stage puts delay cells
 only at the seven chain joins, and does not look at hops onto a leaf that
-its new flops load.
+its new flops load. Section 8 gives the new flops a clock buffer of their
+own.
 
-8 Not Done
+8 Clock of the Late Change's Flops
+==================================
+
+Two ECO runs took the miss of section 7 to its cause. Each is ``make eco``
+in a clone whose build folder is a copy of run 27's: the closed stages stood
+as they were, and the content stamps redid the ECO's edit and every stage
+after it (about 45 minutes a run at eight threads). Figures of this
+section are the ECO's final report (``flow/final_report.tcl`` on the ECO's
+own extraction) and the same netlist timed at FF by a probe session on that
+extraction; sign-off's figures of run 29 are in section 8.3.
+
+8.1 Trial 28: a Copy of the Leaf Buffer
+---------------------------------------
+
+Trial 28 (working tree) gave each bank's eight new flops a copy of the
+neighbour's leaf buffer (``BUFx12``) on the same parent net, placed beside
+that buffer, and left the chain as it was. The hop of section 7 went back
+to +9.5 ps, but the final report read +4.8 ps of hold at FF, with two new
+paths under the 6 ps margin:
+
+* The scan hop into bank 1's first new flop, from ``query_count[3]`` on the
+  neighbour's leaf. Launch and capture now sit on different leaves, so the
+  common path of the two clocks ends at the parent, and the last stage's
+  spread between early and late arrival is no longer removed as clock
+  reconvergence pessimism (24.1 ps removed on this path). Bank 1's leaf
+  buffer and its copy lie at the end of a long parent wire: that stage
+  took 47.8 ps to the launch (early) and 57.6 ps to the capture (late).
+* Bank 12's SRAM address, ``clear_address[0]`` to ``ram.macro``'s
+  ``addr_in[0]``: +5.8 ps against +9.0 ps on the closed design. The copy's
+  input and wire took the parent net ``clkbuf_2_3__f_banks[12]`` from
+  29.7 to 32.2 fF at FF, and the SRAM's clock buffer behind it came 3.1 ps
+  later (246.3 to 249.4 ps, late arrival at FF).
+
+A load on a parent net reaches every flop and SRAM below it; a load on a
+leaf reaches only the leaf's 7 to 16 flops, but eight flop clock pins
+(run 27) were enough to cost 4.0 ps there.
+
+8.2 Run 29: a Small Buffer on the Leaf
+--------------------------------------
+
+Commit eec522f hangs a ``BUFx4`` on the neighbour's own leaf, placed at the
+neighbour, and clocks the eight new flops from it. Its input is 0.60 fF
+at FF, against 1.39 fF for a ``BUFx12`` and about 4.8 fF for eight flop
+clock pins. The new flops are clocked one buffer later than their leaf, so
+the hop into the first of them is captured later than it is launched; an
+``HB4xp67`` (``eco_bank*_scan_hold``) goes between the neighbour's scan
+predecessor and the first new flop, as at the chain joins. The hop out of
+the last new flop is launched the buffer later and gains by it. The paths
+from the new flops had 465 ps of setup slack at SS in trial 28 and keep
+427 ps. The ECO adds 627 cells: the banks' 588, 16 clock buffers, 16 scan
+delay cells and the 7 chain joins' delay cells (0.77% of 81,327).
+
+Hold at FF on the paths of this section and the closed design's worst
+(probe session on each database's own extraction):
+
+==================================================  ======  ======  ========  ======
+Endpoint, FF (ps)                                   Closed  Run 27  Trial 28  Run 29
+==================================================  ======  ======  ========  ======
+``banks[7]`` ``query_count[8]`` SI                  +10.3   +4.4    +9.5      +9.5
+``banks[1]`` first new flop's SI                    n/a     +14.8   +4.8      +39.3
+``banks[12]`` ``ram.macro`` ``addr_in[0]``          +9.0    +8.9    +5.8      +9.0
+``banks[6]`` ``ram.macro`` ``wd_in[9]``             +8.0    +8.0    +7.9      +7.9
+==================================================  ======  ======  ========  ======
+
+Run 29's final report of the ECO reads setup +5.9 ps at SS and hold +10.1,
++7.9 and +14.3 ps at SS, FF and TT; its worst hold path at FF is the
+closed design's own (``banks[6]``'s held word into its SRAM). The hops into
+the new flops keep 39.3 to 54.8 ps at FF and the hops out of them 36.1 to
+38.6 ps. The ECO's own physical check on its database reads core_clk skew
+86.8 ps at SS (insertion 361.6 to 448.4 ps) and 56.3 ps at FF.
+
+8.3 Run 29: Sign-off and Record
+-------------------------------
+
+Run 29 is ``make signoff SIGNOFF_ARGS=--record`` on commit 01536fc in the
+same copy of run 27's build folder, after run 29's ``make eco``: the
+layout step found every closed stage current, and ``make eco`` found the
+ECO current. Both sign-offs passed::
+
+  SIGNOFF PASS tiering_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tiering_engine-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote ``runs/signoff.csv`` (commit c0948f2). The closed
+design's rows are run 27's, digit for digit, since its layout is run 27's;
+the ECO's rows are new:
+
+======================================  ==========  ==========
+ECO sign-off figure                     Run 27      Run 29
+======================================  ==========  ==========
+Setup at SS (ps)                        +5.3        +5.9
+Hold at SS, FF, TT (ps)                 +10.4,      +10.5,
+                                        +4.4,       +7.8,
+                                        +13.5       +14.4
+Cells added (``frozen``)                595         627
+Nets routed again (``frozen``)          902         930
+``eco_touched_pct``                     0.732       0.771
+Cell area (um2)                         11,614.7    11,618.0
+Power (mW)                              118.8       118.8
+Worst transition at SS (ps)             286.6       294.6
+core_clk skew at SS, own check (ps)     84.2        86.8
+Bank loop, worst of 32, 0 ps bar (ps)   19.8        19.7
+Views against flat timing, SS (ps)      1.27        1.27
+======================================  ==========  ==========
+
+Every own step of the script passed, 19 of 19, among them the ECO's scan
+shift, reset simulation, floorplan and physical targets, bank loop, and
+views with their check (largest differences 1.27, 1.18 and 1.15 ps at SS,
+TT and FF). Run 29 took 2 h 26 min with the closed stages current.
+
+The ECO's worst hold path at FF is now the closed design's own,
+``remap.test_mask_held[0]`` into ``remap.way_ram[0]``'s SRAM (+7.8 ps on
+both), and every margin of the issue holds on both levels. The worst
+transition is at the input of a new gate of bank 0 (``eco_bank0_gate26``,
+294.6 ps against 320 ps).
+
+9 Not Done
 ==========
 
-* Release 1.0.1 itself. The ECO's hold at FF must first be brought back
-  over 6 ps (section 7), which changes the ECO database and its record.
-  The new flops' clock load moves every hold path that ends on their leaf.
-  Either the ECO stage gives the new flops a clock buffer of their own on
-  that leaf, or it repairs the hold of the paths onto the leaf after its
-  edit, as the flow's routed repair does. Any added cell moves
-  ``eco_touched_pct`` and calls for a new record. Neither has been tried.
-  The release run is then ``make signoff SIGNOFF_ARGS=--release`` from an
-  empty build folder on a clean clone, with ``runs/signoff.csv`` recorded
-  from the same layouts.
-* The copy of ``runs/signoff.csv`` committed with this record comes from
-  run 27's two ``--record`` runs. A release run on a later commit compares
-  with it; the closed design's flow is unchanged since commit 00d88be, so
-  its figures are expected to repeat.
+* Release 1.0.1 itself: ``make signoff SIGNOFF_ARGS=--release`` from an
+  empty build folder on a clean clone of a commit that carries run 29's
+  record. Its closed design is expected to repeat runs 27 and 29, and its
+  ECO run 29, since the flow and the ECO stage repeat at a fixed thread
+  count.
 * The routed repair still puts a delay cell at each register pin, so a
   port net with three registers that comes under the margin after the tree
   stage takes three cells instead of one.

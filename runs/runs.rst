@@ -45,6 +45,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 25   8781d9e  b806673 trial   global route    -2.5      n/a       -1.5   0         n/a  n/a         Release 1.0.1
 26   8781d9e  5afd9e4 trial   clock tree      -0.3      n/a       +4.3   n/a       n/a  n/a         Release 1.0.1
 27   8781d9e  00d88be         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
+28   8781d9e  working tree    ECO, trial      +5.7      0         +4.8   0         0    n/a         Release 1.0.1
+29   8781d9e  01536fc         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -126,4 +128,15 @@ together in both sign-off steps. Both configurations were then signed off
 on the same folder with ``--record`` alone, which renewed
 ``runs/signoff.csv``; the table gives the closed design's figures, and the
 ECO's are +5.3 ps of setup at SS, +4.4 ps of hold at FF and 11,615 um2.
-The README figures come from run 27.
+
+Run 28 is ``make eco`` of the working tree in a clone whose build folder is
+a copy of run 27's, with each bank's new flops on a copy of their
+neighbour's leaf buffer; its figures are the ECO's final report. Run 29 is
+``make eco`` of commit eec522f on another such copy, with a small clock
+buffer of their own on the neighbour's leaf, followed by ``make signoff
+SIGNOFF_ARGS=--record`` on commit 01536fc in the same folder, which found
+the closed stages current. Both configurations gave ``SIGNOFF PASS`` and
+renewed ``runs/signoff.csv``; the table gives the closed design's figures,
+which equal run 27's, and the ECO's are +5.9 ps of setup at SS, +7.8 ps of
+hold at FF and 11,618 um2 (the record Release 1.0.1, section 8). The
+README figures come from runs 27 and 29.
