@@ -496,8 +496,11 @@ in a clone whose build folder is a copy of run 27's: the closed stages stood
 as they were, and the content stamps redid the ECO's edit and every stage
 after it (about 45 minutes a run at eight threads). Figures of this
 section are the ECO's final report (``flow/final_report.tcl`` on the ECO's
-own extraction) and the same netlist timed at FF by a probe session on that
-extraction; sign-off's figures of run 29 are in section 8.3.
+own extraction) and path slacks of the same databases at FF from OpenROAD
+sessions outside the repository (``open_routed_stage`` of
+``flow/corners.tcl`` on each final database and its SPEF, then
+``find_timing_paths`` to each endpoint); sign-off's figures of run 29
+are in section 8.3.
 
 8.1 Trial 28: a Copy of the Leaf Buffer
 ---------------------------------------
@@ -541,7 +544,8 @@ from the new flops had 465 ps of setup slack at SS in trial 28 and keep
 delay cells and the 7 chain joins' delay cells (0.77% of 81,327).
 
 Hold at FF on the paths of this section and the closed design's worst
-(probe session on each database's own extraction):
+(OpenROAD sessions outside the repository, on each database's own
+extraction):
 
 ==================================================  ======  ======  ========  ======
 Endpoint, FF (ps)                                   Closed  Run 27  Trial 28  Run 29
