@@ -46,8 +46,10 @@ fi
 # Each level's sign-off takes seven threads, so that the late change's flow
 # or sign-off beside it keeps the machine's 15 cores busy and no more.
 closed_level() {
-  step signoff signoff run signoff/tiering_engine.toml -j 7 ${SIGNOFF_ARGS:-}
-  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/signoff.log
+  # Sign-off runs beside the own checks and views, none of which reads its
+  # output but the bank loop check, which comes after it.
+  step signoff signoff run signoff/tiering_engine.toml -j 7 ${SIGNOFF_ARGS:-} &
+  local signoff_pid=$!
 
   final="CHECKS_DB=build/flow/6_final.odb CHECKS_TREE=required"
   step scan_shift make check-scan $final
@@ -56,7 +58,6 @@ closed_level() {
     CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
   step physical_targets make check-physical $final
-  step bank_loop make check-bank-loop $final
 
   # check-bad-inputs and views renew the flow's content stamps, as make eco
   # does, and two make processes must not write them at once: they wait
@@ -65,10 +66,13 @@ closed_level() {
     sleep 20
   done
   step bad_inputs make check-bad-inputs $final
-
   step views make views
   step views_check make check-views
-  touch $steps/closed_level.done
+  touch $steps/closed_views.done
+
+  wait $signoff_pid
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|^figures' $steps/signoff.log
+  step bank_loop make check-bank-loop $final
 }
 
 # ----------------------------------------------------------------------------
@@ -96,8 +100,8 @@ eco_level() {
 
   # make views and views-eco both renew the flow's content stamps, which two
   # make processes must not write at once: the ECO's views wait for the
-  # closed level to end.
-  while [ ! -e $steps/closed_level.done ]; do
+  # closed design's.
+  while [ ! -e $steps/closed_views.done ]; do
     sleep 20
   done
   step eco_views make views-eco

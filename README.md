@@ -128,7 +128,7 @@ The passes, releases and what each delivered are in the record History.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: the flow through detailed placement, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
-| `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml`, the own checks and views) and the late change's (`make eco`, then `signoff/tiering_engine_eco.toml` beside its own checks and views); `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs, never both at once, since `signoff` writes the record only in a run of its own (several hours from an empty build folder) |
+| `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml` beside the own checks and views) and the late change's (`make eco`, then `signoff/tiering_engine_eco.toml` beside its own checks and views), each bank loop check after its sign-off; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs, never both at once, since `signoff` writes the record only in a run of its own (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
