@@ -44,7 +44,8 @@ fi
 # Closed design
 # ----------------------------------------------------------------------------
 # Each level's sign-off takes seven threads, so that the late change's flow
-# or sign-off beside it keeps the machine's 15 cores busy and no more.
+# or sign-off beside it keeps the machine's 15 cores busy. The own checks
+# beside them take one or two threads more while make eco runs.
 closed_level() {
   # Sign-off runs beside the own checks and views, none of which reads its
   # output but the bank loop check, which comes after it.
