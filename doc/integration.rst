@@ -18,11 +18,11 @@ clocks and resets are on the north edge. The behaviour at every port is
 defined in the Hot-Page Tiering Engine Interface. These notes give what the
 chip needs around the block.
 
-The measured figures in these notes come from run 27 of the table of runs,
-built from an empty folder on commit 00d88be and signed off on its layout
-(``SIGNOFF PASS``), and for the late change from run 29, the ECO of commit
-eec522f on run 27's closed database, signed off in the same way
-(``SIGNOFF PASS``). The release run of release 1.0.1 has not been made.
+The measured figures in these notes come from run 30 of the table of runs,
+the release run of release 1.0.1: ``make signoff SIGNOFF_ARGS=--release``
+from an empty build folder on a clean clone of commit 158071e, which gave
+``SIGNOFF PASS`` for the closed design and for the late change. Where a
+figure is of an earlier run, the run is named.
 
 2 Clocks and Resets
 ===================
@@ -57,7 +57,7 @@ from the clock pin and so takes the block's clock latency as extra room
 (about 320 ps at SS). A chip top that times the block by its views must
 therefore bound each reset from its source to the block's pin within 1.0 ns
 less the delay inside the block, which the block's netlist and SPEF give
-(55 ps at most at SS in run 27, with the flop's setup time).
+(54.4 ps at most at SS in run 30, with the flop's setup time).
 
 3 Clock Structure
 =================
@@ -71,19 +71,19 @@ head a subtree of their own. ``mgmt_clk`` drives only the management half of
 the register bridge and the management scan chain.
 
 The port budgets count from the mean clock arrival at the block's
-registers. The mean arrivals measured by sign-off in run 27 are listed in the
+registers. The mean arrivals measured by sign-off in run 30 are listed in the
 following table, with the spread of the arrivals that the Liberty views give
 as minimum and maximum clock tree paths.
 
 ============ ======== ============ ================== ==================
 Clock        Corner   Mean (ps)    Liberty min (ps)   Liberty max (ps)
 ============ ======== ============ ================== ==================
-``core_clk`` SS       371.4        303.7              398.4
-``core_clk`` TT       277.7        230.7              307.6
-``core_clk`` FF       225.3        189.4              255.7
-``mgmt_clk`` SS       128.8        91.2               102.5
-``mgmt_clk`` TT       93.7         69.7               78.7
-``mgmt_clk`` FF       74.0         57.6               65.6
+``core_clk`` SS       370.3        305.2              399.6
+``core_clk`` TT       276.6        231.9              308.9
+``core_clk`` FF       224.3        190.4              257.0
+``mgmt_clk`` SS       126.8        89.1               101.6
+``mgmt_clk`` TT       92.2         68.1               78.2
+``mgmt_clk`` FF       72.8         56.2               64.7
 ============ ======== ============ ================== ==================
 
 The sign-off means count from the ``BUFx2`` that the block's SDC puts at
@@ -94,9 +94,9 @@ clock pin itself on the extraction of the views.
 The chip's tree must deliver each clock to the block's pin so that the
 block's registers and the chip's registers on the same interface are clocked
 together, within the port budgets of section 5. The register clock skew
-inside the block was 69.9 ps by sign-off's count (84.3 ps at SS over the
+inside the block was 67.6 ps by sign-off's count (83.9 ps at SS over the
 registers and SRAMs by the physical check), the skew at the port registers
-35.2 ps and the worst clock slew 32.7 ps at TT, all in run 27.
+35.5 ps and the worst clock slew 34.2 ps at TT, all in run 30.
 
 4 Fabric Requirements
 =====================
@@ -173,16 +173,16 @@ channels and have the same 500 ps budget.
 
 Every port also has a hold budget of 0 ps against the mean clock arrival.
 An input must not change before the block's mean arrival, and an output may
-change as soon as it. The hold slack that sign-off of run 27 left at the
+change as soon as it. The hold slack that sign-off of run 30 left at the
 ports is listed in the following table. An input that changes earlier than
 its budget by more than the input figure fails hold inside the block.
 
 ========== ========================================= ==========================================
 Corner     Worst input hold slack                    Worst output hold slack
 ========== ========================================= ==========================================
-SS         10.5 ps (``scan_in[5]``)                  93.1 ps (``mgmt_rdata[9]``)
-TT         12.6 ps (``scan_in[5]``)                  61.5 ps (``mgmt_rdata[9]``)
-FF         8.0 ps (``host_req_header[37]``)          42.0 ps (``mgmt_rdata[7]``)
+SS         13.1 ps (``scan_in[5]``)                  93.6 ps (``mgmt_rdata[9]``)
+TT         12.2 ps (``scan_in[5]``)                  62.0 ps (``mgmt_rdata[9]``)
+FF         9.8 ps (``mgmt_write``)                   42.5 ps (``mgmt_rdata[7]``)
 ========== ========================================= ==========================================
 
 The figures are those of the functional mode, read at the endpoints whose
@@ -190,9 +190,9 @@ worst hold path starts or ends at a port.
 
 Inside the block, the hold repair aims at 7 ps of hold slack at every
 corner on the flow's own extraction, so that sign-off keeps at least 6 ps
-at FF (7.8 ps in run 27, on a register-to-SRAM path of
-``remap.way_ram[0]``). That is the block's hold margin for a chip top that
-times it flat. The late change's database of run 29 keeps 7.8 ps at FF, on
+at FF (7.6 ps in run 30, on a register-to-SRAM path of
+``copy.staging_low``). That is the block's hold margin for a chip top that
+times it flat. The late change's database of run 30 keeps 7.7 ps at FF, on
 the same path. Where the top's extraction, derates or clock arrival at the block's pins make a path
 inside the block lose more than 6 ps of hold, the top must repair it.
 
@@ -208,7 +208,7 @@ only, and M8 and M9 carry the supply mesh. A keep-out for the die's thermal
 sensor spans x 73.992 to 103.992 um and y 151.605 to 182.115 um. It holds no
 cells or macros, and a placement blockage and M1 to M5 obstructions keep the
 grid and all signals out of it. Block signals cross it on M6 and M7. The
-placement of run 27 is shown below, with the macros in grey and their pin
+placement of run 30 is shown below, with the macros in grey and their pin
 edges in yellow, the keep-out in red, the floorplan regions framed in blue
 and the cells tinted by unit. It is drawn from the final database by
 ``make picture PICTURE_GDS= PICTURE_PNG=doc/floorplan.png``, whose empty
@@ -217,7 +217,7 @@ GDS leaves the wires out.
 .. figure:: floorplan.png
    :width: 360
 
-   Placement of run 27, from its final database
+   Placement of run 30, from its final database
 
 6.2 Macros
 ----------
@@ -226,7 +226,9 @@ The 22 SRAMs are listed in the following table, by master and then from
 west to east. The positions are the lower-left corners of the placed
 outlines, and every macro is fixed (``FIRM``). The table is generated from
 the final database by ``flow/views_floorplan.tcl`` (``make pin-order``
-writes it beside the pin order). Run 18's and run 27's tables are the same.
+writes it beside the pin order). Run 18's and run 27's tables are the same,
+and run 30's placement database equals run 27's byte for byte up to
+detailed placement, macros and pins included.
 
 =================================== ================== ========= ========= ======
 Instance                            Master                x (um)    y (um) Orient
@@ -290,7 +292,8 @@ The order and position of every signal pin is in ``doc/pin_order.txt``,
 one line per pin with its edge, its order along the edge, its layer and its
 centre in um. The file is generated from the final database by
 ``flow/views_floorplan.tcl`` (``make pin-order``), and run 27's file is
-the same as run 18's. Its order counts from
+the same as run 18's; run 30's pins are run 27's (section 6.2). Its order
+counts from
 the south end of the west and east edges and from the west end of the north
 edge.
 
@@ -321,12 +324,12 @@ sensor keep-out below M6.
 
 The assumed power at 1 GHz is 76 mW in the macros (3 mW per counter bank,
 5 mW per remap SRAM and 4 mW per staging SRAM) and about 40 mW in the logic.
-Sign-off of run 27 measured 119.6 mW over the sustained workload of the
-testbench, 103.6 mW of it in the macros, and run 29 118.8 mW with the late
+Sign-off of run 30 measured 119.6 mW over the sustained workload of the
+testbench, 103.6 mW of it in the macros, and 118.8 mW with the late
 change.
 The block holds its own static drop within 3% of the supply on each rail,
-measured from its pins, and run 27 dropped 2.63% (18.4 mV), run 29 2.60%
-with the late change. The chip grid must keep its own drop to the block's
+measured from its pins, and run 30 dropped 2.63% (18.4 mV), and
+2.60% with the late change. The chip grid must keep its own drop to the block's
 pins within what remains of the chip's total budget, because the two drops
 add.
 
@@ -420,22 +423,21 @@ below the errors that the check is meant to catch (25 ps for a driving cell
 counted into the clock, and over 100 ps for a model written with the wrong
 corner loaded). The resets are left out for the reason given in section 2,
 and two inputs that reach no cell (``host_req_header[41:40]``) have no
-timing on either side. The results on run 27's closed database are listed
+timing on either side. The results on run 30's closed database are listed
 in the following table.
 
 ========= ========= =================== =======================================
 Corner    Ports     Largest difference  Where
 ========= ========= =================== =======================================
-SS        1,347     1.27 ps             ``copy_wr_data[352]``, setup, rising
-TT        1,347     1.17 ps             ``copy_wr_data[352]``, hold, rising
-FF        1,347     1.15 ps             ``copy_wr_data[352]``, setup, rising
+SS        1,347     1.36 ps             ``copy_wr_data[352]``, setup, rising
+TT        1,347     1.25 ps             ``copy_wr_data[352]``, setup, rising
+FF        1,347     1.23 ps             ``copy_wr_data[352]``, setup, rising
 ========= ========= =================== =======================================
 
-The views were built and checked by ``make signoff`` in run 27, from the
-final databases of its own build folder. The late change's views were built
-and checked from run 29's ECO database, with largest differences of 1.27,
-1.18 and 1.15 ps.
+The views were built and checked by ``make signoff`` in run 30, from the
+final databases of its own build folder, the late change's from its ECO
+database, with largest differences of 1.35, 1.26 and 1.22 ps.
 ``make check-bad-inputs`` runs
 the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
-is 20 ps late, and expects it to fail. In run 27 it failed on both edges of
+is 20 ps late, and expects it to fail. In run 30 it failed on both edges of
 that port (19.7 ps apart) and on no other.

@@ -80,8 +80,8 @@ figures of both designs are in the record Late Change: ECO on Run 18,
 section 7. Release 1.0 can be built again from commit f31b465 with the same
 command.
 
-4 Release 1.0.1 (in work)
-=========================
+4 Release 1.0.1
+================
 
 Release 1.0.1 takes up the findings of release 1.0's hand-off (the record
 Release 1.0.1). Synthesis now maps the collector's and register file's
@@ -98,5 +98,11 @@ with ``--record`` alone, which gave ``SIGNOFF PASS`` for both designs.
 Its late change kept only +4.4 ps of hold at FF; the ECO stage now gives
 each bank's new flops a clock buffer of their own on their neighbour's
 leaf, and run 29 signed that ECO off on run 27's closed database with
-+7.8 ps at FF and renewed the record. The release run itself has not been
-made.
++7.8 ps at FF and renewed the record. Release 1.0.1 is run 30: ``make
+signoff`` with ``SIGNOFF_ARGS=--release`` from an empty build folder on a
+clean clone of commit 158071e. Both configurations gave ``SIGNOFF PASS``
+(``tiering_engine``: 29 passed, ``tiering_engine-eco``: 30 passed),
+``record`` passed on both, and every own step passed. Its figures are in
+the record Release 1.0.1, section 9. Release 1.0.1 can be built again from
+commit 158071e with the same command; run 30 itself did not repeat run
+27's layout digit for digit (the record, section 9.1).

@@ -30,9 +30,11 @@ ran (section 7). Run 27's ECO kept only +4.4 ps of hold at FF, under the
 leaf of the closed design and fixes it in the ECO stage. Run 29 took the
 fix through both sign-offs with ``--record``, which renewed the ECO's rows
 of ``runs/signoff.csv`` (``SIGNOFF PASS`` on both designs, ECO hold +7.8 ps
-at FF). Release 1.0.1 is not yet made: its release run, ``--release``
-alone from an empty build folder on a commit that carries run 29's record,
-is the next step.
+at FF). Run 30 is the release run: ``make signoff
+SIGNOFF_ARGS=--release`` from an empty build folder on a clean clone of
+commit 158071e, which carries run 29's record. It gave ``SIGNOFF PASS`` on
+both designs with ``record`` passing and every own step passing
+(section 9).
 
 1 Equivalence on Every Register
 ===============================
@@ -375,7 +377,8 @@ CI's own run on the landing of run 24's records (commit 783d492) passed in
 function checks 801 and 883 s beside it). A rehearsal on a clean clone of
 commit c0948f2, beside run 29's sign-off, passed 9 of 9 steps in 33 min
 16 s (flow through detailed placement 1,863 s, function checks 749 and
-745 s).
+745 s). CI's own run on the landing of commit 158071e passed in 2,007 s
+(33 min).
 
 6 Clock Skew of Run 24
 ======================
@@ -607,16 +610,113 @@ both), and every margin of the issue holds on both levels. The worst
 transition is at the input of a new gate of bank 0 (``eco_bank0_gate26``,
 294.6 ps against 320 ps).
 
-9 Not Done
-==========
+9 Release Run 30
+================
 
-* Release 1.0.1 itself: ``make signoff SIGNOFF_ARGS=--release`` from an
-  empty build folder on a clean clone of a commit that carries run 29's
-  record. Its closed design is expected to repeat runs 27 and 29, and its
-  ECO run 29, since the flow and the ECO stage repeat at a fixed thread
-  count.
+Run 30 is ``make signoff SIGNOFF_ARGS=--release`` from an empty build
+folder on a clean clone of commit 158071e, left on that commit for the
+whole run. It is the first whole run of the step order that commit
+2971df7 gives ``scripts/signoff.sh``: each level's sign-off beside its own
+checks and views, and each bank loop check after its sign-off. The layout step (synthesis to GDS and the final report) took
+2 h 45 min, and the whole run 4 h 59 min.
+Both sign-offs passed, with ``record`` comparing against the
+``runs/signoff.csv`` of commit c0948f2 (runs 27 and 29)::
+
+  SIGNOFF PASS tiering_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tiering_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 20 of 20 items on the closed design and 21 of 21 on the
+ECO. ``rtl`` proved 12,304 of 12,304 registers' next states on the closed
+design and 12,432 of 12,432 on the ECO, and neither configuration has a
+``[[retimed]]`` entry. All 19 steps of the run passed, the two sign-offs
+among them: the scan shift simulation, reset simulation, floorplan and
+physical targets, views and their check and bank loop of each design, and
+the bad inputs of the own checks.
+
+9.1 Against Runs 27 and 29
+--------------------------
+
+Runs 27 and 30 are the same flow of the same files from an empty folder,
+but not the same layout. Their detailed placement databases are equal byte
+for byte, and so are the floorplan, macro positions and pins. In the tree
+stage, the mirroring pass after legalization turned 35,456 instances in
+run 30 against 35,457 in run 27, with the same wire length before and after
+it to the printed digit. From there the global route differs in a few
+vias and wires (755,838 against 755,844 um), and every later stage in
+small amounts. The cause of the one instance was not looked for beyond the
+stage logs. The flow's final slack at SS moved from +9.8 to +2.5 ps on the
+same class of path, a staging SRAM data input behind two hold cells
+(``copy.response_head[1]`` into ``copy.staging_low``'s ``wd_in[99]``; run
+27's was ``wd_in[65]``): the SRAM is clocked late (section 3.1) and its
+inputs carry hold cells that also lie on setup paths.
+
+``record`` compares within 2% of each figure, and 20 ps for a slack, so
+both designs passed it against runs 27 and 29. ``runs/signoff.csv`` was
+not written again from run 30's layouts, since that is a sign-off run of
+its own with ``--record`` on both designs (about an hour) after the
+release run; it still holds runs 27 and 29's figures.
+
+=======================================  ==========  ==========  ==========  ==========
+Sign-off figure                          Closed 27   Closed 30   ECO 29      ECO 30
+=======================================  ==========  ==========  ==========  ==========
+Setup at SS (ps)                         +9.8        +2.5        +5.9        +2.5
+Hold at SS (ps)                          +10.5       +13.1       +10.5       +12.0
+Hold at FF (ps)                          +7.8        +7.6        +7.8        +7.7
+Hold at TT (ps)                          +12.6       +12.2       +14.4       +14.9
+Cell area (um2)                          11,526.5    11,527.5    11,618.0    11,619.0
+Wire length (um)                         615,145     615,127     617,858     617,830
+Power (mW)                               119.6       119.6       118.8       118.8
+Worst transition at SS (ps)              266.6       279.4       294.6       279.8
+core_clk skew at SS, own check (ps)      84.3        83.9        86.8        83.7
+Bank loop, worst of 32 (ps)              64.0        64.1        19.7        19.1
+Hold repair cells (``hold-classes``)     4,021       4,038       n/a         n/a
+=======================================  ==========  ==========  ==========  ==========
+
+The ECO's bank loop is read at its 0 ps bar (specification, Bank Loop
+Room), the closed design's at 60 ps. On both designs the worst hold path at
+FF is now ``copy.response_entry[0].data[90]`` into ``copy.staging_low``
+(+7.6 and +7.7 ps), and every margin of the issue holds: setup and hold at
+every corner on both levels, at least 6 ps of hold at FF, the bank loop
+above 60 ps on the closed design, and the flow's final report within 1.9 ps
+of sign-off at every corner (closed hold at SS, 11.2 against 13.1 ps; the
+ECO's within 0.4).
+
+9.2 Hold Classes of Run 30
+--------------------------
+
+``make hold-classes CHECKS_BUILD=build/checks_hold30`` on run 30's final
+database, with its sign-off FF parasitics (376 s at two threads), gives the
+following table.
+
+========================  =====  =====  =====  =====  =============================
+Class                     Cells  4_1    5_1    5_3    Skew (ps), p10 / median / p90
+========================  =====  =====  =====  =====  =============================
+Scan shift (SI pin)       247    192    17     38     -2.7 / 1.1 / 7.4
+SRAM inputs               2,799  2,659  30     110    6.1 / 27.9 / 40.0
+Input port to register    754    603    134    17     n/a
+Register to register (D)  238    230    5      3      0.0 / 13.3 / 21.4
+Output ports              0      0      0      0      n/a
+Total                     4,038  3,684  186    168
+========================  =====  =====  =====  =====  =============================
+
+Against run 27 (section 3) the tree and global route stages added the same
+numbers of cells, and the routed repair 17 more (168 against 151), 12 of
+them at SRAM inputs. Against release 1.0 (run 23) the total is 367 cells
+higher: 120 behind the input ports and 275 at the SRAM inputs. Behind
+``copy_rd_rsp_data`` there are 656 cells on its 1,536 ends, and its
+capture registers are clocked 13.7 ps before the mean at FF. Every cell is
+an ``HB4xp67`` RVT but 168 ``HB1xp67`` and 12 ``HB4xp67`` LVT.
+
+10 Not Done
+===========
+
 * The routed repair still puts a delay cell at each register pin, so a
   port net with three registers that comes under the margin after the tree
   stage takes three cells instead of one.
 * The lift of ``copy.staging_high``'s clock buffer (section 3.1) is left
   as it is.
+* ``runs/signoff.csv`` was not written again from run 30's layouts
+  (section 9.1); it holds runs 27 and 29's figures, against which run 30's
+  ``record`` passed.
+* The cause of the one instance that the tree stage's mirroring pass
+  turned differently in runs 27 and 30 was not looked for (section 9.1).

@@ -47,6 +47,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 27   8781d9e  00d88be         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
 28   8781d9e  working tree    ECO, trial      +5.7      0         +4.8   0         0    n/a         Release 1.0.1
 29   8781d9e  01536fc         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
+30   8781d9e  158071e         release run     +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -138,5 +139,13 @@ SIGNOFF_ARGS=--record`` on commit 01536fc in the same folder, which found
 the closed stages current. Both configurations gave ``SIGNOFF PASS`` and
 renewed ``runs/signoff.csv``; the table gives the closed design's figures,
 which equal run 27's, and the ECO's are +5.9 ps of setup at SS, +7.8 ps of
-hold at FF and 11,618 um2 (the record Release 1.0.1, section 8). The
-README figures come from runs 27 and 29.
+hold at FF and 11,618 um2 (the record Release 1.0.1, section 8).
+
+Run 30 is release 1.0.1: ``make signoff SIGNOFF_ARGS=--release`` from an
+empty build folder on a clean clone of commit 158071e. Both configurations
+gave ``SIGNOFF PASS`` with ``record`` passing against runs 27 and 29's
+figures. Its layouts are not run 27's: one instance was mirrored
+differently in the tree stage, and the later stages differ in small
+amounts (the record Release 1.0.1, section 9). The table gives the closed
+design's figures, and the ECO's are +2.5 ps of setup at SS, +7.7 ps of
+hold at FF and 11,619.0 um2. The README figures come from run 30.

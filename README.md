@@ -11,7 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 27, drawn by `make picture`: the 22
+The picture is the final layout of run 30, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -21,72 +21,67 @@ neighbours.
 ## Targets and measured results
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
-`tiering_engine` and the late change's ECO on it `tiering_engine-eco`. The
-closed design's figures are run 27's: `make signoff` from an empty build
-folder on a clean clone of commit 00d88be, whose sign-off step was then run
-on the same layout with `--record`. The ECO's are run 29's: `make eco` of
-commit eec522f on a copy of run 27's build folder, then `make signoff
-SIGNOFF_ARGS=--record` on commit 01536fc in that folder, which found the
-closed stages current and repeated run 27's closed sign-off figures. Both
-designs gave `SIGNOFF PASS` (28 and 29 checks passed, `record` writing
-rather than comparing). Neither is a release run (Status below). The
-testbench figures are sign-off's bench runs on the RTL of each.
+`tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
+Every figure is run 30's, the release run of release 1.0.1: `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
+commit 158071e. Both designs gave `SIGNOFF PASS` (29 and 30 checks
+passed, `record` among them) and every own step passed. The testbench
+figures are sign-off's bench runs on the RTL of each.
 
-| target | specification | closed design (run 27) | ECO (run 29) |
+| target | specification | closed design (run 30) | ECO (run 30) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +9.8 ps (a staging SRAM input) | +5.9 ps (a bank's SRAM read) |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +10.5, +7.8, +12.6 ps | +10.5, +7.8, +14.4 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 0.4 ps at every corner | within 0.8 ps at every corner |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.0 ps worst of 32 figures, channels 21.5 to 42.4% | 19.7 ps worst at the 0 ps bar of the ECO database, channels 22.2 to 42.7% |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +2.5 ps (a staging SRAM input) | +2.5 ps (the same path) |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +13.1, +7.6, +12.2 ps | +12.0, +7.7, +14.9 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 1.9 ps at every corner | within 0.4 ps at every corner |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 21.5 to 42.4% | 19.1 ps worst at the 0 ps bar of the ECO database, channels 22.2 to 42.7% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
 | Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,880 `logic_cells` | 69,589 `logic_cells` |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 627 cells added (588 for the banks, a clock buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 930 nets routed again): 0.77% of 81,327, `goals` passed |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 627 cells added (588 for the banks, a clock buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 957 nets routed again): 0.77% of 81,344, `goals` passed |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
 | Region density | 40% at the trial netlist, copy region 60% after routing | copy 55.4%, others at most 43.8% | copy 55.4%, others at most 44.2% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
 | Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations (`routing` passed) |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 266.6 ps at SS | 0 pins over, worst transition 294.6 ps at SS |
-| Clock pin slew | 60 ps at TT (sign-off) | 32.7 ps | 32.7 ps |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 279.4 ps at SS | 0 pins over, worst transition 279.8 ps at SS |
+| Clock pin slew | 60 ps at TT (sign-off) | 34.2 ps | 34.2 ps |
 | Power, uniform workload | about 116 mW planned | 119.6 mW at 1 GHz, estimate | 118.8 mW |
 | Static IR drop | within 3% per rail | VDD 2.63%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 361 to 446 ps at SS (skew 84.3 ps), 184 to 240 ps at FF (56.3 ps) | 362 to 448 ps at SS (86.8 ps), 184 to 240 ps at FF (56.3 ps), own physical check |
-| Hold repair cells | (own figure) | 4,021, all of them delay cells | the closed design's, 7 `HB4xp67` at the chain joins and 16 ahead of the banks' new flops |
-| SLVT share | at most 25% | 6.5% | 6.4% (5,269 of 81,954 cells) |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 447 ps at SS (skew 83.9 ps), 184 to 241 ps at FF (56.7 ps) | 363 to 447 ps at SS (83.7 ps), 185 to 241 ps (56.6 ps) at FF, own physical check |
+| Hold repair cells | (own figure) | 4,038, all of them delay cells | the closed design's, 7 `HB4xp67` at the chain joins and 16 ahead of the banks' new flops |
+| SLVT share | at most 25% | 6.5% (5,270 of 81,344 cells) | 6.4% (5,270 of 81,971 cells) |
 | Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.27 ps of flat timing on 1,347 ports | within 1.27, 1.18 and 1.15 ps at SS, TT and FF on 1,347 ports |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.36 ps of flat timing on 1,347 ports | within 1.35, 1.26 and 1.22 ps at SS, TT and FF on 1,347 ports |
 
 ## Status
 
-Closed: release 1.0, run 23 of the table of runs, signed off at both
-levels. It can be built again from commit f31b465 with `make signoff
-SIGNOFF_ARGS=--release` on a clean clone.
-
-In work: release 1.0.1, with the findings of release 1.0's hand-off fixed
-(the record Release 1.0.1). Run 27, `make signoff` from an empty build
-folder on commit 00d88be, which holds every fix of the closed flow, reached
-GDS with every own step passing on both designs (core_clk skew 84.3 ps at
-SS); `signoff` refuses `--release` and `--record` together, so its
-sign-offs were run on its layouts with `--record` alone. Its late change
-kept only +4.4 ps of hold at FF, under the 6 ps margin, because the banks'
-new flops loaded clock leaves of the closed design. Commit eec522f gives
-them a clock buffer of their own, and run 29 took that ECO on run 27's
-closed database through `make signoff SIGNOFF_ARGS=--record`: `SIGNOFF
-PASS` for both designs with every register proved equal to the RTL, ECO
-hold +7.8 ps at FF, every own step passing, and `runs/signoff.csv` renewed
-(commit c0948f2). The release run, `--release` alone from an empty build
-folder on a commit that carries that record, has not been made.
+Closed: release 1.0.1, run 30 of the table of runs, signed off at both
+levels with `record` passing and every own step passing. It can be built
+again from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a
+clean clone, though such a rebuild need not repeat run 30's layout digit
+for digit (the record Release 1.0.1, section 9.1). Release 1.0, run 23,
+can be built from commit f31b465. Release 1.0.1 fixes what release 1.0's
+hand-off found (the record Release 1.0.1): every register proved equal to
+the RTL with no `[[retimed]]` entry, the input-port hold class explained
+and fixed, the hold-class table rebuilt by `make hold-classes`, this page
+and its picture, and CI's time measured.
 
 Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- Release 1.0.1's release run has not been made (Status).
+- `runs/signoff.csv` holds runs 27 and 29's figures, against which run
+  30's `record` passed; it was not written again from run 30's layouts,
+  which differ from run 27's in small amounts (setup at SS +2.5 against
+  +9.8 ps on the same class of path), since that takes a sign-off run of
+  its own with `--record`.
+- Two runs of the same files need not give the same layout: the tree
+  stage's mirroring pass turned one instance more in run 27 than in run 30
+  (the record Release 1.0.1, section 9.1). Its cause was not looked for.
 - The staging SRAM `copy.staging_high` is clocked about 22 ps later than in
   release 1.0, because the tree stage's lift of its clock buffer misses its
   40 ps margin by about 1 ps at FF; its inputs take about 340 more hold
@@ -113,11 +108,11 @@ Open (weaknesses and aims not met):
   testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 33 to 37 minutes against the 20-minute aim (2,164 s in
-  CI's own run on commit 783d492; 33 minutes in a rehearsal on commit
-  c0948f2). The flow through detailed placement is its whole critical path, and global placement alone takes 22 minutes; the function
-  checks of both designs run beside it (the record Release 1.0.1,
-  section 5).
+- CI takes about 33 to 37 minutes against the 20-minute aim (2,007 s in
+  CI's own run on commit 158071e; 33 minutes in a rehearsal on commit
+  c0948f2). The flow through detailed placement is its whole critical
+  path, and global placement alone takes 22 minutes; the function checks
+  of both designs run beside it (the record Release 1.0.1, section 5).
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
 
