@@ -654,7 +654,11 @@ inputs carry hold cells that also lie on setup paths.
 both designs passed it against runs 27 and 29. ``runs/signoff.csv`` was
 not written again from run 30's layouts, since that is a sign-off run of
 its own with ``--record`` on both designs (about an hour) after the
-release run; it still holds runs 27 and 29's figures.
+release run; it still holds runs 27 and 29's figures. Such a run,
+``signoff run --record --only`` on the checks that give the recorded
+figures, on both designs in run 30's build folder, was started after the
+release run and stopped after 38 minutes with ``routing``, ``constrained``
+and ``exceptions`` unfinished, so it wrote nothing.
 
 =======================================  ==========  ==========  ==========  ==========
 Sign-off figure                          Closed 27   Closed 30   ECO 29      ECO 30
