@@ -651,14 +651,33 @@ same class of path, a staging SRAM data input behind two hold cells
 inputs carry hold cells that also lie on setup paths.
 
 ``record`` compares within 2% of each figure, and 20 ps for a slack, so
-both designs passed it against runs 27 and 29. ``runs/signoff.csv`` was
-not written again from run 30's layouts, since that is a sign-off run of
-its own with ``--record`` on both designs (about an hour) after the
-release run; it still holds runs 27 and 29's figures. Such a run,
-``signoff run --record --only`` on the checks that give the recorded
-figures, on both designs in run 30's build folder, was started after the
-release run and stopped after 38 minutes with ``routing``, ``constrained``
-and ``exceptions`` unfinished, so it wrote nothing.
+both designs passed it against runs 27 and 29. A first run to write
+``runs/signoff.csv`` from run 30's layouts was stopped after 38 minutes
+with ``routing``, ``constrained`` and ``exceptions`` unfinished, so it
+wrote nothing. Run 31 then wrote it, each design in a clean clone of
+commit c60ff3a whose build folder is run 30's, with its own ``--out``:
+``signoff run --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on the
+closed design (44 minutes at ``-j 7``), the same with ``frozen`` on the
+ECO beside it (46 minutes), and ``--record --only
+bench,placement,frozen,goals`` on the ECO after it (7 minutes), since its
+``eco_touched_pct`` comes from ``goals``, which needs the other three.
+Every check passed. The file took the closed design's rows from the first
+clone and the ECO's from the second. Against runs 27 and 29 it moved as
+follows.
+
+====================  ==========  ==========  ==========  ==========
+Figure                Closed 27   Closed 30   ECO 29      ECO 30
+====================  ==========  ==========  ==========  ==========
+``setup_slack_ns``    0.009763    0.002464    0.00589     0.002464
+``hold_slack_ns``     0.007827    0.007588    0.007834    0.00765
+``cell_area_um2``     11526.5     11527.5     11618       11619
+``wire_length_um``    615145      615127      617858      617830
+``power_mw``          119.572     119.573     118.837     118.839
+``eco_touched_pct``   n/a         n/a         0.770962    0.770801
+====================  ==========  ==========  ==========  ==========
+
+The other figures are unchanged.
 
 =======================================  ==========  ==========  ==========  ==========
 Sign-off figure                          Closed 27   Closed 30   ECO 29      ECO 30
@@ -719,8 +738,5 @@ an ``HB4xp67`` RVT but 168 ``HB1xp67`` and 12 ``HB4xp67`` LVT.
   stage takes three cells instead of one.
 * The lift of ``copy.staging_high``'s clock buffer (section 3.1) is left
   as it is.
-* ``runs/signoff.csv`` was not written again from run 30's layouts
-  (section 9.1); it holds runs 27 and 29's figures, against which run 30's
-  ``record`` passed.
 * The cause of the one instance that the tree stage's mirroring pass
   turned differently in runs 27 and 30 was not looked for (section 9.1).

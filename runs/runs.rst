@@ -48,6 +48,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 28   8781d9e  working tree    ECO, trial      +5.7      0         +4.8   0         0    n/a         Release 1.0.1
 29   8781d9e  01536fc         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
 30   8781d9e  158071e         release run     +2.5      0         +7.6   0         0    11,527      Release 1.0.1
+31   8781d9e  c60ff3a         record          +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -149,3 +150,7 @@ differently in the tree stage, and the later stages differ in small
 amounts (the record Release 1.0.1, section 9). The table gives the closed
 design's figures, and the ECO's are +2.5 ps of setup at SS, +7.7 ps of
 hold at FF and 11,619.0 um2. The README figures come from run 30.
+Run 31 is ``signoff run --record --only`` on the checks that give the
+recorded figures, for both configurations on run 30's build folder in
+clean clones of commit c60ff3a. It wrote ``runs/signoff.csv`` from run
+30's layouts, and its figures are run 30's.

@@ -25,8 +25,11 @@ The outline is fixed at 222.480 x 333.720 um. The closed design is
 Every figure is run 30's, the release run of release 1.0.1: `make signoff
 SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
 commit 158071e. Both designs gave `SIGNOFF PASS` (29 and 30 checks
-passed, `record` among them) and every own step passed. The testbench
-figures are sign-off's bench runs on the RTL of each.
+passed, `record` among them) and every own step passed. `record`
+compared run 30 with runs 27 and 29's figures. Run 31 then wrote
+`runs/signoff.csv` from run 30's layouts (`signoff run --record --only` on
+the checks that give its figures, commit c60ff3a). The testbench figures
+are sign-off's bench runs on the RTL of each.
 
 | target | specification | closed design (run 30) | ECO (run 30) |
 |---|---|---|---|
@@ -74,11 +77,6 @@ Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- `runs/signoff.csv` holds runs 27 and 29's figures, against which run
-  30's `record` passed; it was not written again from run 30's layouts,
-  which differ from run 27's in small amounts (setup at SS +2.5 against
-  +9.8 ps on the same class of path), since that takes a sign-off run of
-  its own with `--record`.
 - Two runs of the same files need not give the same layout: the tree
   stage's mirroring pass turned one instance more in run 27 than in run 30
   (the record Release 1.0.1, section 9.1). Its cause was not looked for.
