@@ -37,17 +37,19 @@ verdict() {
 }
 
 # Function checks and simulations beside the flow
-# The flow takes 8 threads and each design's bench and mutants 4. Both
-# designs' function checks run side by side, since global placement keeps
-# few of its threads busy for most of its time.
+# The flow takes 8 threads and each design's bench and mutants 4.
 run_step function make function &
 { run_step eco_sources make eco-sources && run_step function_eco make function-eco; } &
 { run_step unit make unit; run_step reset_simulation make check-reset; } &
 
 # The flow through detailed placement, and the checks on its database
-# Global placement leaves cells across the sensor keep-out until the
-# detailed placer legalizes them, so the floorplan targets are judged on the
-# detailed placement.
+# Global placement runs without its timing-driven mode, which takes most of
+# its time, and which no check that CI makes on the placement needs. Every
+# make below must see the same script, or it would place again. Global
+# placement leaves cells across the sensor keep-out until the detailed placer
+# legalizes them, so the floorplan targets are judged on the detailed
+# placement.
+export GLOBAL_PLACE_TCL=flow/global_place_untimed.tcl
 if run_step place make place; then
   run_step floorplan_targets make check-floorplan
   run_step early make early-place
