@@ -105,4 +105,7 @@ clean clone of commit 158071e. Both configurations gave ``SIGNOFF PASS``
 ``record`` passed on both, and every own step passed. Its figures are in
 the record Release 1.0.1, section 9. Release 1.0.1 can be built again from
 commit 158071e with the same command; run 30 itself did not repeat run
-27's layout digit for digit (the record, section 9.1).
+27's layout digit for digit (the record, section 9.1). Run 31 then wrote
+``runs/signoff.csv`` from run 30's layouts. After the release, CI places
+without global placement's timing-driven mode and took 17 minutes in a
+rehearsal, against 33 to 37 before (the record Release 1.0.1, section 5).

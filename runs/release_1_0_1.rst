@@ -380,6 +380,55 @@ commit c0948f2, beside run 29's sign-off, passed 9 of 9 steps in 33 min
 745 s). CI's own run on the landing of commit 158071e passed in 2,007 s
 (33 min).
 
+After release 1.0.1, run 32 timed global placement alone on run 30's
+``2_7_taps.odb`` at eight threads, with copies of the stage script that
+print the time between its steps (outside the repository). As the flow
+runs it, the stage took 23 min 0 s, of which ``global_placement`` took
+22 min 0 s. Its first timing-driven pass, at an overflow of 0.63, ran
+``repair_design`` in 37 s, and 18 min 31 s more passed until its
+rebuffering pass over 70,546 pins had ended, having removed 7,718 buffers
+and inserted 2,271. The second pass, at an overflow of 0.19, took 1 min 29 s.
+Without ``-timing_driven`` the stage took 2 min 40 s, beside the next
+trial at seven threads, of which ``global_placement`` was 1 min 22 s. With a single timing-driven pass at an
+overflow of 0.20 (``-timing_driven_net_reweight_overflow {20}``), the
+rebuffering pass was as slow as the first one above and was stopped after
+11 minutes. The time is spent in that pass the first time it meets the
+placement, whatever the overflow.
+
+None of the checks that CI makes on the placement needs the timing-driven
+mode, so CI now places without it: ``scripts/ci.sh`` sets
+``GLOBAL_PLACE_TCL`` to ``flow/global_place_untimed.tcl``, which leaves
+``-timing_driven`` out of ``global_placement`` and otherwise runs the
+stage of ``flow/global_place.tcl``. That script heads the stage's content
+stamp, so a CI placement is never taken for the flow's. ``make signoff``
+places as before, and the release's layout is unchanged. The step times of
+a rehearsal of ``.ci/run`` on a clean clone of commit db2cb73, with an
+empty home folder and nothing else on the machine, are given in the
+following table. It passed 9 of 9 steps in 1,024 s (17 min 4 s).
+
+=================================  ============
+Step                               Rehearsal
+=================================  ============
+Synthesis                          4 min 22 s
+Floorplan stages (2_1 to 2_7)      1 min 51 s
+Global placement, untimed          3 min 12 s
+Detailed placement                 4 min 25 s
+Flow through detailed placement    13 min 54 s
+Floorplan and scan targets         32 s
+Early sign-off                     2 min 35 s
+Physical targets                   3 s
+Function checks, closed design     14 min 17 s
+Function checks, ECO               14 min 23 s
+Unit test, reset simulation        13 s
+Whole run                          17 min 4 s
+=================================  ============
+
+The flow's stages ran slower than run 24's in the first table of this
+section, since the function checks of both designs ran beside them on 8
+of the 15 cores. On CI's placement the floorplan targets read 54.5% of
+placed utilization, and the physical targets an SLVT share of 11.2% (8,830
+of 78,587 cells); every target passed.
+
 6 Clock Skew of Run 24
 ======================
 

@@ -49,6 +49,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 29   8781d9e  01536fc         sign-off        +9.8      0         +7.8   0         0    11,526      Release 1.0.1
 30   8781d9e  158071e         release run     +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 31   8781d9e  c60ff3a         record          +2.5      0         +7.6   0         0    11,527      Release 1.0.1
+32   8781d9e  trial           global place    n/a       n/a       n/a    n/a       n/a  n/a         Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -153,4 +154,7 @@ hold at FF and 11,619.0 um2. The README figures come from run 30.
 Run 31 is ``signoff run --record --only`` on the checks that give the
 recorded figures, for both configurations on run 30's build folder in
 clean clones of commit c60ff3a. It wrote ``runs/signoff.csv`` from run
-30's layouts, and its figures are run 30's.
+30's layouts, and its figures are run 30's. Run 32 is global placement alone on run 30's
+floorplan, with the timing-driven mode as the flow runs it, without it,
+and with one timing-driven pass, to find where CI's time goes; only its
+step times were read (the record Release 1.0.1, section 5).

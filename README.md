@@ -106,11 +106,11 @@ Open (weaknesses and aims not met):
   testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI takes about 33 to 37 minutes against the 20-minute aim (2,007 s in
-  CI's own run on commit 158071e; 33 minutes in a rehearsal on commit
-  c0948f2). The flow through detailed placement is its whole critical
-  path, and global placement alone takes 22 minutes; the function checks
-  of both designs run beside it (the record Release 1.0.1, section 5).
+- CI's global placement leaves out the timing-driven mode, which took 22
+  of its 23 minutes, so CI does not run the flow's own placement; `make
+  signoff` does. A rehearsal of `.ci/run` on commit db2cb73 passed in
+  1,024 s (17 min), against 33 to 37 minutes before (the record Release
+  1.0.1, section 5).
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
 
@@ -120,7 +120,7 @@ The passes, releases and what each delivered are in the record History.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the flow through detailed placement, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
+| `make ci` | the test command of CI: the flow through detailed placement, with global placement untimed, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
 | `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml` beside the own checks and views) and the late change's (`make eco`, then `signoff/tiering_engine_eco.toml` beside its own checks and views), each bank loop check after its sign-off; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs, never both at once, since `signoff` writes the record only in a run of its own (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
