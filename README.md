@@ -106,9 +106,9 @@ Open (weaknesses and aims not met):
   testbench.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
-- CI's global placement leaves out the timing-driven mode, which took 22
-  of its 23 minutes, so CI does not run the flow's own placement; `make
-  signoff` does. A rehearsal of `.ci/run` on commit db2cb73 passed in
+- CI's global placement leaves out the timing-driven mode, whose two
+  passes took about 21 of the stage's 23 minutes in run 32, so CI does not
+  run the flow's own placement; `make signoff` does. A rehearsal of `.ci/run` on commit db2cb73 passed in
   1,024 s (17 min), against 33 to 37 minutes before (the record Release
   1.0.1, section 5).
 - `make model` needs Debian's `rumur`, which CI does not install.
