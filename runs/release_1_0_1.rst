@@ -692,8 +692,7 @@ stage, the mirroring pass after legalization turned 35,456 instances in
 run 30 against 35,457 in run 27, with the same wire length before and after
 it to the printed digit. From there the global route differs in a few
 vias and wires (755,838 against 755,844 um), and every later stage in
-small amounts. The cause of the one instance was not looked for beyond the
-stage logs. The flow's final slack at SS moved from +9.8 to +2.5 ps on the
+small amounts. The cause is in section 9.3. The flow's final slack at SS moved from +9.8 to +2.5 ps on the
 same class of path, a staging SRAM data input behind two hold cells
 (``copy.response_head[1]`` into ``copy.staging_low``'s ``wd_in[99]``; run
 27's was ``wd_in[65]``): the SRAM is clocked late (section 3.1) and its
@@ -779,6 +778,35 @@ higher: 120 behind the input ports and 275 at the SRAM inputs. Behind
 capture registers are clocked 13.7 ps before the mean at FF. Every cell is
 an ``HB4xp67`` RVT but 168 ``HB1xp67`` and 12 ``HB4xp67`` LVT.
 
+9.3 Mirroring in the Tree Stage
+-------------------------------
+
+Run 33 looked for the cause of the one instance. The tree stage of
+commit ac4dbc7, which equals 158071e's, was run twice on run 30's
+detailed placement at eight threads, each in a folder of its own. The
+logs are equal line for line, times aside, but for the mirroring pass::
+
+   [INFO DPL-0020] Mirrored 35456 instances
+   [INFO DPL-0020] Mirrored 35457 instances
+
+The two databases differ in one instance only, ``_121875_``
+(``NAND2x1_ASAP7_75t_R`` at 100.278, 201.150 um), which is ``MX`` in the
+first and ``R180`` in the second. The pass's own wire length figures of
+both runs agree to 0.1 um, so the flip is a tie for the pass. Two more
+runs of the stage wrote the database just before the pass and stopped
+there, and both files are the same byte for byte. The pass alone, on that
+file in a new session, turned 35,456 instances and left ``_121875_`` at
+``MX`` in 18 of 18 runs, six each at one, two and eight threads.
+
+The database before the pass is therefore repeatable, and the pass on it
+is too when it is read from the file. In the stage's own session the tie
+goes either way, so it is decided by state that the session holds and
+the database does not. Writing the database and reading it again before
+the pass should make the stage repeat, but it changes the flow and the
+layout, so it is left for the next rebuild. The scratch scripts of run 33
+(a copy of the stage that stops before the pass, and the pass alone) are
+outside the repository.
+
 10 Not Done
 ===========
 
@@ -787,5 +815,6 @@ an ``HB4xp67`` RVT but 168 ``HB1xp67`` and 12 ``HB4xp67`` LVT.
   stage takes three cells instead of one.
 * The lift of ``copy.staging_high``'s clock buffer (section 3.1) is left
   as it is.
-* The cause of the one instance that the tree stage's mirroring pass
-  turned differently in runs 27 and 30 was not looked for (section 9.1).
+* The tree stage does not write and read its database before the
+  mirroring pass, which should make it repeat (section 9.3), since that
+  changes the flow and its layout.

@@ -50,6 +50,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 30   8781d9e  158071e         release run     +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 31   8781d9e  c60ff3a         record          +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 32   8781d9e  trial           global place    n/a       n/a       n/a    n/a       n/a  n/a         Release 1.0.1
+33   8781d9e  ac4dbc7         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Release 1.0.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -157,4 +158,8 @@ clean clones of commit c60ff3a. It wrote ``runs/signoff.csv`` from run
 30's layouts, and its figures are run 30's. Run 32 is global placement alone on run 30's
 floorplan, with the timing-driven mode as the flow runs it, without it,
 and with one timing-driven pass, to find where CI's time goes; only its
-step times were read (the record Release 1.0.1, section 5).
+step times were read (the record Release 1.0.1, section 5). Run 33 is
+the tree stage, four times on run 30's detailed placement, twice whole
+and twice stopped before the mirroring pass, with the pass alone on the
+saved database, to find why runs 27 and 30 differ (the record Release
+1.0.1, section 9.3); only its mirroring figures were read.

@@ -77,9 +77,14 @@ Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- Two runs of the same files need not give the same layout: the tree
-  stage's mirroring pass turned one instance more in run 27 than in run 30
-  (the record Release 1.0.1, section 9.1). Its cause was not looked for.
+- Two runs of the same files need not give the same layout. In run 33 the
+  tree stage, twice on run 30's detailed placement at eight threads,
+  flipped one NAND2 in one run and not in the other, a tie for its
+  mirroring pass. The database before the pass was the same in both, and
+  the pass alone on that file repeated in 18 of 18 runs, so the tie is
+  decided by the session's state. Reading the database again before the
+  pass should cure it, but that changes the layout and is left for the next
+  rebuild (the record Release 1.0.1, section 9.3).
 - The staging SRAM `copy.staging_high` is clocked about 22 ps later than in
   release 1.0, because the tree stage's lift of its clock buffer misses its
   40 ps margin by about 1 ps at FF; its inputs take about 340 more hold
