@@ -114,8 +114,8 @@ Open (weaknesses and aims not met):
 - CI's global placement leaves out the timing-driven mode, whose two
   passes took about 21 of the stage's 23 minutes in run 32, so CI does not
   run the flow's own placement; `make signoff` does. A rehearsal of
-  `.ci/run` on commit db2cb73 passed in 1,024 s (17 min), against 33 to 37
-  minutes before (the record Release 1.0.1, section 5).
+  `.ci/run` on commit db2cb73 passed in 1,024 s (17 min), and one on
+  b3f74ea in 938 s (16 min), against 33 to 37 minutes before (the record Release 1.0.1, section 5).
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
 
