@@ -425,12 +425,12 @@ Whole run                          17 min 4 s
 
 The flow's stages ran slower than run 24's in the first table of this
 section, since the function checks of both designs ran beside them on 8
-of the 15 cores. A second rehearsal, on a clean clone of commit b3f74ea
-(documents changed only) with its own empty home folder, passed 9 of 9
-steps in 938 s (15 min 38 s), the flow through detailed placement taking
-777 s. On CI's placement the floorplan targets read 54.5% of
-placed utilization, and the physical targets an SLVT share of 11.2% (8,830
-of 78,587 cells); every target passed.
+of the 15 cores. A second rehearsal, on a clean clone of commit b3f74ea,
+which changes only documents after db2cb73, passed 9 of 9 steps in 938 s
+(15 min 38 s), the flow through detailed placement taking 777 s. On CI's
+placement, in both rehearsals, the floorplan targets read 54.5% of placed
+utilization and the physical targets an SLVT share of 11.2% (8,830 of
+78,587 cells); every target passed.
 
 6 Clock Skew of Run 24
 ======================
