@@ -7,16 +7,9 @@ open_stage_corners [stage_db 3_2_detail_place] 0
 
 set block [ord::get_db_block]
 
-# Tree settings
 # A register farther than far_sink_distance (um) from its leaf buffer gets
-# a buffer of its own. An SRAM may be clocked up to sram_clock_lift buffer
-# levels ahead of the leaves while it stays sram_lift_margin (ps) after the
-# earliest register. In run 17 a margin of 10 ps at this stage left a
-# staging SRAM 19.8 ps before the earliest register after routing, and the
-# core clock's skew at SS at 105.5 ps, so the margin is 40 ps.
+# a buffer of its own.
 set far_sink_distance 50.0
-set sram_clock_lift   2
-set sram_lift_margin  40.0
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -53,14 +46,21 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# Leaf clusters and buffer sizes
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cluster_size      24
+set cluster_diameter  30
+
 # The platform estimates clock wires at the resistance of the lower layers;
 # the tree is routed on M4 and above, so it is estimated on M5.
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -root_buf $clock_buffer \
-  -buf_list $clock_buffer \
+  -buf_list $clock_buffer_sizes \
   -sink_clustering_enable \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -215,80 +215,174 @@ estimate_parasitics -placement
 read_flow_constraints
 
 # ----------------------------------------------------------------------------
-# SRAM clocks ahead of their registers
+# SRAM clocks at their planned arrival
 # ----------------------------------------------------------------------------
-# The SRAM inputs need 50 ps of hold, which delay cells give at three to
-# four times their delay at FF in setup at SS, and at leaf depth an SRAM's
-# own buffer made it the latest clock pin of the design (run 16). Each SRAM
-# buffer is moved up the tree a buffer level at a time, at most
-# sram_clock_lift levels, while its clock pin stays at least
-# sram_lift_margin later than the earliest register at SS and at FF, so
-# that the clock skew over the registers and macros does not grow. The
-# lift stops at a clock gate.
-
-# Earliest register of each clock, and the clock of each SRAM
-set register_floor_late  [dict create]
-set register_floor_early [dict create]
-set sram_clock [dict create]
-foreach clock [all_clocks] {
-  set clock_name [get_property $clock name]
-  foreach clock_pin [all_registers -clock $clock -clock_pins] {
-    set pin_name [get_full_name $clock_pin]
-    if {![string match */CLK $pin_name]} {
-      dict set sram_clock $pin_name $clock_name
-      continue
-    }
-    set late  [get_property $clock_pin arrival_max_rise]
-    set early [get_property $clock_pin arrival_min_rise]
-    if {![dict exists $register_floor_late $clock_name]
-        || $late < [dict get $register_floor_late $clock_name]} {
-      dict set register_floor_late $clock_name $late
-    }
-    if {![dict exists $register_floor_early $clock_name]
-        || $early < [dict get $register_floor_early $clock_name]} {
-      dict set register_floor_early $clock_name $early
-    }
-  }
+# The SRAM inputs need 50 ps of hold at every corner. Delay cells give it
+# at three to four times their delay at FF in setup at SS, a clock offset
+# at under twice, so each SRAM is clocked ahead of the registers that
+# launch into it by the plan's offset at FF (sram_clock_plan). Its buffer
+# is hung on the net of the tree, at or above its leaf level, whose
+# arrival comes nearest the target. A clock gate bounds the climb, so that
+# a gated SRAM keeps its gated clock.
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-set lifted 0
+proc planned_offset {name} {
+  global sram_clock_plan
+  foreach {pattern offset} $sram_clock_plan {
+    if {[string match $pattern $name]} {
+      return $offset
+    }
+  }
+  error "SRAM $name has no planned clock arrival"
+}
+
+# Median early arrival of the registers that launch the shortest path into
+# each input of an SRAM. Names are copied out first, because a path end
+# does not outlive the next timing query.
+proc launch_reference {name} {
+  set inputs [get_pins $name/* -filter "direction == input"]
+  set starts {}
+  foreach path_end [find_timing_paths -to $inputs -path_delay min -corner fast \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend starts [get_full_name [get_property $path_end startpoint]]
+  }
+  set arrivals {}
+  foreach start [lsort -unique $starts] {
+    set clock_pin [get_pins -quiet [string range $start 0 [expr {[string last / $start] - 1}]]/CLK]
+    if {$clock_pin ne ""} {
+      lappend arrivals [get_property $clock_pin arrival_min_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register launches into SRAM $name"
+  }
+  return [median $arrivals]
+}
+
+# Net above an SRAM buffer's input. The climb stops below a net that a
+# clock gate drives: hung there, the SRAM buffer's wire loaded the gate and
+# delayed its whole subtree by about 50 ps at FF.
+proc net_above {input} {
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  set above_driver [$above getFirstOutput]
+  if {$above_driver eq "NULL" || ![string match BUF* [[[$above_driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return $above
+}
+
+proc sram_offset {name} {
+  global sram_references
+  return [expr {[get_property [get_pins $name/clk] arrival_min_rise] - [dict get $sram_references $name]}]
+}
+
+set sram_references [dict create]
 foreach entry $sram_buffers {
   lassign $entry output name
-  set input [[$output getInst] findITerm A]
-  set clock_pin [get_pins $name/clk]
-  set clock_name [dict get $sram_clock [get_full_name $clock_pin]]
-  set floor_late  [dict get $register_floor_late $clock_name]
-  set floor_early [dict get $register_floor_early $clock_name]
-  set late  [get_property $clock_pin arrival_max_rise]
-  set early [get_property $clock_pin arrival_min_rise]
-  for {set level 0} {$level < $sram_clock_lift} {incr level} {
-    set above [[$input getNet] getFirstOutput]
-    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
-      break
-    }
-    set above_name [[$above getInst] getName]
-    set step_late  [expr {[get_property [get_pins $above_name/Y] arrival_max_rise] - [get_property [get_pins $above_name/A] arrival_max_rise]}]
-    set step_early [expr {[get_property [get_pins $above_name/Y] arrival_min_rise] - [get_property [get_pins $above_name/A] arrival_min_rise]}]
-    if {$late - $step_late < $floor_late + $sram_lift_margin
-        || $early - $step_early < $floor_early + $sram_lift_margin} {
-      break
-    }
-    set net [[[$above getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $net
-    set late  [expr {$late - $step_late}]
-    set early [expr {$early - $step_early}]
-    incr lifted
-  }
-  puts [format "SRAM clock %s from %s, about %.1f ps at SS and %.1f ps at FF" \
-    [get_full_name $clock_pin] [[$input getNet] getName] $late $early]
+  dict set sram_references $name [launch_reference $name]
 }
-puts "SRAM clocks: $lifted buffer levels lifted"
-dict for {clock_name floor} $register_floor_late {
-  puts [format "SRAM clocks: %s registers from %.1f ps at SS and %.1f ps at FF" \
-    $clock_name $floor [dict get $register_floor_early $clock_name]]
+
+# Each SRAM still later than its window climbs one level at a time, all of
+# them between two estimates. One that ends before its window takes the
+# nearer of its last two levels.
+set climbing [lmap entry $sram_buffers {lindex $entry 1}]
+set sram_nets [dict create]
+set climbed 0
+while {[llength $climbing]} {
+  set moved {}
+  foreach entry $sram_buffers {
+    lassign $entry output name
+    if {$name ni $climbing} {
+      continue
+    }
+    set input [[$output getInst] findITerm A]
+    set plan [planned_offset $name]
+    set offset [sram_offset $name]
+    if {$offset <= $plan + $sram_clock_window / 2.0} {
+      continue
+    }
+    set above [net_above $input]
+    if {$above eq ""} {
+      continue
+    }
+    dict set sram_nets $name [list [$input getNet] $offset]
+    $input disconnect
+    $input connect $above
+    lappend moved $name
+    incr climbed
+  }
+  estimate_parasitics -placement
+  set climbing {}
+  foreach name $moved {
+    set plan [planned_offset $name]
+    set offset [sram_offset $name]
+    if {$offset > $plan + $sram_clock_window / 2.0} {
+      lappend climbing $name
+      continue
+    }
+    lassign [dict get $sram_nets $name] below below_offset
+    if {$offset < $plan - $sram_clock_window / 2.0
+        && abs($below_offset - $plan) < abs($offset - $plan)} {
+      set input [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+      set input [[$input getInst] findITerm A]
+      $input disconnect
+      $input connect $below
+      incr climbed -1
+    }
+  }
+}
+puts "SRAM clocks: $climbed buffer levels climbed"
+estimate_parasitics -placement
+
+# The buffer's size trims what the levels leave: each SRAM outside its
+# window takes the size that brings it nearest its plan.
+set trim_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trim [dict create]
+foreach entry $sram_buffers {
+  lassign $entry output name
+  set miss [expr {abs([sram_offset $name] - [planned_offset $name])}]
+  if {$miss > $sram_clock_window} {
+    dict set trim $name [list [$output getInst] $clock_buffer $miss]
+  }
+}
+foreach size $trim_sizes {
+  dict for {name record} $trim {
+    [lindex $record 0] swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  dict for {name record} $trim {
+    lassign $record inst best miss
+    set size_miss [expr {abs([sram_offset $name] - [planned_offset $name])}]
+    if {$size_miss < $miss} {
+      dict set trim $name [list $inst $size $size_miss]
+    }
+  }
+}
+dict for {name record} $trim {
+  lassign $record inst best miss
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts [format "SRAM clock %s on a %s" $name $best]
 }
 estimate_parasitics -placement
+
+foreach entry $sram_buffers {
+  lassign $entry output name
+  set clock_pin [get_pins $name/clk]
+  set early [get_property $clock_pin arrival_min_rise]
+  set late  [get_property $clock_pin arrival_max_rise]
+  set offset [sram_offset $name]
+  set plan [planned_offset $name]
+  puts [format "SRAM clock %s on %s: %.1f ps at FF (plan %+d, reached %+.1f%s), %.1f ps at SS" \
+    $name [[[[$output getInst] findITerm A] getNet] getName] $early $plan $offset \
+    [expr {abs($offset - $plan) > $sram_clock_window ? ", outside the window" : ""}] $late]
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains by leaf net
@@ -305,11 +399,11 @@ puts [exec head -4 $build_dir/reports/clock_tree_before_repair.txt]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 
-save_stage 4_1_clock_tree
+# Mirroring follows in a session of its own (mirror.tcl)
+save_stage 4_1_clock_tree_unmirrored
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -18,6 +18,16 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # drives every level of the tree
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# Planned SRAM clock arrival at FF, in ps, from the median arrival of the
+# registers that launch the shortest path into each of the SRAM's inputs,
+# and the window that the tree must reach
+set sram_clock_plan {
+  remap.way_ram*  -20
+  banks*          -25
+  copy.staging_*  -55
+}
+set sram_clock_window 10
+
 # Repair margins in ps, above the SDC's uncertainty. Hold at FF must keep
 # 6 ps in sign-off. From the routed repair on, the flow's extraction is
 # sign-off's, and on run 16's final database hold at FF read at most 0.3 ps

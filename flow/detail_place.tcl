@@ -17,14 +17,14 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Every cell on the rails and the grid in one piece
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage 3_2_detail_place
+# Mirroring follows in a session of its own (mirror.tcl)
+save_stage 3_2_detail_place_unmirrored
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner, ideal clocks, placement parasitics
