@@ -4,6 +4,7 @@
 # PHYSICAL_DB=... [PHYSICAL_TREE=required] [PHYSICAL_OUT=...] openroad -no_init -exit scripts/check_physical.tcl
 
 source flow/settings.tcl
+source flow/corners.tcl
 
 set failures 0
 
@@ -105,12 +106,47 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
     return [string range $report $start [expr {$end < 0 ? "end" : $end}]]
   }
 
-  # Skew is the spread of the arrivals at the register and macro clock
-  # pins, each taken with one derate: the late arrival at SS, where setup
-  # binds, and the early one at FF, where hold binds. Both corners are
-  # loaded, so these are the worst arrival over the corners of each kind.
-  # The clock gates' own pins are tree cells, not sinks. The worst skew
-  # between launch and capture on a path is reported beside it.
+  # Early arrival at FF or late arrival at SS of one clock pin, in ps.
+  # get_property gives the worst over every corner, so the scene is
+  # picked out of the path tags.
+  proc scene_arrival {pin scene side} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_scene]
+          || $path_scene ne $scene} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} {
+        set found $time
+      }
+    }
+    $paths finish
+    return $found
+  }
+
+  proc median {values} {
+    set sorted [lsort -real $values]
+    set middle [expr {[llength $sorted] / 2}]
+    if {[llength $sorted] % 2} {
+      return [lindex $sorted $middle]
+    }
+    return [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+  }
+
+  proc is_macro_pin {pin} {
+    return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+  }
+
+  # Insertion is taken at every register and macro clock pin, skew over
+  # the flops and latches alone, because each SRAM is clocked early on
+  # purpose. Each is taken with one derate: the late arrival at SS, where
+  # setup binds, and the early one at FF, where hold binds. Both corners
+  # are loaded, so these are the worst arrival over the corners of each
+  # kind. The clock gates' own pins are tree cells, not sinks. The worst
+  # skew between launch and capture on a path is reported beside it.
   set number {(-?[0-9]+\.[0-9]+)}
   set property(SS) arrival_max_rise
   set property(FF) arrival_min_rise
@@ -122,6 +158,7 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
     foreach clock $clocks {
       # A pin without an arrival is named, and fails the check below.
       set arrivals {}
+      set register_arrivals {}
       set unclocked {}
       foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin $property($corner)]
@@ -130,22 +167,108 @@ if {[info exists ::env(PHYSICAL_MODE)]} {
           continue
         }
         lappend arrivals $arrival
+        if {![is_macro_pin $pin]} {
+          lappend register_arrivals $arrival
+        }
       }
       if {[llength $unclocked]} {
         puts "scene-unclocked $corner $clock [llength $unclocked] [lrange $unclocked 0 2]"
       }
-      if {![llength $arrivals]} {
+      if {![llength $register_arrivals]} {
         stop "no clock arrival of $clock in $mode at $corner"
       }
       set arrivals [lsort -real $arrivals]
+      set register_arrivals [lsort -real $register_arrivals]
       set section [clock_section $skew_report $clock]
       if {![regexp -line "^\\s*$number setup skew\$" $section -> total]} {
         stop "no setup skew of $clock in $mode at $corner"
       }
       set uncertainty 0.0
       regexp -line "^\\s*$number clock uncertainty\$" $section -> uncertainty
-      puts [format "scene %s %s %.2f %.2f %.2f %d" $corner $clock [lindex $arrivals 0] \
-        [lindex $arrivals end] [expr {$total - $uncertainty}] [llength $arrivals]]
+      puts [format "scene %s %s %.2f %.2f %.2f %d %.2f %.2f %d" $corner $clock [lindex $arrivals 0] \
+        [lindex $arrivals end] [expr {$total - $uncertainty}] [llength $arrivals] \
+        [lindex $register_arrivals 0] [lindex $register_arrivals end] [llength $register_arrivals]]
+    }
+  }
+
+  # SRAM clock offsets
+  # The shortest path at FF into each SRAM input names one launching
+  # register. The offset is the SRAM clock pin's early arrival at FF less
+  # the median of those registers' early arrivals at FF, and the same with
+  # late arrivals at SS. Paths from input ports are left out by the -from.
+  if {$mode eq "func"} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      if {![is_macro_pin $pin]} {
+        lappend registers $pin
+      }
+    }
+    set srams {}
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [string map {\\ {}} [$inst getName]]
+      set cell [get_cells [$inst getName]]
+      set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+      set data_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+      if {[llength $cell] != 1 || [llength $clock_pin] != 1 || ![llength $data_pins]} {
+        puts "sram-fail $name has [llength $clock_pin] clock pins and [llength $data_pins] inputs"
+        continue
+      }
+      dict set srams $name [list $clock_pin [llength $data_pins]]
+      lappend inputs {*}$data_pins
+    }
+
+    set launch [dict create]
+    if {[llength $inputs]} {
+      foreach path_end [find_timing_paths -scenes FF -path_delay min -from $registers -to $inputs \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path_end endpoint]]
+        set start [get_property $path_end startpoint]
+        set start_clock [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+        if {[llength $start_clock] != 1} {
+          puts "sram-fail [file dirname $end] launch [get_full_name $start] has no single clock pin"
+          continue
+        }
+        dict lappend launch [file dirname $end] $start_clock
+      }
+    }
+
+    set cache [dict create]
+    dict for {name entry} $srams {
+      lassign $entry clock_pin input_count
+      if {![dict exists $launch $name]} {
+        puts "sram-fail $name no register launches a path into any of its $input_count inputs"
+        continue
+      }
+      set launch_ff {}
+      set launch_ss {}
+      set missing ""
+      foreach pin [dict get $launch $name] {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $cache $pin_name]} {
+          dict set cache $pin_name [list [scene_arrival $pin FF min] [scene_arrival $pin SS max]]
+        }
+        lassign [dict get $cache $pin_name] early late
+        if {$early eq "" || $late eq ""} {
+          set missing $pin_name
+          break
+        }
+        lappend launch_ff $early
+        lappend launch_ss $late
+      }
+      set clock_ff [scene_arrival $clock_pin FF min]
+      set clock_ss [scene_arrival $clock_pin SS max]
+      if {$missing ne ""} {
+        puts "sram-fail $name launching clock pin $missing has no arrival"
+      } elseif {$clock_ff eq "" || $clock_ss eq ""} {
+        puts "sram-fail $name clock pin has no arrival"
+      } else {
+        puts [format "sram %s %.2f %.2f %d %d" $name [expr {$clock_ff - [median $launch_ff]}] \
+          [expr {$clock_ss - [median $launch_ss]}] [llength $launch_ff] $input_count]
+      }
     }
   }
   exit 0
@@ -266,6 +389,31 @@ if {!$tree} {
   exit [expr {$failures ? 1 : 0}]
 }
 
+# SRAM clock plan: every SRAM under exactly one pattern, every pattern used
+if {![info exists sram_clock_plan] || ![info exists sram_clock_window]} {
+  stop "no SRAM clock plan (sram_clock_plan, sram_clock_window) in flow/corners.tcl"
+}
+set sram_pattern [dict create]
+set pattern_used [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set matches {}
+  foreach {pattern offset} $sram_clock_plan {
+    if {[string match $pattern $name]} {
+      lappend matches $pattern
+      dict incr pattern_used $pattern
+    }
+  }
+  dict set sram_pattern $name $matches
+}
+foreach {pattern offset} $sram_clock_plan {
+  check {[dict exists $pattern_used $pattern]} "SRAM clock plan pattern $pattern matches an SRAM"
+}
+puts "note  SRAM clock offsets are measured in the functional mode only"
+
 # Each mode in a run of its own, because the timer here holds one set of
 # constraints. The clock slew is left to the sign-off command while no
 # mode limits it, so a limit that appears must stop this check.
@@ -286,7 +434,7 @@ foreach mode $modes {
     puts [join [lrange [split $output \n] end-10 end] \n]
     stop "timing of $mode did not finish"
   }
-  set lines [lsearch -all -inline -regexp [split $output \n] {^(scene|FAIL)}]
+  set lines [lsearch -all -inline -regexp [split $output \n] {^(scene|sram|FAIL)}]
   foreach corner $corners {
     foreach clock $clocks {
       set figures [lsearch -inline -regexp $lines "^scene $corner $clock "]
@@ -294,18 +442,53 @@ foreach mode $modes {
         puts [join $lines \n]
         stop "figures of $clock in $mode at $corner not found"
       }
-      lassign $figures - - - earliest latest path_skew sinks
+      lassign $figures - - - earliest latest path_skew sinks register_earliest register_latest registers
       set unclocked [lsearch -inline -regexp $lines "^scene-unclocked $corner $clock "]
       set missing [expr {$unclocked eq "" ? 0 : [lindex $unclocked 3]}]
       check {$missing == 0} [format "%-5s %s %-8s every register clock pin has an arrival (%d without%s)" \
         $mode $corner $clock $missing [expr {$missing ? ", first [lrange $unclocked 4 end]" : ""}]]
-      set skew [expr {$latest - $earliest}]
+      set skew [expr {$register_latest - $register_earliest}]
       set scene [format "%-5s %s %-8s" $mode $corner $clock]
-      check {$latest <= $insertion_limit} [format "%s insertion %6.1f to %6.1f ps within %d ps" \
-        $scene $earliest $latest $insertion_limit]
-      check {$skew <= $skew_limit} [format "%s skew %6.1f ps within %d ps over %d pins (worst path %.1f ps)" \
-        $scene $skew $skew_limit $sinks $path_skew]
+      check {$latest <= $insertion_limit} [format "%s insertion %6.1f to %6.1f ps within %d ps over %d pins" \
+        $scene $earliest $latest $insertion_limit $sinks]
+      check {$skew <= $skew_limit} [format "%s skew %6.1f ps within %d ps over %d register pins (worst path %.1f ps)" \
+        $scene $skew $skew_limit $registers $path_skew]
     }
+  }
+
+  # SRAM offsets against the plan
+  if {$mode ne "func"} {
+    continue
+  }
+  set sram_lines [dict create]
+  foreach line $lines {
+    if {[regexp {^(sram|sram-fail) (\S+) (.*)$} $line -> kind name rest]
+        && (![dict exists $sram_lines $name] || $kind eq "sram-fail")} {
+      dict set sram_lines $name [list $kind $rest]
+    }
+  }
+  foreach name [lsort -dictionary [dict keys $sram_pattern]] {
+    set matches [dict get $sram_pattern $name]
+    set label [format "%-5s FF SRAM %-30s" $mode $name]
+    if {[llength $matches] != 1} {
+      check 0 "$label matches [llength $matches] patterns of the SRAM clock plan ([join $matches {, }])"
+      continue
+    }
+    set pattern [lindex $matches 0]
+    set plan [dict get $sram_clock_plan $pattern]
+    if {![dict exists $sram_lines $name]} {
+      check 0 "$label offset not measured"
+      continue
+    }
+    lassign [dict get $sram_lines $name] kind figures
+    if {$kind eq "sram-fail"} {
+      check 0 "$label $figures"
+      continue
+    }
+    lassign $figures offset late_offset startpoints inputs
+    check {abs($offset - $plan) <= $sram_clock_window} [format \
+      "%s %-16s offset %6.1f ps within %d ps of the plan's %d ps (SS late %6.1f ps, %d of %d inputs from registers)" \
+      $label $pattern $offset $sram_clock_window $plan $late_offset $startpoints $inputs]
   }
 }
 

@@ -17,7 +17,14 @@ HOLD_DB     ?= $(FLOW_BUILD)/6_final.odb
 HOLD_SPEF   ?= $(if $(filter $(FLOW_BUILD)/6_final.odb,$(HOLD_DB)),$(wildcard build/signoff/tiering_engine/parasitics/FF.spef))
 HOLD_STAGES ?= $(foreach stage,4_1_clock_tree 5_1_global_route 5_3_route_repair,$(FLOW_BUILD)/$(stage).odb)
 
-.PHONY: check-scan check-reset check-physical check-bank-loop check-bad-inputs hold-classes
+# The clock report reads sign-off's parasitics with the final database
+# only, and estimates or extracts those of any other. Sign-off's clock
+# power is printed with any database, marked as of this one or another.
+CLOCK_DB         ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SPEF       ?= $(if $(filter $(FLOW_BUILD)/6_final.odb,$(CLOCK_DB)),$(wildcard $(foreach corner,SS FF TT,build/signoff/tiering_engine/parasitics/$(corner).spef)))
+CLOCK_POWER_JSON ?= $(wildcard build/signoff/tiering_engine/report.json)
+
+.PHONY: check-scan check-reset check-physical check-bank-loop check-bad-inputs hold-classes clock-report
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -44,6 +51,13 @@ check-bank-loop:
 hold-classes:
 	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_STAGES="$(HOLD_STAGES)" \
 	  HOLD_OUT=$(CHECKS_BUILD)/hold_classes openroad -no_init -threads 2 -exit scripts/hold_classes.tcl
+
+# ----------------------------------------------------------------------------
+# Clock network report
+# ----------------------------------------------------------------------------
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_POWER_JSON=$(CLOCK_POWER_JSON) \
+	  CLOCK_OUT=$(CHECKS_BUILD)/clock_report openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -74,14 +88,16 @@ $(BAD)/%.odb: tests/cases/%.tcl FORCE
 	CASE_DB=$(CHECKS_DB) CASE_OUT=$@ $(CHECKS_OPENROAD) $< > $(BAD)/$*.edit.log 2>&1 \
 	  || { tail -5 $(BAD)/$*.edit.log; exit 1; }
 
-# The skew case needs a clock tree, and the bank loop case a routed layout
-# with its parasitics, so both run where the tree is required.
+# The skew, gate and SRAM clock cases need a clock tree, and the bank loop
+# case a routed layout with its parasitics, so they run where the tree is
+# required.
 SKEW_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/mgmt_clock_skewed.odb)
 GATE_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/clock_gate_held.odb)
+SRAM_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/sram_clock_late.odb)
 LOOP_CASE := $(if $(filter required,$(CHECKS_TREE)),$(BAD)/bank_loop_slowed.odb)
 
 check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/keepout_wire.odb \
-    $(SKEW_CASE) $(GATE_CASE) $(LOOP_CASE)
+    $(SKEW_CASE) $(GATE_CASE) $(SRAM_CASE) $(LOOP_CASE)
 	$(call expect_failure,reset_sync_never_asserted,^FAIL  host_req_ready +unknown, \
 	  RESET_SIM_OUT=$(BAD)/reset scripts/reset_sim.sh tests/cases/reset_sync_never_asserted.sv)
 	$(call expect_failure,scan_enable_open,^FAIL  chain 3 , \
@@ -103,6 +119,10 @@ check-bad-inputs: $(BAD)/scan_enable_open.odb $(BAD)/slvt_everywhere.odb $(BAD)/
 	  PHYSICAL_DB=$(GATE_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical_gate \
 	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
 	  @echo "note  clock_gate_held left out: CHECKS_TREE is not required")
+	$(if $(SRAM_CASE),$(call expect_failure,sram_clock_late,^FAIL  func  FF SRAM copy\.staging_low\.macro +copy\.staging_\* +offset, \
+	  PHYSICAL_DB=$(SRAM_CASE) PHYSICAL_TREE=required PHYSICAL_OUT=$(BAD)/physical_sram \
+	  $(CHECKS_OPENROAD) scripts/check_physical.tcl), \
+	  @echo "note  sram_clock_late left out: CHECKS_TREE is not required")
 	$(if $(LOOP_CASE),$(call expect_failure,bank_loop_slowed,^FAIL  bank  3 held_data +worst setup slack, \
 	  LOOP_DB=$(LOOP_CASE) LOOP_SPEF=$(CHECKS_LOOP_SPEF) LOOP_OUT=$(BAD)/bank_loop \
 	  $(CHECKS_OPENROAD) scripts/check_bank_loop.tcl), \
