@@ -453,8 +453,9 @@ stays vertical and reachable along M4. The project has its own behavioral
 model of each macro, because the kit's models OR a write into the old word,
 give X while the enable is low, and do not exist for ``fakeram7_64x256``. The
 design never uses read data in the cycle after a cycle with the enable low.
-Each macro input has a hold requirement of 50 ps, so room is left for hold
-buffers beside every pin edge.
+Each macro input has a hold requirement of 50 ps in the abstract model, at
+every corner. The clock plan meets most of it with the SRAM's clock offset
+(section 12.5), and room is left for hold buffers beside every pin edge.
 
 10 Clocks and Resets
 ====================
@@ -605,24 +606,64 @@ tree, not on a separate macro tree. Flops and clock buffers use LVT. SLVT is
 allowed on at most 25% of the cells. ``mgmt_clk`` drives only the management
 half of the bridge and the management chain.
 
-Every level of the tree is a ``BUFx12`` buffer, and its wires are estimated
-on M5 before routing. The SRAM clock pins are taken off the net before the
-tree is built. Each SRAM then gets a buffer of its own beside its clock pin,
-driven from the net above the leaf buffer nearest that pin, so that it is
-clocked at the depth of the registers around it. The clock gates each head a
-subtree of their own.
+The root is a ``BUFx12``, and the tree builder picks each buffer from
+``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` by the load it drives. A
+leaf cluster holds up to 24 registers within 30 um. At 0.49 fF a clock pin
+(``SDFHx1``), a full cluster loads its leaf buffer with about 12 fF of pins
+and a few fF of wire, which the builder gives a ``BUFx8``. A gated bank's
+384 registers then take 16 to 18 leaves. Release 1.0.1 used ``BUFx12`` at
+every level with about nine registers a leaf. Wires are
+estimated on M5 before routing. The clock gates each head a subtree of
+their own, which the tree builder balances against the ungated registers.
 
-The bars of the tree are listed in the following table. Skew is the spread of
-the arrivals at the register and SRAM clock pins of one clock, taken late at
-SS and early at FF. With 5% OCV on about 450 ps of insertion, 100 ps of skew
-at SS leaves the hold and setup budgets of neighbouring registers to the
-repair of a few paths.
+The SRAM clock pins are taken off the net before the tree is built. Each
+SRAM then gets a buffer of its own beside its clock pin and is clocked
+ahead of the registers that launch into it, so that its 50 ps input hold
+requirement needs few delay cells. Delay cells give hold at three to four
+times their FF delay in setup at SS, and a clock offset costs under twice
+its FF value at SS (1.8 times in release 1.0.1's tree). The tree stage
+hangs each SRAM buffer on the tree net, from its leaf level up, that
+brings it nearest its planned arrival, and then sizes that buffer to trim
+the rest. A gated SRAM climbs no higher than the first net below its clock
+gate, because a long wire on the gate's output delays the gate's whole
+subtree.
+
+The planned arrivals are listed in the following table. The offset is the
+SRAM's early clock arrival at FF less the median early arrival of the
+registers that launch the shortest path into each of its inputs. The hold
+need is the offset at which the worst input keeps the 7 ps repair margin
+once its delay cells are taken out, from release 1.0.1's sign-off
+parasitics. The setup cost is what the inputs lose at SS against release
+1.0.1, and the outputs gain the same.
+
+============== =========== ========== ============ ===================================================
+SRAM group     Offset, FF  Window     Hold need    Setup at SS
+============== =========== ========== ============ ===================================================
+Remap ways     -20 ps      +-10 ps    -5 ps        inputs lose about 55 ps of 205 ps, remap read gains
+Counter banks  -25 ps      +-10 ps    -19 ps       inputs lose 50 to 70 ps of 169 to 252 ps, read data
+                                                   to the held word and offers gains
+Staging        -55 ps      +-10 ps    -56 ps       inputs lose about 160 ps of 126 to 158 ps, which
+                                                   the tree stage's setup repair must find on the
+                                                   select of ``response_head``; outputs keep 600 ps
+============== =========== ========== ============ ===================================================
+
+The 50 ps hold and setup of the SRAM inputs are the abstract model's
+figures at every corner (section 9), so the planned arrivals are estimates
+until a real SRAM's timing views replace the model.
+
+The bars of the tree are listed in the following table. Skew is the spread
+of the arrivals at the register clock pins of one clock, taken late at SS
+and early at FF. The SRAMs are held to their windows instead. With 5% OCV
+on about 450 ps of insertion, 100 ps of skew at SS leaves the hold and setup
+budgets of neighbouring registers to the repair of a few paths.
 
 =================== ========= ==============================================
 Figure              Bar       Held at
 =================== ========= ==============================================
 Insertion delay     500 ps    Every register and SRAM clock pin, SS and FF
-Skew                100 ps    Each clock, SS and FF, both modes
+Skew                100 ps    Register clock pins of each clock, SS and FF,
+                              both modes
+SRAM arrival        window    Each SRAM's offset at FF in the functional mode
 =================== ========= ==============================================
 
 12.6 Layers
