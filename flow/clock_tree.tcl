@@ -239,27 +239,27 @@ proc planned_offset {name} {
   error "SRAM $name has no planned clock arrival"
 }
 
-# Median early arrival of the registers that launch the shortest path into
-# each input of an SRAM. Names are copied out first, because a path end
-# does not outlive the next timing query.
-proc launch_reference {name} {
+# Clock pins of the registers that launch the shortest path into each
+# input of an SRAM. Names are copied out first, because a path end does not
+# outlive the next timing query.
+proc launch_clock_pins {name} {
   set inputs [get_pins $name/* -filter "direction == input"]
   set starts {}
   foreach path_end [find_timing_paths -to $inputs -path_delay min -corner fast \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend starts [get_full_name [get_property $path_end startpoint]]
   }
-  set arrivals {}
+  set clock_pins {}
   foreach start [lsort -unique $starts] {
     set clock_pin [get_pins -quiet [string range $start 0 [expr {[string last / $start] - 1}]]/CLK]
     if {$clock_pin ne ""} {
-      lappend arrivals [get_property $clock_pin arrival_min_rise]
+      lappend clock_pins $clock_pin
     }
   }
-  if {![llength $arrivals]} {
+  if {![llength $clock_pins]} {
     error "no register launches into SRAM $name"
   }
-  return [median $arrivals]
+  return $clock_pins
 }
 
 # Net above an SRAM buffer's input. The climb stops below a net that a
@@ -278,68 +278,81 @@ proc net_above {input} {
   return $above
 }
 
+# The launching registers are found once, and their arrivals read again at
+# every step, since an SRAM buffer that climbs loads the nets above them.
 proc sram_offset {name} {
-  global sram_references
-  return [expr {[get_property [get_pins $name/clk] arrival_min_rise] - [dict get $sram_references $name]}]
+  global sram_launchers
+  set arrivals [lmap clock_pin [dict get $sram_launchers $name] {
+    get_property $clock_pin arrival_min_rise
+  }]
+  return [expr {[get_property [get_pins $name/clk] arrival_min_rise] - [median $arrivals]}]
 }
 
-set sram_references [dict create]
+set sram_launchers [dict create]
 foreach entry $sram_buffers {
   lassign $entry output name
-  dict set sram_references $name [launch_reference $name]
+  dict set sram_launchers $name [launch_clock_pins $name]
 }
 
 # Each SRAM still later than its window climbs one level at a time, all of
-# them between two estimates. One that ends before its window takes the
-# nearer of its last two levels.
-set climbing [lmap entry $sram_buffers {lindex $entry 1}]
-set sram_nets [dict create]
+# them between two estimates. A climb loads the nets above the others, so
+# every SRAM is looked at again in each round. The levels near the root
+# are 20 to 40 ps apart at FF, so one that ends earlier than its window
+# then takes delay buffers ahead of its own, one a step.
 set climbed 0
-while {[llength $climbing]} {
-  set moved {}
+for {set round 1} {$round <= 12} {incr round} {
+  set moved 0
   foreach entry $sram_buffers {
     lassign $entry output name
-    if {$name ni $climbing} {
+    if {[sram_offset $name] <= [planned_offset $name] + $sram_clock_window / 2.0} {
       continue
     }
     set input [[$output getInst] findITerm A]
-    set plan [planned_offset $name]
-    set offset [sram_offset $name]
-    if {$offset <= $plan + $sram_clock_window / 2.0} {
-      continue
-    }
     set above [net_above $input]
     if {$above eq ""} {
       continue
     }
-    dict set sram_nets $name [list [$input getNet] $offset]
+    puts [format "SRAM clock %s from %s at %+.1f ps up to %s" $name [[$input getNet] getName] \
+      [sram_offset $name] [$above getName]]
     $input disconnect
     $input connect $above
-    lappend moved $name
-    incr climbed
+    incr moved
+  }
+  if {!$moved} {
+    break
   }
   estimate_parasitics -placement
-  set climbing {}
-  foreach name $moved {
-    set plan [planned_offset $name]
-    set offset [sram_offset $name]
-    if {$offset > $plan + $sram_clock_window / 2.0} {
-      lappend climbing $name
-      continue
-    }
-    lassign [dict get $sram_nets $name] below below_offset
-    if {$offset < $plan - $sram_clock_window / 2.0
-        && abs($below_offset - $plan) < abs($offset - $plan)} {
-      set input [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
-      set input [[$input getInst] findITerm A]
-      $input disconnect
-      $input connect $below
-      incr climbed -1
-    }
-  }
+  incr climbed $moved
 }
 puts "SRAM clocks: $climbed buffer levels climbed"
-estimate_parasitics -placement
+
+set sram_clock_pads 4
+set padded 0
+for {set step 1} {$step <= $sram_clock_pads} {incr step} {
+  set early {}
+  foreach entry $sram_buffers {
+    lassign $entry output name
+    if {[sram_offset $name] < [planned_offset $name] - $sram_clock_window / 2.0} {
+      lappend early $output
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach output $early {
+    set buffer [[$output getInst] getName]
+    lassign [[$output getInst] getLocation] x y
+    incr padded
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -net [get_nets [[[[$output getInst] findITerm A] getNet] getName]] \
+      -load_pins [get_pins $buffer/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_sram_pad_$padded -net_name clknet_sram_pad_$padded
+    [[[$output getInst] findITerm A] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+puts "SRAM clocks: $padded delay buffers added"
 
 # The buffer's size trims what the levels leave: each SRAM outside its
 # window takes the size that brings it nearest its plan.
