@@ -20,6 +20,12 @@ in the same way. Its six cases are S1 to S6. The swap protocol is also
 checked by the two Murphi models described in the Hot-Page Tiering Engine
 Specification, section 16.
 
+The clocking plan of release 1.1 (SRAM clock arrivals planned against
+their launching registers, and a tree sized by load) was reviewed in the
+same way, from the specification, the tree stage and the checks, with the
+tree stage databases of runs 30 and 34 for figures. Its four findings are
+C1 to C4.
+
 2 Severity
 ==========
 
@@ -165,4 +171,38 @@ page, and ``A_i`` is line ``i`` of A.
 |       | head, and its capture waited for a lookup of   |          | follows the current head of the list.        | candidate's set left idle      |
 |       | its set. When that set was no longer accessed, |          |                                              | while another page becomes the |
 |       | promotion stopped for good.                    |          |                                              | head.                          |
++-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C1    | Every bank SRAM hangs as high as its clock     | medium   | Open. Centre the banks' plan on what the     | The physical check's SRAM      |
+|       | gate allows, with no level left. In the tree   |          | gate bound reaches, or hold each SRAM to a   | lines on run 35's final        |
+|       | stage of commit 9b6037e six banks sit 1.4 to   |          | late bound at its own hold need, and stop    | layout.                        |
+|       | 3.7 ps inside the late edge of their -25 ps    |          | the stage on an SRAM outside its window.     |                                |
+|       | +-10 ps window (banks[15] at -16.4 ps), and    |          |                                              |                                |
+|       | run 30's offsets moved by about 6 ps from the  |          |                                              |                                |
+|       | tree stage to the final layout. The stage only |          |                                              |                                |
+|       | reports an SRAM outside its window.            |          |                                              |                                |
++-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C2    | The launch reference is taken two ways. The    | medium   | Open. One procedure for the stage, the check | Run 35's tree stage log        |
+|       | tree stage takes the upper median of the       |          | and the clock report, on a reference that    | against its physical check.    |
+|       | distinct launching registers, the physical     |          | repair cannot move.                          |                                |
+|       | check the median over the inputs. On run 30's  |          |                                              |                                |
+|       | tree stage database bank 10 reads +26.5 ps one |          |                                              |                                |
+|       | way and +14.8 ps the other, because hold cells |          |                                              |                                |
+|       | had moved 74 inputs' shortest paths onto 17    |          |                                              |                                |
+|       | registers.                                     |          |                                              |                                |
++-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C3    | The sized tree with 24-register leaves and the | medium   | Open. Keep BUFx12 above the leaves or        | The physical check and the     |
+|       | SRAM taps raised the latest register arrival   |          | smaller clusters, hang each SRAM buffer      | bank loop check on run 35's    |
+|       | at SS to 517.6 ps in the tree stage of commit  |          | through a short stub, and stop the stage     | final layout.                  |
+|       | 9b6037e, over the 500 ps insertion bar, and    |          | over the bars.                               |                                |
+|       | register skew at SS to 124.1 ps (71.8 ps in    |          |                                              |                                |
+|       | run 30's tree stage). Setup slack at SS from a |          |                                              |                                |
+|       | bank's registers into its held word fell to    |          |                                              |                                |
+|       | 51.7 ps (banks[10]) against the 60 ps room.    |          |                                              |                                |
++-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C4    | The climb and the delay buffers aim within     | low      | Kept. Aiming at half the window leaves room  | Run 35's tree stage log.       |
+|       | half the window (5 ps), while the check and    |          | for the drift from the tree stage to the     |                                |
+|       | the specification hold 10 ps, so an SRAM       |          | routed layout. Recorded here.                |                                |
+|       | already inside its window can still climb or   |          |                                              |                                |
+|       | take a delay buffer and load the tree (four    |          |                                              |                                |
+|       | buffers in commit 9b6037e).                    |          |                                              |                                |
 +-------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -62,12 +62,16 @@ less the delay inside the block, which the block's netlist and SPEF give
 3 Clock Structure
 =================
 
-Each clock enters on the north edge and drives one tree of ``BUFx12``
-buffers in LVT, routed on M4 and above. The 22 SRAM clock pins are not on a
-macro tree of their own. Each SRAM has one buffer beside its clock pin,
-driven from the net above the leaf buffer nearest that pin, so that it is
-clocked with the registers around it. The 22 clock gates (``ICGx1``) each
-head a subtree of their own. ``mgmt_clk`` drives only the management half of
+Each clock enters on the north edge and drives one tree of LVT buffers
+from ``BUFx4`` to ``BUFx12``, routed on M4 and above. The 22 SRAM clock
+pins are not on a macro tree of their own. Each SRAM has one buffer beside
+its clock pin, hung on the register tree so that the SRAM is clocked ahead
+of the registers that launch into it by a planned offset at FF: 20 ps for
+the remap ways, 25 ps for the counter banks and 55 ps for the staging
+SRAMs, each within 10 ps (the specification, section 12.5). The offsets
+rest on the abstract SRAM model's 50 ps input hold, so a chip that
+replaces the model must time the SRAM inputs again. The 22 clock gates
+(``ICGx1``) each head a subtree of their own. ``mgmt_clk`` drives only the management half of
 the register bridge and the management scan chain.
 
 The port budgets count from the mean clock arrival at the block's

@@ -692,6 +692,13 @@ Redirect        Line compare against the copy pointers on the way into the outpu
 Ports           A register at every port, so that the time left holds only wire and buffers
 =============== ============================================================================
 
+The SRAM clock offsets of section 12.5 move time from the paths into each
+SRAM to the paths out of it, at about 1.8 times the offset at SS. The remap
+read gains about 55 ps, the paths from a bank's read data gain 50 to 70 ps
+while those into its SRAM lose as much, and the staging write data loses
+about 160 ps of the 1.0 ns cycle. The paths into the banks keep the 60 ps
+of section 13.1.
+
 The port budgets count from the mean clock arrival at the registers. The time
 left inside the block is derived in the following table.
 
