@@ -608,11 +608,14 @@ half of the bridge and the management chain.
 
 The root is a ``BUFx12``, and the tree builder picks each buffer from
 ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` by the load it drives. A
-leaf cluster holds up to 24 registers within 30 um. At 0.49 fF a clock pin
-(``SDFHx1``), a full cluster loads its leaf buffer with about 12 fF of pins
-and a few fF of wire, which the builder gives a ``BUFx8``. A gated bank's
-384 registers then take 16 to 18 leaves. Release 1.0.1 used ``BUFx12`` at
-every level with about nine registers a leaf. Wires are
+leaf cluster holds up to 16 registers within 50 um. At 0.49 fF a clock pin
+(``SDFHx1``), a full cluster loads its leaf buffer with about 8 fF of pins
+and about as much wire, which the builder gives a ``BUFx8``. Release 1.0.1
+used ``BUFx12`` at every level with the builder's own clusters, about nine
+registers a leaf. Larger clusters cut the buffers further but widened the
+skew: the builder places its geometric tree over the sink region, and the
+fewer the leaves, the farther the outlying ones sit from the branch above
+them (the record Release 1.1, section 2). Wires are
 estimated on M5 before routing. The clock gates each head a subtree of
 their own, which the tree builder balances against the ungated registers.
 

@@ -48,8 +48,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 # ----------------------------------------------------------------------------
 # Leaf clusters and buffer sizes
 set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cluster_size      24
-set cluster_diameter  30
+set cluster_size      16
+set cluster_diameter  50
 
 # The platform estimates clock wires at the resistance of the lower layers;
 # the tree is routed on M4 and above, so it is estimated on M5.
