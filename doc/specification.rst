@@ -625,9 +625,10 @@ ahead of the registers that launch into it, so that its 50 ps input hold
 requirement needs few delay cells. Delay cells give hold at three to four
 times their FF delay in setup at SS, and a clock offset costs under twice
 its FF value at SS (1.8 times in release 1.0.1's tree). The tree stage
-hangs each SRAM buffer on the tree net, from its leaf level up, that
-brings it nearest its planned arrival, and then sizes that buffer to trim
-the rest. A gated SRAM climbs no higher than the first net below its clock
+climbs each SRAM buffer up the tree, from its leaf level, a level at a
+time until it reaches its planned arrival. One that ends more than half
+its window early takes up to four ``BUFx4`` delay buffers ahead of its
+own, and the size of its own buffer trims what is left. A gated SRAM climbs no higher than the first net below its clock
 gate, because a long wire on the gate's output delays the gate's whole
 subtree.
 

@@ -15,10 +15,10 @@ set far_sink_distance 50.0
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would give the 22 SRAMs a macro tree of their own and
-# balance it apart from the registers, clocking them well before the flops
-# that they talk to. Their clock pins are taken off their nets here and each
-# is hung, once the tree stands, on the leaf net of the nearest register of
-# the same clock net, so that an SRAM is clocked with its neighbours.
+# balance it apart from the registers. Their clock pins are taken off their
+# nets here, and each is hung, once the tree stands, near the leaf of the
+# nearest register of the same clock net, from where it climbs to its
+# planned arrival below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

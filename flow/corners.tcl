@@ -14,8 +14,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # paths need far fewer cells.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Clock buffers: LVT, the Vt of the flops, and strong enough that one size
-# drives every level of the tree
+# Clock buffer of the root, the SRAMs and the repairs: LVT, the Vt of the
+# flops
 set clock_buffer BUFx12_ASAP7_75t_L
 
 # Planned SRAM clock arrival at FF, in ps, from the median arrival of the

@@ -109,3 +109,17 @@ commit 158071e with the same command; run 30 itself did not repeat run
 ``runs/signoff.csv`` from run 30's layouts. After the release, CI places
 without global placement's timing-driven mode and took 17 minutes in a
 rehearsal, against 33 to 37 before (the record Release 1.0.1, section 5).
+
+5 Release 1.1, in Development
+=============================
+
+Release 1.1 plans each SRAM's clock arrival against the registers that
+launch into it, sizes the tree by load, and makes the tree stage repeat
+(the record Release 1.1). The tree stage climbs each SRAM's buffer up the
+register tree to its planned offset at FF, the tree builder takes
+``BUFx8`` leaves of up to 16 registers within 50 um under ``BUFx12``, and
+the mirroring pass runs on the saved database in a session of its own.
+The own physical check holds each SRAM to its window and counts skew over
+the register pins. Run 37 (commit 58ff712) takes this flow from run 30's
+placement to the final database. No release run has been made, so
+release 1.0.1 stays the signed-off release.

@@ -51,6 +51,9 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 31   8781d9e  c60ff3a         record          +2.5      0         +7.6   0         0    11,527      Release 1.0.1
 32   8781d9e  trial           global place    n/a       n/a       n/a    n/a       n/a  n/a         Release 1.0.1
 33   8781d9e  ac4dbc7         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Release 1.0.1
+34   8781d9e  trials          clock tree      +5.2      0         +6.7   n/a       n/a  n/a         Release 1.1
+35   8781d9e  9b6037e         global route    -2.1      -2.1      +3.2   0         n/a  n/a         Release 1.1
+36   8781d9e  ce931c4         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Release 1.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -163,3 +166,14 @@ the tree stage, four times on run 30's detailed placement, twice whole
 and twice stopped before the mirroring pass, with the pass alone on the
 saved database, to find why runs 27 and 30 differ (the record Release
 1.0.1, section 9.3); only its mirroring figures were read.
+
+Runs 34 to 37 are release 1.1's (the record Release 1.1). Run 34 is a set
+of trials of the tree stage alone, and of the tree builder alone, on run
+30's detailed placement; the table gives trial 34i's stage report (commit
+9b6037e). Run 35 is ``make final`` of commit 9b6037e in a clean clone
+whose build folder is a copy of run 30's, stopped in detailed routing; the
+table gives its global route stage. Run 36 is the tree stage and its
+mirroring pass twice on run 30's detailed placement at eight threads,
+which gave the same database each time; only the databases were compared.
+Run 37 is ``make final`` of commit 58ff712 in the same clone, with the
+tree of release 1.1; its figures are the flow's, not sign-off's.
