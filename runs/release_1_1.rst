@@ -262,9 +262,59 @@ and were read with ``make hold-classes``, ``make clock-report`` and ``make
 check-physical`` in that clone. Sign-off was not run on it. Run 35 gives
 the global route stage of C's tree for comparison.
 
-«RESULTS»
+The following table gives run 37's figures against run 30's. Run 30's
+come from sign-off where so marked, else from ``make clock-report`` and
+``make hold-classes`` on its final database with sign-off's parasitics.
+
+==================================  ==================  ==================
+Figure                              Run 30              Run 37 (flow)
+==================================  ==================  ==================
+Hold cells, total                   4,038               1,247
+Hold cells, SRAM inputs             2,799               1
+Hold cells, input ports             754                 768
+Hold cells, scan shift              247                 247
+Hold cells, register to register    238                 231
+Setup at SS                         +2.5 ps (sign-off)  +6.0 ps
+Hold at SS, FF, TT                  +13.1, +7.6, +12.2  +7.1, +7.9, +9.8
+Register skew SS, FF                71.3, 49.2 ps       59.8, 42.6 ps
+Insertion, SS                       362.8 to 446.7 ps   274.1 to 438.9 ps
+SRAMs within their window           0 of 22             22 of 22
+Clock tree cells, area              2,297, 389.3 um2    980, 179.6 um2
+Clock group, estimate               14.70 mW            9.28 mW
+Standard-cell area                  11,527.5 um2        11,371 um2
+==================================  ==================  ==================
+
+Run 37's physical check passed every line (``physical check: PASS``),
+staging SRAMs at -55.5 and -56.2 ps and banks at -15.7 to -29 ps at FF.
+The hold cells by stage were 1,151 at the tree stage, 57 at global
+routing and 39 in the routed repair. Run 35, with C's tree, had added 801
+by global routing. Sign-off, the bank loop check and the power check
+were not run on run 37, so its setup, hold and power are the flow's.
 
 6 Not Done
 ==========
 
-«NOTDONE»
+Release 1.1 is not finished. The following were not done or not met in
+this work, and each stays open:
+
+- No release run was made, so neither design was signed off with the new
+  tree, ``runs/signoff.csv`` was not renewed, and the README's main table
+  stays release 1.0.1's. The late change was not made again on the new
+  closed database, so the ECO's figures are not known.
+- Sign-off's power check did not run on the new layout, so the clock
+  network's power against run 30's 6.66 mW (sign-off's clock group, TT,
+  uniform workload) is known only by ``report_power`` estimates with
+  default activity. Total power and the bank loop check, which reads
+  sign-off's parasitics, were not run either.
+- The register skew and SRAM windows of section 5 are the flow's and own
+  check's figures; trial 34j's stub, which takes back part of the trunk
+  load of the climbed SRAM buffers, was not routed.
+- Design review findings C1 to C3 are open: the bank SRAMs have no level
+  left to climb, the tree stage and the physical check take the
+  launching registers' median in two ways, and the stage does not stop
+  on an SRAM outside its window or on the tree's bars.
+- The tree's derivation in the specification covers the leaf load only.
+  Cluster size was chosen from the trials of section 2, not derived from
+  each region's sink density, and the clock gates' subtrees are balanced
+  by the tree builder, not by a step of the project's own.
+- The picture was not redrawn.

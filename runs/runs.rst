@@ -54,6 +54,7 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 34   8781d9e  trials          clock tree      +5.2      0         +6.7   n/a       n/a  n/a         Release 1.1
 35   8781d9e  9b6037e         global route    -2.1      -2.1      +3.2   0         n/a  n/a         Release 1.1
 36   8781d9e  ce931c4         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Release 1.1
+37   8781d9e  58ff712         final           +6.0      0         +7.9   0         0    11,371      Release 1.1
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at

@@ -22,7 +22,9 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
-Every figure is run 30's, the release run of release 1.0.1: `make signoff
+The table is release 1.0.1's, the signed-off release. The head of main
+carries release 1.1's clock tree, which is not yet signed off; its figures
+follow in the next section. Every figure of the table is run 30's, the release run of release 1.0.1: `make signoff
 SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
 commit 158071e. Both designs gave `SIGNOFF PASS` (29 and 30 checks
 passed, `record` among them) and every own step passed. `record`
@@ -60,6 +62,39 @@ are sign-off's bench runs on the RTL of each.
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
 | Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.36 ps of flat timing on 1,347 ports | within 1.35, 1.26 and 1.22 ps at SS, TT and FF on 1,347 ports |
 
+## Release 1.1, in development
+
+Release 1.1 clocks each SRAM ahead of the registers that launch into it
+by a planned offset (ways 20 ps, banks 25 ps, staging 55 ps at FF, each
+within 10 ps), builds the tree from `BUFx8` leaves of up to 16 registers
+under `BUFx12`, and runs the mirroring pass on a saved database so that
+the tree stage repeats (the specification, section 12.5, and the record
+Release 1.1). Run 37 took commit 58ff712 from run 30's placement to the
+final database. Its figures in the following table are the flow's (hold classes and
+clock report with the flow's extraction, own physical check, the flow's
+final timing report; route stage, flow's extraction at the final stage), not sign-off's, against run 30's.
+
+| figure | target | run 30 (release 1.0.1) | run 37 (58ff712, flow) |
+|---|---|---|---|
+| Hold repair cells (`make hold-classes`, FF) | at most 2,400 | 4,038 | 1,247 |
+| SRAM-input hold cells | at most 1,000 | 2,799 | 1 |
+| Input-port hold cells | (own figure) | 754 | 768 |
+| Worst setup at SS | at least +5 ps | +2.5 ps (sign-off) | +6.0 ps (flow) |
+| Hold at SS, FF, TT | FF at least 6 ps | +13.1, +7.6, +12.2 ps (sign-off) | +7.1, +7.9, +9.8 ps (flow) |
+| Register skew, core_clk, SS and FF | at most 70 and 45 ps | 71.3 and 49.2 ps (clock report) | 59.8 and 42.6 ps (physical check) |
+| Insertion, core_clk, SS | within 500 ps | 362.8 to 446.7 ps | 274.1 to 438.9 ps |
+| SRAMs within their planned window | 22 of 22 | 0 of 22 (not built to the plan) | 22 of 22 (staging -55.5 and -56.2 ps, banks -15.7 to -29 ps) |
+| Clock tree cells and area | (own figure) | 2,297 (389.3 um2) | 980 (179.6 um2) |
+| Clock power | 15% below run 30 | 6.66 mW sign-off; 14.70 mW estimate | sign-off not run; 9.28 mW estimate (-37%) |
+| Standard-cell area | at most 11,527.5 um2 | 11,527.5 um2 | 11,371 um2 (flow) |
+| Total power | at most 119.6 mW | 119.6 mW | not run |
+| Late change | under 2%, own `SIGNOFF PASS` | 0.77%, passed | not run |
+
+Not done for release 1.1: the release run and its sign-off of both
+designs, `runs/signoff.csv` from its layouts, the late change on the new
+closed database, the bank loop check and sign-off's power on the new
+layout, and the picture. Figures marked n/a were not measured.
+
 ## Status
 
 Closed: release 1.0.1, run 30 of the table of runs, signed off at both
@@ -68,27 +103,28 @@ again from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a
 clean clone, though such a rebuild need not repeat run 30's layout digit
 for digit (the record Release 1.0.1, section 9.1). Release 1.0, run 23,
 can be built from commit f31b465. Release 1.0.1 fixes what release 1.0's
-hand-off found (the record Release 1.0.1): every register proved equal to
-the RTL with no `[[retimed]]` entry, the input-port hold class explained
-and fixed, the hold-class table rebuilt by `make hold-classes`, this page
-and its picture, and CI's time measured.
+hand-off found (the record Release 1.0.1).
+
+Open: release 1.1, on the head of main, with the work listed above not
+done. The head of main builds release 1.1's layout, not run 30's. The
+integration notes' figures are still run 30's.
 
 Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- Two runs of the same files need not give the same layout. In run 33 the
-  tree stage, twice on run 30's detailed placement at eight threads,
-  flipped one NAND2 in one run and not in the other, a tie for its
-  mirroring pass. The database before the pass was the same in both, and
-  the pass alone on that file repeated in 18 of 18 runs, so the tie is
-  decided by the session's state. Reading the database again before the
-  pass should cure it, but that changes the layout and is left for the next
-  rebuild (the record Release 1.0.1, section 9.3).
-- The staging SRAM `copy.staging_high` is clocked about 22 ps later than in
-  release 1.0, because the tree stage's lift of its clock buffer misses its
-  40 ps margin by about 1 ps at FF; its inputs take about 340 more hold
-  cells (the record Release 1.0.1, section 3.1).
+- Release 1.1's skew and SRAM windows are met on run 37's flow figures
+  only; the staging SRAMs hang near the root and their wires load the
+  trunk (design review C3; trial 34j's stub, not committed, takes part of
+  it back).
+- The bank SRAMs reach their window only at the first net below their
+  clock gate, with no level left to climb, and the tree stage reports an
+  SRAM outside its window without stopping (design review C1). The tree
+  stage and the physical check take the launching registers' median in
+  two ways (design review C2).
+- The tree stage repeats, but no release run has yet shown that a release
+  run's sign-off figures equal those of the run that wrote
+  `runs/signoff.csv` for the same commit.
 - The routed repair puts a delay cell at each register pin, so a port net
   with three registers under the hold margin takes three cells.
 - The slack through `decrement_enable` lies below the bank loop figures,
@@ -114,8 +150,9 @@ Open (weaknesses and aims not met):
 - CI's global placement leaves out the timing-driven mode, whose two
   passes took about 21 of the stage's 23 minutes in run 32, so CI does not
   run the flow's own placement; `make signoff` does. A rehearsal of
-  `.ci/run` on commit db2cb73 passed in 1,024 s (17 min), and one on
-  b3f74ea in 938 s (16 min), against 33 to 37 minutes before (the record Release 1.0.1, section 5).
+  `.ci/run` on commit d06da32 with an empty home passed 9 of 9 steps in
+  1,011 s (17 min) while other runs loaded the machine (the record Release
+  1.0.1, section 5, for the change).
 - `make model` needs Debian's `rumur`, which CI does not install.
 - Detailed routing is capped at 24 iterations.
 
@@ -131,7 +168,8 @@ The passes, releases and what each delivered are in the record History.
 | `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
 | `make check-views`, `pin-order` | the views timed in a wrapper against the block's flat timing; the pin order file |
-| `make check-scan`, `check-reset`, `check-physical`, `check-bank-loop`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, clock skew and insertion delay, bank loop room) and their runs on bad inputs |
+| `make check-scan`, `check-reset`, `check-physical`, `check-bank-loop`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, register clock skew, insertion delay and each SRAM's clock window, bank loop room) and their runs on bad inputs |
+| `make clock-report` | the clock network of a database: tree cells by master and level with their area, insertion and skew by register group and SRAM group, each SRAM's offset against its plan, sign-off's clock power and an estimate, in `build/checks/clock_report` |
 | `make hold-classes` | the hold repair cells of a database by endpoint class and adding stage, the input ports' hold paths, and each SRAM's cells and clock arrival, in `build/checks/hold_classes` |
 | `make picture` | `runs/layout.png` from the final database and GDS |
 | `make eco-sources`, `bench-eco`, `function-eco` | the late change's patched copy of the RTL and testbench, and its bench, coverage and mutants |
