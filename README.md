@@ -70,9 +70,9 @@ within 10 ps), builds the tree from `BUFx8` leaves of up to 16 registers
 under `BUFx12`, and runs the mirroring pass on a saved database so that
 the tree stage repeats (the specification, section 12.5, and the record
 Release 1.1). Run 37 took commit 58ff712 from run 30's placement to the
-final database. Its figures in the following table are the flow's (hold classes and
-clock report with the flow's extraction, own physical check, the flow's
-final timing report; route stage, flow's extraction at the final stage), not sign-off's, against run 30's.
+final database. Its figures in the following table are the flow's (hold
+classes and clock report on the flow's extraction, the own physical check
+and the flow's final timing report), not sign-off's, against run 30's.
 
 | figure | target | run 30 (release 1.0.1) | run 37 (58ff712, flow) |
 |---|---|---|---|
