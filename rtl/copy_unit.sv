@@ -302,12 +302,14 @@ module copy_unit
   logic                     writable_found;
   logic                     write_choose;
   logic                     write_drop;
+  logic                     write_ready;
+  logic                     mark_hit;
   logic                     write_confirm;
   logic                     write_block_next;
   logic                     write_issue;
   logic                     write_ram_read;
   logic                     data_load;
-  logic [CREDIT_BITS-1:0]   write_credits_used;
+  logic [CREDIT_BITS-1:0]   write_credits_kept;
 
   assign writable = incoming_returned & outgoing_returned & ~incoming_stale & ~outgoing_stale
                   & ~incoming_done;
@@ -326,11 +328,17 @@ module copy_unit
   assign write_choose  = (phase == SWAP_COPY) & writable_found
                        & ((write_phase == WRITE_IDLE) | (write_phase == WRITE_OUT_SENT));
 
-  // A host write that arrived with the reservation cancels it
+  // A host write to the reserved pair cancels the reservation: one marked
+  // before this cycle through the registered stale marks, one marked in this
+  // cycle through mark_hit. mark_valid follows fab_req_ready, which arrives
+  // late in the cycle, so mark_hit reaches only registers; the staging read
+  // of a cycle that mark_hit cancels goes unused.
   assign write_drop    = (write_phase == WRITE_RESERVED)
                        & (incoming_stale[write_slot] | outgoing_stale[write_slot]);
-  assign write_confirm = (write_phase == WRITE_RESERVED) & ~write_drop
+  assign write_ready   = (write_phase == WRITE_RESERVED) & ~write_drop
                        & (write_credits >= CREDIT_BITS'(2)) & (response_count <= 2'd1);
+  assign mark_hit      = mark_valid & (mark_incoming | mark_outgoing) & (mark_slot == write_slot);
+  assign write_confirm = write_ready & ~mark_hit;
 
   // As for reads, header_sent is applied after the address compare
   logic write_block_kept;
@@ -359,16 +367,13 @@ module copy_unit
   assign write_issue      = write_waiting & (~write_block_kept | header_sent);
 
   // Staging is read in the confirm cycle and as the incoming line is sent
-  assign write_ram_read = write_confirm | (write_phase == WRITE_IN_SENT);
+  assign write_ram_read = write_ready | (write_phase == WRITE_IN_SENT);
   assign ram_busy       = write_ram_read;
   assign data_load      = write_fresh & ((write_phase == WRITE_IN_WAIT) | (write_phase == WRITE_OUT_WAIT));
 
-  always_comb begin
-    write_credits_used = '0;
-    if (write_confirm) begin
-      write_credits_used = CREDIT_BITS'(2);
-    end
-  end
+  // The confirm, which follows mark_hit, selects between two sums
+  assign write_credits_kept = write_credits + CREDIT_BITS'(copy_wr_credit)
+                            + CREDIT_BITS'((write_phase == WRITE_IN_WAIT) & skip[write_slot]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -379,13 +384,12 @@ module copy_unit
       write_credits <= CREDIT_BITS'(COPY_CREDITS);
     end else begin
       copy_wr_valid <= write_issue;
-      write_credits <= write_credits - write_credits_used + CREDIT_BITS'(copy_wr_credit)
-                     + CREDIT_BITS'((write_phase == WRITE_IN_WAIT) & skip[write_slot]);
+      write_credits <= write_confirm ? write_credits_kept - CREDIT_BITS'(2) : write_credits_kept;
       write_fresh   <= 1'b0;
 
       case (write_phase)
         WRITE_RESERVED: begin
-          if (write_drop) begin
+          if (write_drop | mark_hit) begin
             write_phase <= WRITE_IDLE;
           end else if (write_confirm) begin
             write_phase <= WRITE_IN_WAIT;
@@ -493,7 +497,6 @@ module copy_unit
   logic [STAGING_PAIRS-1:0] again_decode;
   logic [STAGING_PAIRS-1:0] retire_decode;
   logic [STAGING_PAIRS-1:0] write_decode;
-  logic [STAGING_PAIRS-1:0] reserve_decode;
   logic                     drain_outgoing;
   logic                     retire_now;
 
@@ -507,7 +510,6 @@ module copy_unit
       again_decode[i]   = read_choose & again_found & (again_slot == 5'(i));
       retire_decode[i]  = retire_now & (retire[4:0] == 5'(i));
       write_decode[i]   = write_slot == 5'(i);
-      reserve_decode[i] = write_choose & (writable_slot == 5'(i));
     end
   end
 
@@ -547,7 +549,7 @@ module copy_unit
             outgoing_returned[i] <= 1'b0;
           end
 
-          // Host write marks, the reservation takes both dirty marks
+          // Host write marks
           if (mark_decode[i] & mark_incoming) begin
             incoming_stale[i] <= 1'b1;
           end else if ((mark_decode[i] & mark_skip) | (again_decode[i] & ~again_outgoing)) begin
@@ -558,10 +560,10 @@ module copy_unit
           end else if (again_decode[i] & again_outgoing) begin
             outgoing_stale[i] <= 1'b0;
           end
-          if ((mark_decode[i] & mark_incoming) | reserve_decode[i]) begin
+          if (mark_decode[i] & mark_incoming) begin
             incoming_dirty[i] <= 1'b1;
           end
-          if ((mark_decode[i] & mark_outgoing) | reserve_decode[i]) begin
+          if (mark_decode[i] & mark_outgoing) begin
             outgoing_dirty[i] <= 1'b1;
           end
           if (mark_decode[i] & mark_skip) begin

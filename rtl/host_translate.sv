@@ -250,6 +250,7 @@ module host_translate
   logic                      home_fast;
   logic [TAG_BITS-1:0]       home_occupant;
   logic                      any_uncorrectable;
+  logic                      holder_uncorrectable;
   logic                      location_fast;
   logic                      location_poison;
   logic [LINE_ADDR_BITS-1:0] media_line;
@@ -265,9 +266,14 @@ module host_translate
   assign home_occupant     = stage3_occupant[stage3_tag[1:0]];
   assign any_uncorrectable = |stage3_uncorrectable;
 
+  // Only way t can hold a tag t below 4 (Interface, section 4.3); a tag of 4
+  // or above can be held by any way
+  assign holder_uncorrectable = home_fast ? stage3_uncorrectable[stage3_tag[1:0]]
+                                          : any_uncorrectable;
+
   // Location
-  // Without a match, an uncorrectable way might hold the page, so the request
-  // goes to its home location with poison instead of a guessed one.
+  // Without a match, an uncorrectable way that might hold the page sends the
+  // request to its home location with poison instead of a guessed one.
   always_comb begin
     location_fast   = 1'b0;
     location_poison = 1'b0;
@@ -275,7 +281,7 @@ module host_translate
     if (hit) begin
       location_fast = 1'b1;
       media_line    = LINE_ADDR_BITS'({stage3_set, hit_way, stage3_line});
-    end else if (any_uncorrectable) begin
+    end else if (holder_uncorrectable) begin
       location_poison = 1'b1;
       if (home_fast) begin
         location_fast = 1'b1;
