@@ -145,6 +145,12 @@ The fabric's copy channels must be reset with ``core_rst_n``, so that no read
 response, credit or buffered copy request from before a reset is seen after
 it.
 
+The data guarantee of section 7.5 does not hold across a core reset, because
+the table returns to the identity while the pages stay where the swaps put
+them. It also does not cover headers that leave on ``fab_req_`` after
+``core_rst_n`` falls, because the fabric's copy channels are already in reset
+then.
+
 3.4 Management Reset
 --------------------
 
@@ -245,12 +251,18 @@ Each remap entry carries a SEC-DED code. A single-bit error is corrected in
 the lookup and the header is translated normally. The entry is then rewritten
 by a scrub, which costs one ``host_req_ready`` cycle like any table write.
 
-A way whose entry has an uncorrectable error is never matched. When no
-correct way holds the tag and at least one way of the set is uncorrectable,
-the header goes to the page's home location with the poison bit set, because
-the damaged way might hold the page. ERROR_SET records the set, and STATUS[9]
-is set. A correct match is trusted even when another way of the set is
-damaged, because no tag is held by two ways.
+A way whose entry has an uncorrectable error is never matched. Every lookup
+that meets one records its set in ERROR_SET and sets STATUS[9]. A correct
+match is trusted even when another way of the set is damaged, because no tag
+is held by two ways.
+
+Without a correct match, the header goes to the page's home location with the
+poison bit set when a way that might hold the page is uncorrectable, since
+its location is then unknown. For a tag ``t`` below 4 that is way ``t`` alone,
+because only way ``t`` can hold tag ``t`` (section 4.3). For a tag of 4 or
+above it is any way of the set. In every other case the rules of section 4.3
+apply, so a tag ``t`` below 4 whose way ``t`` is correct and holds another tag
+goes to slow page ``{o[t], set}`` without poison.
 
 4.5 Latency, Order and Throughput
 ---------------------------------
@@ -336,8 +348,9 @@ page moves from ``B_i`` to ``A_i`` and the outgoing page from ``A_i`` to
 
 For each line the copy unit reads ``A_i`` and ``B_i`` into staging, writes the
 incoming line to ``A_i`` (the incoming write) and then the outgoing line to
-``B_i`` (the outgoing write). At most 32 line pairs are staged at a time. A
-stale staged copy is read again before it is written (section 7). The
+``B_i`` (the outgoing write). At most 32 line pairs are staged at a time,
+and one more while its outgoing write is held back by a header on
+``fab_req_`` (section 7.1). A stale staged copy is read again before it is written (section 7). The
 incoming write is skipped when a host full-line write has already placed the
 incoming line in ``A_i``. A swap moves 32,768 line pairs and ends with one
 remap update that writes the new occupant into way ``w``.
@@ -435,7 +448,9 @@ tables above:
   until the outgoing line has been read again
 
 A waiting header waits at the head of the output queue, never in the output
-register, and every later header waits behind it. The operation that ends a
+register, and every later header waits behind it. It is offered on
+``fab_req_`` in the cycle in which the operation that ends its wait is
+issued, or, if later, once the header ahead of it has been taken. The operation that ends a
 wait needs the line's read data and a credit of its channel. With credits in
 hand the wait is at most twice the fabric's read latency plus ten cycles,
 because a stale outgoing copy is read again only after its first read has
@@ -493,9 +508,11 @@ each half of the bridge first waits for the other to leave reset.
 An access is acknowledged with ``mgmt_error`` high, and has no effect, in the
 following cases:
 
-- an address that is not in the register map
+- an address that is not in the register map, which includes every address
+  that is not a multiple of 4
 - a write to a read-only register
-- a write of 1 to TEST_COMMAND while CONTROL[0] is 1 or STATUS[1] is 1
+- a write to TEST_COMMAND with bit 0 set while CONTROL[0] is 1 or STATUS[1]
+  is 1
 
 A refused read returns 0. A read of TEST_COMMAND returns 0 without an error.
 Writes to STATUS are accepted and act on its W1C bits only.
@@ -554,9 +571,9 @@ Address    Name                Access Reset        Bits
 0x0054     TEST_OCCUPANT       RW     0            [7:0] occupant tag
 0x0058     TEST_MASK_LOW       RW     0            [31:0] error mask, entry bits 31 to 0
 0x005C     TEST_MASK_HIGH      RW     0            [6:0] error mask, entry bits 38 to 32
-0x0060     TEST_COMMAND        WO     \-           Writing 1 writes the encoded TEST_OCCUPANT
-                                                   XOR the mask into the entry at
-                                                   TEST_LOCATION
+0x0060     TEST_COMMAND        WO     \-           [0] writing 1 writes the encoded
+                                                   TEST_OCCUPANT XOR the mask into the entry
+                                                   at TEST_LOCATION
 0x0070     COUNT_PAGE          RW     0            [18:0] page. A write starts a counter read.
 0x0074     COUNT_RESULT        RO     0            [31] done, [14:10] counter tag, [9:0] count
                                                    of the slot of COUNT_PAGE
@@ -568,12 +585,13 @@ uncorrectable entry counts in both STAT_CORRECTED and STAT_UNCORRECTABLE.
 Scrubs and test writes are not counted in STAT_REMAP_UPDATES, and a promotion
 of one to three swaps adds one remap update per swap.
 
-SORTER_ENTRY shows the entry as it stood one cycle before the read, and an
-index at or beyond the list depth reads 0. A write of 0 to TEST_COMMAND has no
-effect. A test write has been written into the table when its acknowledge
-rises. COUNT_RESULT[31] is cleared by a write to COUNT_PAGE and set when the
-read has completed. A second write to COUNT_PAGE before that starts a new
-read. COUNT_RESULT shows the raw slot, so a counter tag that differs from
+SORTER_ENTRY shows the entry as it stood one cycle before the read. An empty
+entry reads 0, as does an index at or beyond the list depth. A write to
+TEST_COMMAND with bit 0 clear has no effect, whatever its other bits. A test
+write has been written into the table when its acknowledge rises.
+COUNT_RESULT[31] is cleared by a write to COUNT_PAGE and set when the read has
+completed. A second write to COUNT_PAGE before that starts a new read.
+COUNT_RESULT shows the raw slot, so a counter tag that differs from
 ``page[18:14]`` means that the page is not being counted. A TEST_COMMAND or
 COUNT_PAGE write before STATUS[0] is set has an undefined result.
 

@@ -163,8 +163,9 @@ bank have both ended.
 ----------
 
 A way with an uncorrectable entry is excluded from the tag compare. When no
-correct way matches and some way is uncorrectable, stage 4 forms the page's
-home location and sets the poison bit. Stage 3 also delivers the decoded
+correct way matches and a way that might hold the page is uncorrectable,
+stage 4 forms the page's home location and sets the poison bit. For a tag
+below 4 only its own way counts, since no other way can hold it. Stage 3 also delivers the decoded
 entries and their error flags to the promotion controller on every lookup
 (the capture), and the error set and the statistics pulses to the register
 file.
@@ -956,8 +957,11 @@ Writing the models settled the following rules, which the RTL follows:
   cycle cannot hold the pair back.
 - A full-line write to a staged incoming line waits while the outgoing copy
   of its pair is stale, until that copy has been read again.
-- A pair write is reserved in one cycle and confirmed in the next, only with
-  two write credits in hand and no new stale mark.
+- A pair write is reserved in one cycle and confirmed in a later one, with
+  two write credits in hand. A host write that marks the pair up to and
+  including the confirm cycle cancels the reservation, and the pair is
+  reserved again once its stale copy has been read again. The reservation
+  sets no dirty mark, so a first host write to the pair never waits for it.
 - Read responses enter a three-entry FIFO in front of the single-port
   staging buffer.
 - ``swap_copied`` rises only when every pair has both writes issued and no
