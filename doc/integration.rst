@@ -133,10 +133,10 @@ request only with a credit in hand. The fabric must therefore:
   order, holding ``copy_rd_rsp_valid``, the tag and the data until
   ``copy_rd_rsp_ready`` is high
 
-A channel issues at most 4 requests per credit round trip, so a round trip
-of 4 cycles or less lets the copy run at one request per cycle on each
-channel. A swap then takes about 65.5 us, and a longer round trip stretches it
-in proportion.
+The copy runs at its full rate, one line pair every 5 cycles, while the
+fabric answers reads within 4 cycles and returns each credit within 5 cycles
+of its request. A swap then takes about 164 us. The Interface, section 6.1,
+gives the rates and swap times for a slower fabric.
 
 4.3 Copy Channel Reset
 ----------------------

@@ -312,8 +312,17 @@ the buffer entry. The fabric must be able to buffer 4 requests on each channel
 and must never return more credits than it has received requests. A credit
 pulse in the same cycle as a request of the same channel is counted.
 
-Copy bandwidth is set by the credit round trip. With a round trip of ``r``
-cycles a channel issues at most ``4 / r`` requests per cycle.
+Copy bandwidth is set by the credit return ``c``, the cycles from a
+request's valid to its credit pulse. The read channel issues at most one
+request every 2 cycles and at most 4 every ``c + 3`` cycles. The write
+channel issues at most 2 every 5 cycles and at most 4 every ``c + 5``
+cycles, because a pair write takes both of its credits before its first
+write. The write channel sets the pace of a swap at one line pair every 5
+cycles while ``c`` is at most 5, so a swap takes at least 163,848 cycles
+from its first read to its last write, and about
+``32,768 x max(5, (c + 5) / 2)`` cycles for a longer credit return. A read
+latency above 4 cycles lengthens it further, by up to about ``L + 11``
+cycles for every 32 line pairs at a latency of ``L`` cycles.
 
 6.2 Reads and Responses
 -----------------------
@@ -450,14 +459,22 @@ tables above:
 A waiting header waits at the head of the output queue, never in the output
 register, and every later header waits behind it. It is offered on
 ``fab_req_`` in the cycle in which the operation that ends its wait is
-issued, or, if later, once the header ahead of it has been taken. The operation that ends a
-wait needs the line's read data and a credit of its channel. With credits in
-hand the wait is at most twice the fabric's read latency plus ten cycles,
-because a stale outgoing copy is read again only after its first read has
-returned. Every
-other header keeps the latency of section 4.5 while the fabric is ready. A
-copy operation is never held up by a line that is hit every cycle, so a swap
+issued, or, if later, once the header ahead of it has been taken. Every other
+header keeps the latency of section 4.5 while the fabric is ready. A copy
+operation is never held up by a line that is hit every cycle, so a swap
 always completes.
+
+The operation that ends a wait needs the line's read data and a credit of
+its channel. A stale copy is read again only after its first read has
+returned, and behind at most 64 other stale copies. Pair writes are issued
+one every 5 cycles, lowest staging slot first, so a wait can also last for
+the writes of up to 62 other pairs. When the fabric answers every read within
+``L`` cycles, returns every credit within one cycle and holds
+``fab_req_ready`` high, a header waits at the queue head at most
+``2L + 460`` cycles. A full-line write to an incoming line whose outgoing
+copy is stale waits at most ``L + 70`` cycles, and an access to an outgoing
+line whose old location was overwritten by the incoming write at most 2
+cycles.
 
 7.5 Data Guarantee
 ------------------
@@ -615,14 +632,19 @@ is 1. A sample that meets a full bank input queue (8 entries) is dropped and
 counted in STAT_DROPS.
 
 Epoch ticks are EPOCH_LENGTH cycles apart, at least 4,096. The first epoch
-starts when initialization ends, so the first tick falls EPOCH_LENGTH cycles,
-within two, after ``host_req_ready`` first rises. A new length applies to the
-current epoch, and a length shorter than the part already run ends it at
-once.
+starts in the first cycle in which ``host_req_ready`` is high. Counting that
+cycle as cycle 0, tick ``j`` falls at the end of cycle ``j x EPOCH_LENGTH``
+while the length is unchanged. Table writes and dropped samples do not move
+the ticks. A new length applies to the current epoch, and a length shorter
+than the part already run ends it within two cycles.
 
-At each tick every count is halved, rounded down, and keeps its tag. Samples
-that reached their bank before the tick are counted before the halving, and
-later samples after it. The banks carry the halving out word by word during
+At each tick every count is halved, rounded down, and keeps its tag. A
+sample reaches its bank 5 cycles after its header is taken, and samples that
+reached the bank by the tick are counted before the halving. At a
+SAMPLE_RATIO of 1, a header taken at the edge that ends cycle ``k`` is
+therefore counted before the halving of tick ``j`` when
+``k <= j x EPOCH_LENGTH - 6``, and after it otherwise. A sample dropped at a
+full bank queue is counted in neither epoch. The banks carry the halving out word by word during
 the epoch, but a counter read always returns the halved value, so this cannot
 be seen at the registers.
 

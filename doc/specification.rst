@@ -45,13 +45,15 @@ Counters                        16,384           16 banks x 256 words x 4 slots
 Pages sharing a counter slot    32               2^19 pages over 2^14 slots, 5-bit tag
 Staging buffer                  32,768 bits      32 line pairs of 512 bits
 Copy operations per swap        131,072          32,768 lines x (2 reads + 2 writes)
-Shortest swap                   65.5 us          65,536 requests per channel at 1 GHz
+Shortest swap                   163.9 us         32,768 line pairs x 5 cycles, and the update
 Default epoch                   1.05 ms          0x0010_0000 cycles
 =============================== ================ ===========================================
 
-A promotion takes one to three swaps, so it lasts at least 65.5 to 197 us.
-This is well inside one default epoch, and the remap table is written at most
-three times per promotion.
+A promotion takes one to three swaps, so it lasts at least 164 to 492 us. This
+is inside one default epoch for a fabric that answers reads within 4 cycles
+and returns copy credits within 15, and the remap table is written at most
+three times per promotion. The copy rates and swap times for other fabric
+timing are given in the Interface, section 6.1.
 
 2 Address Mapping
 =================
@@ -968,14 +970,14 @@ Writing the models settled the following rules, which the RTL follows:
   copy operation is pending.
 
 The models found three faults of the plan and one of the check itself. The
-output queue overflowed while its head header waited with the output
-register empty (P1), so the queue has a head register in front of its
-``OUTPUT_QUEUE_DEPTH`` entries. A second write to a staged outgoing line
-waits up to two read round trips, twice the fabric's read latency plus ten
-cycles (P2). One write credit deadlocks a pair write, so ``COPY_CREDITS``
-must be at least 2 (P3). The default deadlock check took the finished swap
-for a deadlock (M1), and the model uses a liveness property instead. Each of
-these is a directed case of the ``model_cases`` run.
+output queue overflowed while its head header waited with the output register
+empty (P1), so the queue has a head register in front of its
+``OUTPUT_QUEUE_DEPTH`` entries. A second write to a staged outgoing line waits
+for a read round trip after its first read has returned (P2). One write credit
+deadlocks a pair write, so ``COPY_CREDITS`` must be at least 2 (P3). The
+default deadlock check took the finished swap for a deadlock (M1), and the
+model uses a liveness property instead. Each of these is a directed case of
+the ``model_cases`` run.
 
 The pipeline model leaves out two staging pairs, partial writes to the
 outgoing page, delayed credit return, ``fab_req_ready`` low for two cycles in
