@@ -352,11 +352,14 @@ package reference_model_pkg;
     bit         incoming_partial_sent [PAGE_LINES];
     bit         outgoing_write_sent [PAGE_LINES];
     bit         outgoing_stale [PAGE_LINES];
+    bit         incoming_returned [PAGE_LINES];
+    bit         outgoing_returned [PAGE_LINES];
     int         lines_done;
     int         lines_staged;
 
-    // Headers judged in each line state, so that a directed case can tell
-    // that it reached the state it aims at
+    // Headers judged in each line state, and again for a staged line whose
+    // two copies are back, so that a directed case can tell that it reached
+    // the state it aims at
     int         judged [string];
 
     // Headers to the swap's set that arrived before the swap was identified
@@ -471,6 +474,26 @@ package reference_model_pkg;
       return 0;
     endfunction
 
+    // Poison and the home location are taken only when no correct way holds
+    // the page and a way that might hold it is uncorrectable. A tag below 4
+    // can be held by its own way alone, so a damaged other way leaves it
+    // where its own way sends it.
+    function bit poisoned(page_t page);
+      bit [10:0] set;
+      bit [7:0]  page_tag;
+      set = page[10:0];
+      page_tag = page[18:11];
+      for (int way = 0; way < WAYS; way++) begin
+        if (entry_error[set][way] != 2 && occupant[set][way] == page_tag) begin
+          return 0;
+        end
+      end
+      if (page_tag < 4) begin
+        return entry_error[set][page_tag] == 2;
+      end
+      return set_has_double_error(set);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Host data
     // ------------------------------------------------------------------------
@@ -516,6 +539,8 @@ package reference_model_pkg;
         incoming_partial_sent[line] = 0;
         outgoing_write_sent[line] = 0;
         outgoing_stale[line] = 0;
+        incoming_returned[line] = 0;
+        outgoing_returned[line] = 0;
       end
       lines_done = 0;
       lines_staged = 0;
@@ -614,10 +639,29 @@ package reference_model_pkg;
       line_read[address[14:0]] = 1;
       if (!is_fast(address)) begin
         slow_read[address[14:0]] = 1;
+        incoming_returned[address[14:0]] = 0;
       end else begin
         outgoing_stale[address[14:0]] = 0;
+        outgoing_returned[address[14:0]] = 0;
       end
       return "";
+    endfunction
+
+    // Response to the copy read of an address, as the engine takes it
+    function void copy_response(media_t address);
+      if (!swap_open) begin
+        return;
+      end
+      if (is_fast(address)) begin
+        outgoing_returned[address[14:0]] = 1;
+      end else begin
+        incoming_returned[address[14:0]] = 1;
+      end
+    endfunction
+
+    // Both copies of a pair are back in staging since their last reads
+    function bit pair_returned(bit [14:0] line);
+      return incoming_returned[line] && outgoing_returned[line];
     endfunction
 
     // Every copy write must carry what the page moving in holds now
@@ -769,7 +813,7 @@ package reference_model_pkg;
             return $sformatf("second partial write to incoming %s line %0d left for %s before the incoming write", page_text(line[33:15]), index, media_text(media));
           end
           allowed = old_location;
-          state = "staged, partial write";
+          state = outgoing_write_sent[index] ? "staged, partial write after an outgoing write" : "staged, partial write";
         end
 
       // Staged outgoing line
@@ -787,6 +831,9 @@ package reference_model_pkg;
         return $sformatf("%s %s line %0d (%s) went to %s, expected %s", side, page_text(line[33:15]), index, state, media_text(media), media_text(allowed));
       end
       count_judged({side, " ", state});
+      if (staged && !outgoing_landed[index] && pair_returned(index)) begin
+        count_judged({side, " ", state, ", pair returned"});
+      end
 
       // Marks that the header leaves
       if (staged && !outgoing_landed[index]) begin

@@ -212,6 +212,7 @@ module tiering_engine_tb;
   bit [5:0]       presented_tag = '0;
   line_t          presented_data = '0;
   bit [14:0]      last_read_line = '0;
+  media_t         read_tag_address [64];
 
   // Copy reads that directed cases wait for
   event           copy_read_event;
@@ -222,6 +223,7 @@ module tiering_engine_tb;
   // Queue-head waits of the requests that a case watches, and the most
   // headers held at once
   longint         watched_wait [bit [23:0]];
+  bit [63:0]      watched_header [bit [23:0]];
   int             flight_peak = 0;
 
   // Counts and figures
@@ -714,20 +716,15 @@ module tiering_engine_tb;
     if (watched_wait.exists(header_request(expected_header))) begin
       watched_wait[header_request(expected_header)] = cycle - earliest;
     end
+    if (watched_header.exists(header_request(expected_header))) begin
+      watched_header[header_request(expected_header)] = fab_req_header;
+    end
 
     if (trace && (model.swap_open || operation != OPERATION_READ || ready_low_trace)) begin
       note($sformatf("header %0h %s line %0d opcode %0d taken %0d to %s", header_request(expected_header), page_text(line[33:15]), line[14:0], expected_header[63:60], taken, media_text(media)));
     end
 
-    expect_poison = 1'b0;
-    if (model.set_has_double_error(line[25:15])) begin
-      expect_poison = 1'b1;
-      for (int way = 0; way < WAYS; way++) begin
-        if (model.entry_error[line[25:15]][way] != 2 && model.occupant[line[25:15]][way] == line[33:26]) begin
-          expect_poison = 1'b0;
-        end
-      end
-    end
+    expect_poison = model.poisoned(line[33:15]);
     if (poison !== expect_poison) begin
       fail($sformatf("%s line %0d left with poison %b, expected %b", page_text(line[33:15]), line[14:0], poison, expect_poison));
     end
@@ -780,6 +777,7 @@ module tiering_engine_tb;
     check_hold_back("read", copy_rd_req_addr);
     read_first = opened || (copy_rd_req_addr[34] ? !model.line_read[copy_rd_req_addr[14:0]] : !model.slow_read[copy_rd_req_addr[14:0]]);
     check(fabric.issue_read(copy_rd_req_tag, copy_rd_req_addr, cycle));
+    read_tag_address[copy_rd_req_tag] = copy_rd_req_addr;
     check(model.copy_read(copy_rd_req_addr));
     read_seen = model.swap_identified;
     read_address = copy_rd_req_addr;
@@ -841,6 +839,7 @@ module tiering_engine_tb;
     end
     if (response_presented && copy_rd_rsp_ready === 1'b1) begin
       fabric.response_taken(presented_tag);
+      model.copy_response(read_tag_address[presented_tag]);
       response_presented = 1'b0;
     end
   endfunction
@@ -1953,6 +1952,7 @@ module tiering_engine_tb;
     int        corrected;
     bit [31:0] value;
     start_run();
+    poison_by_holder();
     set = 11'($urandom);
     corrected = 0;
 
@@ -1975,8 +1975,8 @@ module tiering_engine_tb;
     register_expect(REG_STAT_CORRECTED, 32'(corrected), 32'hFFFF_FFFF);
     register_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
 
-    // Double error on way 3: a correct match is trusted, anything else is
-    // sent home with poison
+    // Double error on way 3: a correct match is trusted, tag 2 follows its
+    // own way to slow page 0x20, and tags 3 and 0x41 go home with poison
     test_write(set, 2'd3, 8'd3, double_bit_mask());
     lookup_spaced(set_page(set, 3));
     lookup_spaced(set_page(set, 8'h20));
@@ -2097,6 +2097,52 @@ module tiering_engine_tb;
     register_write(REG_CONTROL, 32'h2);
     check_statistics(1'b1);
     check_table_write_cycles();
+  endtask
+
+  // Set 0x645 holds tag 240 in way 3 and a double error in way 1. Only way 3
+  // can hold tag 3, so page 0x01e45 follows it to slow page {240, S} with no
+  // poison, and a write there must leave frame {S, 3} to page 240. Tag 1
+  // meets its own damaged way and tag 0x9C no match, so both go home with
+  // poison.
+  task automatic poison_by_holder();
+    bit [10:0]  set;
+    host_line_t line;
+    bit [63:0]  read_header;
+    bit [23:0]  read_request;
+    set = 11'h645;
+    line = {19'h01E45, 15'h6D21};
+    test_write(set, 2'd3, 8'd240, 39'h0);
+    test_write(set, 2'd1, 8'd1, double_bit_mask());
+
+    // Read, full-line write, partial write and read of the tag 3 page
+    read_header = make_header(4'd0, line, 24'h36F0F8);
+    read_request = header_request(read_header);
+    watched_header[read_request] = '0;
+    directed_headers.push_back(read_header);
+    send(4'd1, line);
+    send(4'd2, line);
+    send(4'd0, line);
+    wait_sent();
+    drain(200);
+    if (watched_header[read_request] !== 64'h0F0F_88F0_C8BB_484D) begin
+      fail($sformatf("read of %s line %0d left as %016h, expected 0f0f88f0c8bb484d", page_text(line[33:15]), line[14:0], watched_header[read_request]));
+    end
+    watched_header.delete(read_request);
+    if (fabric.read(slow_address(8'd240, set, line[14:0])) != model.expected(line)) begin
+      fail($sformatf("writes to %s line %0d did not land in slow page 240/%0d", page_text(line[33:15]), line[14:0], set));
+    end
+    if (fabric.read(fast_address(set, 2'd3, line[14:0])) != model.expected({set_page(set, 240), line[14:0]})) begin
+      fail($sformatf("writes to %s line %0d reached fast frame %0d/3, which holds tag 240", page_text(line[33:15]), line[14:0], set));
+    end
+
+    // Own way damaged, then no match
+    lookup_spaced(set_page(set, 1));
+    lookup_spaced(set_page(set, 8'h9C));
+
+    // Repair the set and clear STATUS[9]
+    test_write(set, 2'd1, 8'd1, 39'h0);
+    test_write(set, 2'd3, 8'd3, 39'h0);
+    register_write(REG_STATUS, 32'h0000_0200);
   endtask
 
   function automatic bit [38:0] single_bit_mask();
@@ -3210,6 +3256,10 @@ module tiering_engine_tb;
     // P3: write credits come back one at a time, late
     spaced_write_credits(60, 3000);
 
+    // First writes to a pair whose write waits for credits
+    first_writes_held_credits(300);
+    host_pattern = HOST_SWAP;
+
     // M1: both swaps end, and all three pages then behave as memory
     wait_swaps_finished(1, 300000);
     wait_swap_identified(2, 20000);
@@ -3260,6 +3310,8 @@ module tiering_engine_tb;
     if (watched_wait[second] == 0) begin
       fail("second write to a staged outgoing line did not wait for the outgoing write");
     end
+    // With no other host writes, every other pair is written as it returns,
+    // so the wait is the two read round trips, not the bound of 7.4
     if (watched_wait[second] > 2 * latency + 10) begin
       fail($sformatf("second write to a staged outgoing line waited %0d cycles at a read latency of %0d", watched_wait[second], latency));
     end
@@ -3286,6 +3338,159 @@ module tiering_engine_tb;
     note($sformatf("%0d line pairs moved in %0d cycles with one write credit every %0d cycles", model.lines_done - lines_before, length, spacing));
     if (model.lines_done - lines_before < length / spacing / 4) begin
       fail($sformatf("swap moved %0d line pairs in %0d cycles with write credits %0d cycles apart", model.lines_done - lines_before, length, spacing));
+    end
+  endtask
+
+  // With the write credits held, the copy unit keeps one pair write pending
+  // with both copies of the pair staged. A first write to either line of
+  // such a pair must still leave at once: a partial write to the incoming
+  // line goes to B, a write to the outgoing line goes to A, and a partial
+  // write to the incoming line after the outgoing line was written and read
+  // again goes to B. The pending pair cannot be seen at the ports, so each
+  // case writes to every staged pair that qualifies.
+  task automatic first_writes_held_credits(input int hold);
+    bit [14:0] lines [$];
+    int        waited;
+    if (!model.swap_open || !model.swap_identified) begin
+      fail("bench: no swap is open for the held-credit writes");
+    end
+    host_pattern = HOST_IDLE;
+    fab_ready_percent = 100;
+    waited = 0;
+    while (flight_header.size() > 0 || host_req_valid || directed_headers.size() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail("bench: headers did not drain before the held-credit writes");
+      end
+    end
+
+    // Lines that earlier traffic wrote are moved first
+    staged_lines(lines);
+    wait_lines_written(lines, STALL_LIMIT);
+    fabric.write_credit_spacing = 1;
+
+    // Partial writes to incoming lines
+    fabric.write_credit_delay = hold;
+    wait_credits_held(hold / 2, 4 * hold);
+    returned_pairs(1'b0, lines);
+    first_writes(lines, 1'b0, "incoming staged, partial write, pair returned", 4 * hold);
+    fabric.write_credit_delay = 0;
+    wait_lines_written(lines, 4 * hold);
+
+    // Writes to outgoing lines, then partial writes to the incoming lines
+    // of the same pairs once A has been read again
+    fabric.write_credit_delay = hold;
+    wait_credits_held(hold / 2, 4 * hold);
+    returned_pairs(1'b0, lines);
+    first_writes(lines, 1'b1, "outgoing staged, write, pair returned", 4 * hold);
+    wait_credits_held(hold / 4, 4 * hold);
+    returned_pairs(1'b1, lines);
+    first_writes(lines, 1'b0, "incoming staged, partial write after an outgoing write, pair returned", 4 * hold);
+    fabric.write_credit_delay = 0;
+    fab_ready_percent = 50;
+  endtask
+
+  // Copy reads answered and both copy channels quiet for 20 cycles, with
+  // fewer than two write credits in the engine for the next span cycles
+  task automatic wait_credits_held(input int span, input int limit);
+    int waited;
+    int credits;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("bench: copy reads did not settle with the write credits held");
+      end
+      credits = fabric.write_credits;
+      foreach (fabric.write_credit_due[index]) begin
+        if (fabric.write_credit_due[index] <= cycle + span) begin
+          credits++;
+        end
+      end
+    end while (fabric.response_tag.size() > 0 || response_presented || cycle - last_copy_cycle <= 20 || credits >= 2);
+  endtask
+
+  // Lines of the open swap staged and not yet written
+  function automatic void staged_lines(ref bit [14:0] lines [$]);
+    lines.delete();
+    for (int index = 0; index < PAGE_LINES; index++) begin
+      if (model.line_read[index] && !model.outgoing_landed[index]) begin
+        lines.push_back(15'(index));
+      end
+    end
+  endfunction
+
+  // Staged pairs with both copies back, no copy write and no partial write
+  // to the incoming line, with or without a write to the outgoing line
+  function automatic void returned_pairs(bit outgoing_written, ref bit [14:0] lines [$]);
+    lines.delete();
+    for (int index = 0; index < PAGE_LINES; index++) begin
+      if (model.line_read[index] && model.pair_returned(15'(index)) && !model.incoming_landed[index] && !model.outgoing_landed[index]
+          && !model.incoming_partial_sent[index] && model.outgoing_write_sent[index] == outgoing_written) begin
+        lines.push_back(15'(index));
+      end
+    end
+    if (lines.size() == 0) begin
+      fail("bench: no staged pair with both copies back for the held-credit writes");
+    end
+  endfunction
+
+  task automatic wait_lines_written(input bit [14:0] lines [$], input int limit);
+    int waited;
+    waited = 0;
+    foreach (lines[index]) begin
+      while (!model.outgoing_landed[lines[index]]) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("bench: line %0d of the swap was not written within %0d cycles", lines[index], limit));
+        end
+      end
+    end
+  endtask
+
+  // One write to each line, full-line and partial in turn on the outgoing
+  // page and partial on the incoming page. None may wait at the queue head,
+  // and each must be judged in the state aimed at.
+  task automatic first_writes(input bit [14:0] lines [$], input bit outgoing, input string state, input int limit);
+    bit [23:0] requests [$];
+    int        earlier;
+    int        waited;
+    bit        presented;
+    earlier = model.judged_count(state);
+    foreach (lines[index]) begin
+      if (outgoing) begin
+        send((index % 2 == 0) ? 4'd1 : 4'd2, {model.outgoing_page, lines[index]});
+      end else begin
+        send(4'd2, {model.incoming_page, lines[index]});
+      end
+      requests.push_back(request_number);
+      watched_wait[request_number] = -1;
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      presented = 1'b1;
+      foreach (requests[index]) begin
+        if (watched_wait[requests[index]] < 0) begin
+          presented = 1'b0;
+        end
+      end
+    end while (!presented && waited < limit);
+    foreach (requests[index]) begin
+      if (watched_wait[requests[index]] < 0) begin
+        fail($sformatf("first write to %s line %0d still waits after %0d cycles while its pair's write waits for credits", outgoing ? "outgoing" : "incoming", lines[index], limit));
+      end else if (watched_wait[requests[index]] != 0) begin
+        fail($sformatf("first write to %s line %0d waited %0d cycles at the queue head while its pair's write waited for credits", outgoing ? "outgoing" : "incoming", lines[index], watched_wait[requests[index]]));
+      end
+      watched_wait.delete(requests[index]);
+    end
+    note($sformatf("%0d first writes to %s lines of pairs held for write credits, %0d judged in the state '%s'", lines.size(), outgoing ? "outgoing" : "incoming", model.judged_count(state) - earlier, state));
+    if (model.judged_count(state) - earlier != lines.size()) begin
+      fail($sformatf("%0d of %0d first writes reached the state '%s'", model.judged_count(state) - earlier, lines.size(), state));
     end
   endtask
 
