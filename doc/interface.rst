@@ -724,8 +724,8 @@ Test write and promotion                      Refused with ``mgmt_error`` while 
 Two swaps in a row                            Section 7.6
 Uncorrectable entry and promotion             Candidate abandoned, no swap in that set
 Samples to one word in successive cycles      Applied in order, one per cycle, none dropped
-Sample and epoch tick                         Samples that reached the bank before the tick are
-                                              counted before the halving, later ones after it
+Sample and epoch tick                         Counted before or after the halving by the edge
+                                              at which its header was taken (section 10.1)
 Sample and sweep of one word in one cycle     The word is halved once, and the sample updates the
                                               halved count
 Sample and counter read of one word           The read returns the word before or after the
