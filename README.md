@@ -135,16 +135,31 @@ Open (weaknesses and aims not met):
 - Sign-off's mutant draw cannot be pointed at the late change's logic; 17
   hand-made mutants of it were all caught by `late_change`, outside the
   repository's checks.
-- A copy operation waits for the fabric's read latency more than once for a
-  second write to a staged outgoing line, and under heavy traffic to the two
-  pages of a swap a header can wait up to about 400 cycles at the queue head.
-  A swap takes about 167,000 cycles (one read every two cycles).
+- Waits and swap time are those of the Interface, sections 6.1 and 7.4. A
+  waiting header can stay at the queue head for up to `2L + 460` cycles at
+  a read latency of `L` (198 cycles measured at `L` = 10, because a wait
+  can last for the writes of up to 62 other pairs), and a swap takes at
+  least 163,848 cycles, one line pair every 5 cycles, where the plan had
+  65,536.
+- The bench checks a header's wait at the queue head against the
+  Interface, section 7.4, only in directed cases, not in the random swap
+  traffic; this is how the first-write wait fixed in commit 151744a got
+  past the random runs. The directed case of that fix runs with
+  `fab_req_ready` held high.
+- Between an epoch tick and its bank's flip (2 to 4 cycles, 17 seen with a
+  full bank queue) a counter read returns the count before the halving,
+  and the sorted list can show a count above COUNT_RESULT's until the
+  page's next offer. This was found by reading the RTL and was not
+  simulated; the Interface, section 10.1, says that a counter read always
+  returns the halved value.
 - A counter read through COUNT_PAGE, or the promotion controller's occupant
   query, waits without bound while two alternating words saturate the bank's
   SRAM port.
-- The scrub against a remap update (second review, case 4) cannot be reached
-  from the ports; only the lookup unit test reaches it, not the top-level
-  testbench.
+- The scrub against a remap update (second review, case 4) can be set up
+  from the ports, by a single-bit error on the victim's entry and lookups
+  of the set just before the update's `host_req_ready` low cycle while
+  another set's scrub holds the scrub slot. Only the lookup unit test sets
+  it up; the top-level testbench does not.
 - The bench's runs take about 50 s of simulation together, and the ECO
   bench has 11 of the 12 runs that its configuration allows.
 - CI's global placement leaves out the timing-driven mode, whose two
