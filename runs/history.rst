@@ -123,3 +123,18 @@ The own physical check holds each SRAM to its window and counts skew over
 the register pins. Run 37 (commit 58ff712) takes this flow from run 30's
 placement to the final database. No release run has been made, so
 release 1.0.1 stays the signed-off release.
+
+6 Function Fixes
+================
+
+Two faults of the function, found at the ports of both designs, are fixed
+in the RTL (the record Function Fixes). A first host write to a staged swap
+line no longer waits while its pair write is reserved, and an
+uncorrectable way no longer sends a page below tag 4 to a frame that holds
+another page. Each has a directed testbench case that fails before the
+fix. The documents were brought into line with the design at the same
+time: swap time, copy rates, the wait bound, the epoch cut and several
+register and reset rules. Run 38 laid the closed design out again from an
+empty build folder with release 1.1's flow, and run 39 signed both designs
+off on it with the late change made again (the record Function Fixes,
+section 4, for what passed and what did not).

@@ -55,6 +55,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 35   8781d9e  9b6037e         global route    -2.1      -2.1      +3.2   0         n/a  n/a         Release 1.1
 36   8781d9e  ce931c4         clock tree      n/a       n/a       n/a    n/a       n/a  n/a         Release 1.1
 37   8781d9e  58ff712         final           +6.0      0         +7.9   0         0    11,371      Release 1.1
+38   151744a  151744a         final           +5.6      0         +8.1   0         0    11,379      Function Fixes
+39   151744a  7ba1ae3         sign-off        +5.7      0         +7.1   0         0    11,047      Function Fixes
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -64,7 +66,7 @@ worst setup figure leaves out the ``scan_en`` paths, and its TNS is not given, s
 then took those paths wrongly. Run 8 was stopped in detailed routing at iteration 19, so
 its timing is at global route and its marker count is the router's. Run 9
 is ``make signoff`` on a clean checkout and repeats run 8 exactly up to
-detailed routing; the README figures come from it. The area of run 8 is after the clock tree. Run 10 repaired a copy of
+detailed routing; the README figures then came from it. The area of run 8 is after the clock tree. Run 10 repaired a copy of
 run 9's routed database and was not taken into the flow. Run 11 tried the
 delay-cell repair on another copy of it and was stopped in detailed routing.
 Run 12 is the new floorplan from the floorplan stage on, with the first
@@ -78,8 +80,8 @@ Run 15 is ``make signoff`` on a clean checkout of commit 9c53fce with run
 14's build folder, every stage taken as it stood; its figures are
 sign-off's. Run 16 is ``make signoff`` on a clean checkout of commit
 21cad4b with a copy of that folder: the hold trim stage, fill, GDS and the
-final report ran, and sign-off gave ``SIGNOFF PASS``. The README figures
-come from run 16. Run 17 is the whole flow of commit 48956d9 from
+final report ran, and sign-off gave ``SIGNOFF PASS``. The README figures then
+came from run 16. Run 17 is the whole flow of commit 48956d9 from
 synthesis, with the restructured counter bank, in a new build folder, and
 a sign-off of its timing, parasitics and electrical groups only
 (``--only lock,corners,parasitics,slack,clocks,electrical``); its setup and
@@ -155,7 +157,7 @@ figures. Its layouts are not run 27's: one instance was mirrored
 differently in the tree stage, and the later stages differ in small
 amounts (the record Release 1.0.1, section 9). The table gives the closed
 design's figures, and the ECO's are +2.5 ps of setup at SS, +7.7 ps of
-hold at FF and 11,619.0 um2. The README figures come from run 30.
+hold at FF and 11,619.0 um2.
 Run 31 is ``signoff run --record --only`` on the checks that give the
 recorded figures, for both configurations on run 30's build folder in
 clean clones of commit c60ff3a. It wrote ``runs/signoff.csv`` from run
@@ -178,3 +180,11 @@ mirroring pass twice on run 30's detailed placement at eight threads,
 which gave the same database each time; only the databases were compared.
 Run 37 is ``make final`` of commit 58ff712 in the same clone, with the
 tree of release 1.1; its figures are the flow's, not sign-off's.
+
+Runs 38 and 39 carry the fixes of the record Function Fixes. Run 38 is
+``make gds final-report`` of commit 151744a from an empty build folder on
+a new machine, with release 1.1's flow; its figures are the flow's. Run 39
+is ``make signoff SIGNOFF_ARGS=--record`` of commit 7ba1ae3 on run 38's
+build folder, which wrote ``runs/signoff.csv`` for both designs; its
+figures are sign-off's, and its area is sign-off's count, which gives
+11,527.5 um2 for run 30. The README figures come from run 39.

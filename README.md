@@ -11,7 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 30, drawn by `make picture`: the 22
+The picture is the final layout of run 38, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -22,109 +22,115 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
-The table is release 1.0.1's, the signed-off release. The head of main
-carries release 1.1's clock tree, which is not yet signed off; its figures
-follow in the next section. Every figure of the table is run 30's, the release run of release 1.0.1: `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder on a clean clone of
-commit 158071e. Both designs gave `SIGNOFF PASS` (29 and 30 checks
-passed, `record` among them) and every own step passed. `record`
-compared run 30 with runs 27 and 29's figures. Run 31 then wrote
-`runs/signoff.csv` from run 30's layouts (`signoff run --record --only` on
-the checks that give its figures, commit c60ff3a). The testbench figures
-are sign-off's bench runs on the RTL of each.
+Every figure of the table is run 39's: `make signoff
+SIGNOFF_ARGS=--record` of commit 7ba1ae3 on the build folder of run 38,
+which is `make gds final-report` of commit 151744a from an empty build
+folder. Run 39 wrote `runs/signoff.csv` for both designs, so `record` was not
+compared.
+The closed design gave `SIGNOFF PASS` (28 checks passed). The ECO gave
+`SIGNOFF FAIL` on `electrical` alone (28 passed), four pins 0.6 ps over
+the slew limit. Every own step passed but the physical targets of both
+designs, where three SRAMs lie outside their planned clock window (see
+Status). The testbench
+figures are sign-off's bench runs on the RTL of each.
 
-| target | specification | closed design (run 30) | ECO (run 30) |
+| target | specification | closed design (run 39) | ECO (run 39) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +2.5 ps (a staging SRAM input) | +2.5 ps (the same path) |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +13.1, +7.6, +12.2 ps | +12.0, +7.7, +14.9 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 1.9 ps at every corner | within 0.4 ps at every corner |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 21.5 to 42.4% | 19.1 ps worst at the 0 ps bar of the ECO database, channels 22.2 to 42.7% |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +5.7 ps | +4.6 ps |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +22.8, +7.1, +14.4 ps | +21.9, +7.9, +13.6 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 1.0 ps at every corner | within 0.2 ps at every corner |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 19.4 to 40.2% | 32.4 ps worst at the 0 ps bar of the ECO database, channels 20.1 to 40.9% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,880 `logic_cells` | 69,589 `logic_cells` |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 627 cells added (588 for the banks, a clock buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved (`frozen` passed; 957 nets routed again): 0.77% of 81,344, `goals` passed |
-| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen`: ports, pins, pin order, outline and placement) |
-| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, no wire in it on M1 to M5 | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 55.4%, others at most 43.8% | copy 55.4%, others at most 44.2% |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,694 `logic_cells` | 69,779 `logic_cells` |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 627 cells added (588 for the banks, a clock buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved: 0.81% of 77,152 (`make eco`'s count), `goals` passed (0.81268%) |
+| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.3% at the floorplan | unchanged (`frozen` passed: ports, pins, pin order, outline and placement) |
+| Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, with placement and M1 to M5 routing blockages over it | the same |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 48.8%, others at most 42.1% | copy 48.8%, others at most 42.5% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
-| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations (`routing` passed) |
+| Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 279.4 ps at SS | 0 pins over, worst transition 279.8 ps at SS |
-| Clock pin slew | 60 ps at TT (sign-off) | 34.2 ps | 34.2 ps |
-| Power, uniform workload | about 116 mW planned | 119.6 mW at 1 GHz, estimate | 118.8 mW |
-| Static IR drop | within 3% per rail | VDD 2.63%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.93% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 363 to 447 ps at SS (skew 83.9 ps), 184 to 241 ps at FF (56.7 ps) | 363 to 447 ps at SS (83.7 ps), 185 to 241 ps (56.6 ps) at FF, own physical check |
-| Hold repair cells | (own figure) | 4,038, all of them delay cells | the closed design's, 7 `HB4xp67` at the chain joins and 16 ahead of the banks' new flops |
-| SLVT share | at most 25% | 6.5% (5,270 of 81,344 cells) | 6.4% (5,270 of 81,971 cells) |
-| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.6 ps at SS | **fails**: 4 pins over the 320 ps slew limit at SS, worst 320.6 ps (loads that the ECO adds to `net5425`) |
+| Clock pin slew | 60 ps at TT (sign-off) | 43.6 ps | 44.0 ps |
+| Power, uniform workload | about 116 mW planned | 117.1 mW at 1 GHz, TT, of which the clock group 4.21 mW | 116.4 mW, clock group 4.16 mW |
+| Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.92% |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 279.9 to 445.5 ps at SS (register skew 66.0 ps), 149.2 to 225.6 ps at FF (35.9 ps), own physical check | 99.7 ps of register skew at SS and 49.5 ps at FF, own physical check |
+| SRAM clock windows | each SRAM at its planned offset within 10 ps at FF (the specification's clocking plan) | 19 of 22 (`copy.staging_high` at -41.0 ps for -55, banks 3 and 5 at -9.9 and -7.8 ps for -25) | 19 of 22, the same three |
+| Hold repair cells | (own figure) | 1,385 (3 at SRAM inputs, 961 at input ports, 240 in scan shift, 181 register to register), all of them delay cells | the closed design's and the ECO's own |
+| SLVT share | at most 25% | 7.1% (5,493 of 77,152 cells) | 7.1% (5,493 of 77,779 cells) |
+| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, core chains 1,504 and 1,505 flops, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.36 ps of flat timing on 1,347 ports | within 1.35, 1.26 and 1.22 ps at SS, TT and FF on 1,347 ports |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.99, 0.93 and 0.92 ps of flat timing on 1,347 ports | within 0.99, 0.93 and 0.92 ps at SS, TT and FF on 1,347 ports |
 
-## Release 1.1, in development
-
-Release 1.1 clocks each SRAM ahead of the registers that launch into it
-by a planned offset (ways 20 ps, banks 25 ps, staging 55 ps at FF, each
-within 10 ps), builds the tree from `BUFx8` leaves of up to 16 registers
-under `BUFx12`, and runs the mirroring pass on a saved database so that
-the tree stage repeats (the specification, section 12.5, and the record
-Release 1.1). Run 37 took commit 58ff712 from run 30's placement to the
-final database. Its figures in the following table are the flow's (hold
-classes and clock report on the flow's extraction, the own physical check
-and the flow's final timing report), not sign-off's, against run 30's.
-
-| figure | target | run 30 (release 1.0.1) | run 37 (58ff712, flow) |
-|---|---|---|---|
-| Hold repair cells (`make hold-classes`, FF) | at most 2,400 | 4,038 | 1,247 |
-| SRAM-input hold cells | at most 1,000 | 2,799 | 1 |
-| Input-port hold cells | (own figure) | 754 | 768 |
-| Worst setup at SS | at least +5 ps | +2.5 ps (sign-off) | +6.0 ps (flow) |
-| Hold at SS, FF, TT | FF at least 6 ps | +13.1, +7.6, +12.2 ps (sign-off) | +7.1, +7.9, +9.8 ps (flow) |
-| Register skew, core_clk, SS and FF | at most 70 and 45 ps | 71.3 and 49.2 ps (clock report) | 59.8 and 42.6 ps (physical check) |
-| Insertion, core_clk, SS | within 500 ps | 362.8 to 446.7 ps | 274.1 to 438.9 ps |
-| SRAMs within their planned window | 22 of 22 | 0 of 22 (not built to the plan) | 22 of 22 (staging -55.5 and -56.2 ps, banks -15.7 to -29 ps) |
-| Clock tree cells and area | (own figure) | 2,297 (389.3 um2) | 980 (179.6 um2) |
-| Clock power | 15% below run 30 | 6.66 mW sign-off; 14.70 mW estimate | sign-off not run; 9.28 mW estimate (-37%) |
-| Standard-cell area | at most 11,527.5 um2 | 11,527.5 um2 | 11,371 um2 (flow) |
-| Total power | at most 119.6 mW | 119.6 mW | not run |
-| Late change | under 2%, own `SIGNOFF PASS` | 0.77%, passed | not run |
-
-Not done for release 1.1: the release run and its sign-off of both
-designs, `runs/signoff.csv` from its layouts, the late change on the new
-closed database, the bank loop check and sign-off's power on the new
-layout, and the picture. Figures marked n/a were not measured.
+Against release 1.0.1 (run 30), run 39's closed design has 1,385 hold
+repair cells for 4,038, 3 of them at SRAM inputs for 2,799, setup of
++5.7 ps for +2.5 ps, a clock group of 4.21 mW for 6.66 mW on sign-off's
+power check (37% less), 117.1 mW in all for 119.6 mW, and 11,046.7 um2 of
+standard cells for 11,527.5 um2 by sign-off's count. The clock tree is
+release 1.1's: each SRAM is clocked ahead of the registers that launch
+into it by a planned offset (ways 20 ps, banks 25 ps, staging 55 ps at
+FF), and the tree is built from `BUFx8` leaves of up to 16 registers under
+`BUFx12` (the specification, section 12.5, and the record Release 1.1).
 
 ## Status
 
-Closed: release 1.0.1, run 30 of the table of runs, signed off at both
-levels with `record` passing and every own step passing. It can be built
-again from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a
-clean clone, though such a rebuild need not repeat run 30's layout digit
-for digit (the record Release 1.0.1, section 9.1). Release 1.0, run 23,
-can be built from commit f31b465. Release 1.0.1 fixes what release 1.0's
-hand-off found (the record Release 1.0.1).
+Signed off by `signoff`: the closed design of the head of main (RTL of
+commit 151744a), laid out in run 38 and signed off in run 39. It carries
+the two function fixes of the record Function Fixes: a first host write to
+a staged swap line no longer waits while its pair write is reserved, and
+an uncorrectable way no longer sends a page below tag 4 to a frame that
+holds another page. Each has a directed testbench case that fails on the
+RTL before the fix.
 
-Open: release 1.1, on the head of main, with the work listed above not
-done. The head of main builds release 1.1's layout, not run 30's. The
-integration notes' figures are still run 30's.
+Open: the fixes are not closed. Run 39 left two misses.
+
+- The late change's sign-off failed `electrical`: four pins at 320.6 ps of
+  slew at SS against 320 ps. The ECO connects about 32 of its new gates to
+  `net5425`, a `BUFx2` net of the closed design that had 12 loads, and the
+  ECO stage neither buffers the new loads nor checks slew. Every other
+  check of the ECO passed, `frozen` and `goals` among them.
+- `make signoff` ended with the physical targets failing at both levels.
+  Three SRAMs lie outside their planned clock window at FF
+  (`copy.staging_high` at -41.0 ps against -55 +/- 10 ps, banks 3 and 5 at
+  -9.9 and -7.8 ps against -25 +/- 10 ps). Each hangs behind one of the
+  tree stage's `BUFx4` delay pads, and routing made every padded SRAM 6 to
+  9 ps later than the stage's estimate. Setup and hold pass at every
+  corner, so the miss is one of the clocking plan, not of timing.
+  `flow/sram_pad_eco.tcl` takes the three pads out of run 38's routed
+  database and routes again, after which the own physical check passes
+  with all 22 SRAMs in their windows. It is not yet a stage of the flow,
+  and its database was neither timed nor signed off (the record Function
+  Fixes, section 6).
+
+Release 1.0.1, run 30, is the last layout with every own step passing. It
+can be built again from commit 158071e with `make signoff
+SIGNOFF_ARGS=--release` on a clean clone, though such a rebuild need not
+repeat run 30's layout digit for digit (the record Release 1.0.1, section
+9.1), and it has both function faults. Release 1.0, run 23, can be built
+from commit f31b465. The integration notes' figures are still run 30's.
 
 Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- Release 1.1's skew and SRAM windows are met on run 37's flow figures
-  only; the staging SRAMs hang near the root and their wires load the
-  trunk (design review C3; trial 34j's stub, not committed, takes part of
-  it back).
+- The late change's register skew is 99.7 ps at SS, against 66.0 ps for
+  the closed design, with a bar of 100 ps: the bank flops that it adds
+  hang on their neighbours' leaves.
 - The bank SRAMs reach their window only at the first net below their
   clock gate, with no level left to climb, and the tree stage reports an
   SRAM outside its window without stopping (design review C1). The tree
   stage and the physical check take the launching registers' median in
-  two ways (design review C2).
+  two ways (design review C2). The staging SRAMs hang near the root and
+  their wires load the trunk (design review C3).
 - The tree stage repeats, but no release run has yet shown that a release
   run's sign-off figures equal those of the run that wrote
   `runs/signoff.csv` for the same commit.
+- The input-port hold class took 961 cells in run 38, against 768 in run
+  37 and 754 in run 30, with the same constraints; the swing is not
+  explained. The bench's ten runs take 41 s of simulation, over the 40 s
+  above which sign-off notes that gate simulation and mutants slow down.
 - The routed repair puts a delay cell at each register pin, so a port net
   with three registers under the hold margin takes three cells.
 - The slack through `decrement_enable` lies below the bank loop figures,
