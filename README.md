@@ -25,14 +25,13 @@ The outline is fixed at 222.480 x 333.720 um. The closed design is
 Every figure of the table is run 39's: `make signoff
 SIGNOFF_ARGS=--record` of commit 7ba1ae3 on the build folder of run 38,
 which is `make gds final-report` of commit 151744a from an empty build
-folder. Run 39 wrote `runs/signoff.csv` for both designs, so `record` was not
-compared.
-The closed design gave `SIGNOFF PASS` (28 checks passed). The ECO gave
-`SIGNOFF FAIL` on `electrical` alone (28 passed), four pins 0.6 ps over
-the slew limit. Every own step passed but the physical targets of both
-designs, where three SRAMs lie outside their planned clock window (see
-Status). The testbench
-figures are sign-off's bench runs on the RTL of each.
+folder. Run 39 wrote `runs/signoff.csv` for both designs, so `record` was
+not compared. The closed design gave `SIGNOFF PASS` (28 checks passed).
+The ECO gave `SIGNOFF FAIL` on `electrical` alone (28 passed), four pins
+0.6 ps over the slew limit. Every own step passed but the physical targets
+of both designs, where three SRAMs lie outside their planned clock window
+(see Status). The testbench figures are sign-off's bench runs on the RTL
+of each.
 
 | target | specification | closed design (run 39) | ECO (run 39) |
 |---|---|---|---|
