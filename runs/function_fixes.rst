@@ -198,11 +198,11 @@ SRAM (offset at FF)         Plan      Run 38        Pads removed
 Register skew, SS and FF    70, 45    66.0, 35.9    65.4, 36.3
 ==========================  ========  ============  ============
 
-``physical check: PASS`` with all 22 SRAMs in their windows. The database
-was not timed: the three SRAMs now capture 10 to 16 ps earlier, which
-takes that much setup margin from their input paths, and ``staging_high``
-took release 1.0.1's worst setup path. It has no fill in the three gaps
-and no GDS, and it was not signed off.
+``physical check: PASS`` with all 22 SRAMs in their windows. Timed with
+the flow's extraction and its final report (``report_corners``), the
+database gives setup +5.3 ps at SS (run 38's hold trim stage: +5.6 ps),
+hold +8.1 ps at FF, +22.8 ps at SS and +14.4 ps at TT. It has no fill in
+the three gaps and no GDS, and it was not signed off.
 
 7 Not Done
 ==========

@@ -99,9 +99,10 @@ Open: the fixes are not closed. Run 39 left two misses.
   corner, so the miss is one of the clocking plan, not of timing.
   `flow/sram_pad_eco.tcl` takes the three pads out of run 38's routed
   database and routes again, after which the own physical check passes
-  with all 22 SRAMs in their windows. It is not yet a stage of the flow,
-  and its database was neither timed nor signed off (the record Function
-  Fixes, section 6).
+  with all 22 SRAMs in their windows. On the flow's extraction its database
+  keeps +5.3 ps of setup at SS and +8.1 ps of hold at FF. It is not yet a
+  stage of the flow, and its database was not signed off (the record
+  Function Fixes, section 6).
 
 Release 1.0.1, run 30, is the last layout with every own step passing. It
 can be built again from commit 158071e with `make signoff
