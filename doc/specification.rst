@@ -633,7 +633,11 @@ time until it reaches its planned arrival. One that ends more than half
 its window early takes up to four ``BUFx4`` delay buffers ahead of its
 own, and the size of its own buffer trims what is left. A gated SRAM climbs no higher than the first net below its clock
 gate, because a long wire on the gate's output delays the gate's whole
-subtree.
+subtree. Routing delays a padded SRAM by 6 to 9 ps more than the tree
+stage's estimate, which puts ``copy.staging_high`` and counter banks 3 and
+5 past the late edge of their windows. A stage after the routed trims
+(``flow/pad_eco.tcl``) takes those three pads out again, joins each SRAM
+buffer to the net that fed its pad, and routes the change.
 
 The planned arrivals are listed in the following table. The offset is the
 SRAM's early clock arrival at FF less the median early arrival of the

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/corners.tcl
-open_stage_corners [stage_db 5_4_route_eco]
+open_stage_corners [stage_db 5_5_pad_eco]
 
 # Fill only: decap cells carry metal that could break spacing to the wires
 # already routed beside them. Each Vt has its own fillers, so that a gap

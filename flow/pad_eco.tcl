@@ -1,26 +1,26 @@
 # ----------------------------------------------------------------------------
-# sram_pad_eco.tcl  Takes SRAM clock delay pads out of a routed database
+# pad_eco.tcl  Takes SRAM clock delay pads out of the routed database
 # ----------------------------------------------------------------------------
-# PAD_ECO_START  routed database      PAD_ECO_SRAMS  SRAM instances
-# PAD_ECO_OUT    database written
+# Stage 5_5 of the closed design, after the hold and setup trims.
 source flow/settings.tcl
 source flow/corners.tcl
 
-foreach variable {PAD_ECO_START PAD_ECO_SRAMS PAD_ECO_OUT} {
-  if {![info exists ::env($variable)]} {
-    error "pad eco: $variable is not set"
-  }
-}
-open_stage_corners $::env(PAD_ECO_START)
+open_stage_corners [stage_db 5_4_route_eco]
 set block [ord::get_db_block]
 
 # Pad of each SRAM
 # The tree stage hangs an SRAM's clock buffer behind a BUFx4 pad when the
-# SRAM is more than half a window early. Routing then delays every padded
-# SRAM by 6 to 9 ps more than the stage's estimate, which can put it past
-# the late edge of its window. Without its pad the SRAM is 14 to 20 ps
-# earlier at FF.
-# SRAM names are given without the escapes that the database keeps
+# SRAM is more than half a window early. Routing then delays a padded SRAM
+# by 6 to 9 ps more than the stage's estimate, which puts these three past
+# the late edge of their windows at FF (Physical Design Plan, clock windows
+# of the SRAMs). Without its pad each is 14 to 20 ps earlier at FF.
+# Names are written without the escapes that the database keeps. A name
+# that has no pad stops the stage.
+set pad_eco_srams {
+  copy.staging_high.macro
+  banks[3].counters.ram.macro
+  banks[5].counters.ram.macro
+}
 set srams [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -28,10 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 set pads {}
-foreach sram [split $::env(PAD_ECO_SRAMS)] {
-  if {$sram eq ""} {
-    continue
-  }
+foreach sram $pad_eco_srams {
   set inst [expr {[dict exists $srams $sram] ? [dict get $srams $sram] : "NULL"}]
   if {$inst eq "NULL"} {
     error "pad eco: no SRAM $sram"
@@ -68,4 +65,4 @@ set_routing_layers -clock $min_clock_routing_layer-$max_routing_layer
 global_route -end_incremental
 detailed_route -droute_end_iter 24 -verbose 1
 
-write_db $::env(PAD_ECO_OUT)
+save_stage 5_5_pad_eco
