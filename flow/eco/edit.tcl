@@ -184,7 +184,12 @@ if {[dict size $register_names] != $eco_banks} {
 }
 
 # Reset of the banks, true polarity: the inverters on the synchronizer's QN
-# or behind its buffers. Without one, each bank gets an inverter of its own.
+# or behind its buffers. Each bank takes a buffer of eco_reset_buffer_cell
+# of its own on the nearest copy, so that a closed net gains one load a
+# bank. Four banks can share the nearest copy, and their eight reset loads
+# each, hung on it directly, would put 32 pins on a BUFx2 net and take
+# its slew past the 320 ps limit at SS. Without an inverter, each bank
+# gets one of its own in place of the buffer.
 set reset_qn {}
 foreach inst [$block getInsts] {
   if {[string first $eco_reset_register [$inst getName]] == 0 && [$inst findITerm QN] ne "NULL"} {
@@ -212,10 +217,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The cell goes into the bank's list once its gates are connected
 proc bank_reset {bank anchor} {
-  global reset_roots reset_qn new_cells bank_cells block
+  global reset_roots reset_qn new_cells reset_cells block
   if {[llength $reset_roots]} {
-    return [nearest_copy $reset_roots $anchor]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_reset_buffer_cell] eco_bank${bank}_reset_buffer]
+    if {$inst eq "NULL"} {
+      error "eco: no reset buffer $::eco_reset_buffer_cell for bank $bank"
+    }
+    set net [odb::dbNet_create $block eco_bank${bank}_reset_copy]
+    [$inst findITerm A] connect [nearest_copy $reset_roots $anchor]
+    [$inst findITerm Y] connect $net
+    $inst setLocation {*}$anchor
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    dict set reset_cells $bank $inst
+    return $net
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] eco_bank${bank}_reset]
   set net [odb::dbNet_create $block eco_bank${bank}_reset_true]
@@ -224,7 +241,7 @@ proc bank_reset {bank anchor} {
   $inst setLocation {*}$anchor
   $inst setPlacementStatus PLACED
   lappend new_cells $inst
-  dict lappend bank_cells $bank $inst
+  dict set reset_cells $bank $inst
   return $net
 }
 
@@ -236,6 +253,7 @@ set moved_loads 0
 set chain_inserts [dict create]
 set anchors [dict create]
 set bank_cells [dict create]
+set reset_cells [dict create]
 set gate_of [dict create]
 
 for {set bank 0} {$bank < $eco_banks} {incr bank} {
@@ -380,6 +398,8 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
     }
   }
 
+  dict lappend bank_cells $bank [dict get $reset_cells $bank]
+
   # The cut net's loads move to the kept net that replaces it
   set allowed [find_net ${prefix}decrement_allowed]
   foreach iterm $cut_loads {
@@ -444,7 +464,7 @@ for {set bank 0} {$bank < $eco_banks} {incr bank} {
     }
     $inst setPlacementStatus PLACED
   }
-  puts "eco: bank $bank, [llength $bank_registers] flops, [expr {[llength [dict get $bank_cells $bank]] - [llength $bank_registers] - 1}] gates, 1 scan delay cell,\
+  puts "eco: bank $bank, [llength $bank_registers] flops, [expr {[llength [dict get $bank_cells $bank]] - [llength $bank_registers] - 2}] gates, 1 reset buffer, 1 scan delay cell,\
     [llength $cut_loads] loads moved, chain $chain ahead of [$neighbour getName],\
     clock buffer on [$clock_net getName]"
 }

@@ -30,6 +30,11 @@ set eco_chain_hold_cell  HB4xp67_ASAP7_75t_R
 # tree's BUFx12 has 1.39 fF), the stronger, in the tree's Vt
 set eco_clock_leaf_cell  BUFx4_ASAP7_75t_L
 
+# Buffer of each bank's synchronous reset, on the nearest true copy of the
+# reset (edit.tcl, Reset of the banks): it drives the bank's eight reset
+# loads beside its anchor, in the tree's Vt
+set eco_reset_buffer_cell BUFx3_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
