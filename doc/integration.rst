@@ -18,9 +18,11 @@ clocks and resets are on the north edge. The behaviour at every port is
 defined in the Hot-Page Tiering Engine Interface. These notes give what the
 chip needs around the block.
 
-The measured figures in these notes come from run 30 of the table of runs,
-the release run of release 1.0.1: ``make signoff SIGNOFF_ARGS=--release``
-from an empty build folder on a clean clone of commit 158071e, which gave
+The measured figures in these notes come from run 41 of the table of runs:
+``make signoff SIGNOFF_ARGS=--record`` of commit 7b9018f on the build
+folder of run 40, which is ``make gds final-report`` of commit 038f7a6 on
+run 38's build folder. The closed design was not laid out again in run 41,
+and the late change was made again on run 40's final database. Run 41 gave
 ``SIGNOFF PASS`` for the closed design and for the late change. Where a
 figure is of an earlier run, the run is named.
 
@@ -54,18 +56,20 @@ Each reset pin is bounded by ``set_max_delay -ignore_clock_latency`` of
 1.0 ns to the first flop of its synchronizer, with no hold check. The Liberty
 view cannot carry that bound, because its setup arc on a reset pin counts
 from the clock pin and so takes the block's clock latency as extra room
-(about 320 ps at SS). A chip top that times the block by its views must
+(about 355 ps at SS). A chip top that times the block by its views must
 therefore bound each reset from its source to the block's pin within 1.0 ns
 less the delay inside the block, which the block's netlist and SPEF give
-(54.4 ps at most at SS in run 30, with the flop's setup time).
+(66.7 ps at most at SS in run 41, with the flop's setup time).
 
 3 Clock Structure
 =================
 
 Each clock enters on the north edge and drives one tree of LVT buffers
-from ``BUFx4`` to ``BUFx12``, routed on M4 and above. The 22 SRAM clock
-pins are not on a macro tree of their own. Each SRAM has one buffer beside
-its clock pin, hung on the register tree so that the SRAM is clocked ahead
+from ``BUFx4`` to ``BUFx12``, routed on M4 and above. Two SLVT
+repeaters (``BUFx6f`` and ``BUFx12f``) from the flow's wire repair sit on
+the ``core_clk`` root wire. The 22 SRAM clock pins are not on a macro tree of their own.
+Each SRAM has one buffer beside its clock pin, six of them behind a
+``BUFx4`` delay pad, hung on the register tree so that the SRAM is clocked ahead
 of the registers that launch into it by a planned offset at FF: 20 ps for
 the remap ways, 25 ps for the counter banks and 55 ps for the staging
 SRAMs, each within 10 ps (the specification, section 12.5). The offsets
@@ -75,32 +79,39 @@ replaces the model must time the SRAM inputs again. The 22 clock gates
 the register bridge and the management scan chain.
 
 The port budgets count from the mean clock arrival at the block's
-registers. The mean arrivals measured by sign-off in run 30 are listed in the
+registers. The mean arrivals measured by sign-off in run 41 are listed in the
 following table, with the spread of the arrivals that the Liberty views give
 as minimum and maximum clock tree paths.
 
 ============ ======== ============ ================== ==================
 Clock        Corner   Mean (ps)    Liberty min (ps)   Liberty max (ps)
 ============ ======== ============ ================== ==================
-``core_clk`` SS       370.3        305.2              399.6
-``core_clk`` TT       276.6        231.9              308.9
-``core_clk`` FF       224.3        190.4              257.0
-``mgmt_clk`` SS       126.8        89.1               101.6
-``mgmt_clk`` TT       92.2         68.1               78.2
-``mgmt_clk`` FF       72.8         56.2               64.7
+``core_clk`` SS       385.0        234.2              392.2
+``core_clk`` TT       286.4        181.9              296.2
+``core_clk`` FF       231.2        152.4              241.5
+``mgmt_clk`` SS       125.2        88.0               99.2
+``mgmt_clk`` TT       91.2         67.8               76.7
+``mgmt_clk`` FF       72.1         56.2               63.7
 ============ ======== ============ ================== ==================
 
 The sign-off means count from the ``BUFx2`` that the block's SDC puts at
 each port as its driver, on sign-off's own extraction. The Liberty figures
-are the earliest and latest rising edges at the registers, counted from the
-clock pin itself on the extraction of the views.
+are the earliest and latest rising edges at the registers and SRAMs,
+counted from the clock pin itself on the extraction of the views. The
+earliest ``core_clk`` edge is an SRAM's (``copy.staging_high`` at SS),
+because the SRAMs are clocked ahead of the registers.
 
 The chip's tree must deliver each clock to the block's pin so that the
 block's registers and the chip's registers on the same interface are clocked
 together, within the port budgets of section 5. The register clock skew
-inside the block was 67.6 ps by sign-off's count (83.9 ps at SS over the
-registers and SRAMs by the physical check), the skew at the port registers
-35.5 ps and the worst clock slew 34.2 ps at TT, all in run 30.
+inside the block was 60.5 ps by sign-off's count (65.4 ps at SS over the
+register clock pins by the physical check), the skew at the port registers
+27.6 ps and the worst clock slew 43.6 ps at TT, all in run 41. The physical
+check holds each SRAM to its window instead, and in run 41 all 22 SRAMs
+were within their windows. The flow reaches that with a stage after
+routing that takes out the delay pads of ``copy.staging_high`` and counter
+banks 3 and 5, which routing had made late (the specification, section
+12.5).
 
 4 Fabric Requirements
 =====================
@@ -177,16 +188,16 @@ channels and have the same 500 ps budget.
 
 Every port also has a hold budget of 0 ps against the mean clock arrival.
 An input must not change before the block's mean arrival, and an output may
-change as soon as it. The hold slack that sign-off of run 30 left at the
+change as soon as it. The hold slack that sign-off of run 41 left at the
 ports is listed in the following table. An input that changes earlier than
 its budget by more than the input figure fails hold inside the block.
 
 ========== ========================================= ==========================================
 Corner     Worst input hold slack                    Worst output hold slack
 ========== ========================================= ==========================================
-SS         13.1 ps (``scan_in[5]``)                  93.6 ps (``mgmt_rdata[9]``)
-TT         12.2 ps (``scan_in[5]``)                  62.0 ps (``mgmt_rdata[9]``)
-FF         9.8 ps (``mgmt_write``)                   42.5 ps (``mgmt_rdata[7]``)
+SS         30.5 ps (``host_req_valid``)              82.2 ps (``copy_wr_data[22]``)
+TT         15.4 ps (``host_req_header[52]``)         57.9 ps (``copy_wr_data[22]``)
+FF         7.0 ps (``host_req_header[2]``)           41.0 ps (``copy_wr_data[22]``)
 ========== ========================================= ==========================================
 
 The figures are those of the functional mode, read at the endpoints whose
@@ -194,11 +205,12 @@ worst hold path starts or ends at a port.
 
 Inside the block, the hold repair aims at 7 ps of hold slack at every
 corner on the flow's own extraction, so that sign-off keeps at least 6 ps
-at FF (7.6 ps in run 30, on a register-to-SRAM path of
-``copy.staging_low``). That is the block's hold margin for a chip top that
-times it flat. The late change's database of run 30 keeps 7.7 ps at FF, on
-the same path. Where the top's extraction, derates or clock arrival at the block's pins make a path
-inside the block lose more than 6 ps of hold, the top must repair it.
+at FF (7.0 ps in run 41, on the input path from ``host_req_header[2]`` to
+``translate.stage1_header[2]``). That is the block's hold margin for a
+chip top that times it flat. The late change's database of run 41 keeps
+8.1 ps at FF, on a scan path into ``translate.stage3_header[21]``. Where
+the top's extraction, derates or clock arrival at the block's pins make a
+path inside the block lose more than 6 ps of hold, the top must repair it.
 
 6 Floorplan
 ===========
@@ -216,7 +228,9 @@ placement of run 30 is shown below, with the macros in grey and their pin
 edges in yellow, the keep-out in red, the floorplan regions framed in blue
 and the cells tinted by unit. It is drawn from the final database by
 ``make picture PICTURE_GDS= PICTURE_PNG=doc/floorplan.png``, whose empty
-GDS leaves the wires out.
+GDS leaves the wires out. The picture has not been drawn again from run
+41's database, so it stays run 30's. The macros and pins of the two runs
+are the same (sections 6.2 and 6.4).
 
 .. figure:: floorplan.png
    :width: 360
@@ -230,9 +244,9 @@ The 22 SRAMs are listed in the following table, by master and then from
 west to east. The positions are the lower-left corners of the placed
 outlines, and every macro is fixed (``FIRM``). The table is generated from
 the final database by ``flow/views_floorplan.tcl`` (``make pin-order``
-writes it beside the pin order). Run 18's and run 27's tables are the same,
-and run 30's placement database equals run 27's byte for byte up to
-detailed placement, macros and pins included.
+writes it beside the pin order). Run 18's, run 27's and run 41's tables are
+the same, and run 30's placement database equals run 27's byte for byte up
+to detailed placement, macros and pins included.
 
 =================================== ================== ========= ========= ======
 Instance                            Master                x (um)    y (um) Orient
@@ -295,11 +309,10 @@ North        ``mgmt_``, ``scan_``, clocks and resets,             107        M5
 The order and position of every signal pin is in ``doc/pin_order.txt``,
 one line per pin with its edge, its order along the edge, its layer and its
 centre in um. The file is generated from the final database by
-``flow/views_floorplan.tcl`` (``make pin-order``), and run 27's file is
-the same as run 18's; run 30's pins are run 27's (section 6.2). Its order
-counts from
-the south end of the west and east edges and from the west end of the north
-edge.
+``flow/views_floorplan.tcl`` (``make pin-order``), and run 27's and run
+41's files are the same as run 18's; run 30's pins are run 27's (section
+6.2). Its order counts from the south end of the west and east edges and
+from the west end of the north edge.
 
 7 Power
 =======
@@ -328,12 +341,12 @@ sensor keep-out below M6.
 
 The assumed power at 1 GHz is 76 mW in the macros (3 mW per counter bank,
 5 mW per remap SRAM and 4 mW per staging SRAM) and about 40 mW in the logic.
-Sign-off of run 30 measured 119.6 mW over the sustained workload of the
-testbench, 103.6 mW of it in the macros, and 118.8 mW with the late
+Sign-off of run 41 measured 117.1 mW over the sustained workload of the
+testbench, 103.6 mW of it in the macros, and 116.4 mW with the late
 change.
 The block holds its own static drop within 3% of the supply on each rail,
-measured from its pins, and run 30 dropped 2.63% (18.4 mV), and
-2.60% with the late change. The chip grid must keep its own drop to the block's
+measured from its pins, and run 41 dropped 2.62% (18.4 mV), and 2.60%
+with the late change. The chip grid must keep its own drop to the block's
 pins within what remains of the chip's total budget, because the two drops
 add.
 
@@ -407,7 +420,7 @@ so ``flow/views_timing.tcl`` rewrites them in the written file.
 only. The kit's pin capacitance ranges put the early arrival a few percent
 earlier at one corner, so a top that times hold with the late model alone
 reads the block's outputs late and its hold optimistic by as much (in run
-16 up to 27.7 ps at SS, 19.3 ps at TT and 14.7 ps at FF). Each
+41 up to 29.3 ps at SS, 19.5 ps at TT and 15.0 ps at FF). Each
 corner therefore has an early model, equal to the late one but for
 clock-to-output tables that carry the early arrival. In OpenSTA and OpenROAD
 the pair is read as follows.
@@ -427,21 +440,22 @@ below the errors that the check is meant to catch (25 ps for a driving cell
 counted into the clock, and over 100 ps for a model written with the wrong
 corner loaded). The resets are left out for the reason given in section 2,
 and two inputs that reach no cell (``host_req_header[41:40]``) have no
-timing on either side. The results on run 30's closed database are listed
+timing on either side. The results on run 41's closed database are listed
 in the following table.
 
 ========= ========= =================== =======================================
 Corner    Ports     Largest difference  Where
 ========= ========= =================== =======================================
-SS        1,347     1.36 ps             ``copy_wr_data[352]``, setup, rising
-TT        1,347     1.25 ps             ``copy_wr_data[352]``, setup, rising
-FF        1,347     1.23 ps             ``copy_wr_data[352]``, setup, rising
+SS        1,347     0.99 ps             ``copy_wr_data[165]``, setup, rising
+TT        1,347     0.92 ps             ``copy_wr_data[165]``, hold, rising
+FF        1,347     0.91 ps             ``copy_wr_data[165]``, hold, rising
 ========= ========= =================== =======================================
 
-The views were built and checked by ``make signoff`` in run 30, from the
-final databases of its own build folder, the late change's from its ECO
-database, with largest differences of 1.35, 1.26 and 1.22 ps.
+The views were built and checked by ``make signoff`` in run 41, from the
+final databases of run 40's build folder, the late change's from the ECO
+database that run 41 made again, with largest differences of 0.99, 0.92
+and 0.91 ps.
 ``make check-bad-inputs`` runs
 the check on a copy of the FF views whose ``fab_req_valid`` clock-to-output
-is 20 ps late, and expects it to fail. In run 30 it failed on both edges of
-that port (19.7 ps apart) and on no other.
+is 20 ps late, and expects it to fail. In run 41 it failed on both edges of
+that port (19.72 and 19.75 ps apart) and on no other.

@@ -180,8 +180,8 @@ against 66.0 ps for the closed design, inside the 100 ps bar.
 6 SRAM Clock Pads Taken Out
 ===========================
 
-``flow/sram_pad_eco.tcl`` takes the delay pads of named SRAMs out of a
-routed database: each SRAM's clock buffer is connected to the pad's input
+``flow/sram_pad_eco.tcl`` (now the stage script ``flow/pad_eco.tcl``)
+takes the delay pads of named SRAMs out of a routed database: each SRAM's clock buffer is connected to the pad's input
 net, the pad and its net are removed, and the touched nets are routed
 again incrementally. It was run on run 38's hold trim database
 (``5_4_route_eco.odb``) for ``copy.staging_high`` and banks 3 and 5, at
@@ -204,18 +204,80 @@ database gives setup +5.3 ps at SS (run 38's hold trim stage: +5.6 ps),
 hold +8.1 ps at FF, +22.8 ps at SS and +14.4 ps at TT. It has no fill in
 the three gaps and no GDS, and it was not signed off.
 
-7 Not Done
+7 Pad Stage and ECO Reset Buffers, Run 40
+=========================================
+
+The pad removal of section 6 is now stage ``5_5_pad_eco`` of the flow
+(commit 038f7a6), between the hold trim and the final stage. Its script
+names the three SRAMs and stops on a name that has no pad. Run 40 is
+``make gds final-report`` of that commit on run 38's build folder, so only
+the new stage, fill, GDS and the final report ran again. Detailed routing
+of the change went from 19 markers to 0 in two iterations, 20 minutes at
+eight threads. The flow's figures and the own physical check's SRAM
+offsets and register skew equal the trial's (section 6).
+
+=====================  =========  =========  =========
+Figure (flow)          Run 38     Trial      Run 40
+=====================  =========  =========  =========
+Setup at SS            +5.6 ps    +5.3 ps    +5.3 ps
+Hold at SS, FF, TT     +22.8,     +22.8,     +22.8,
+                       +8.1,      +8.1,      +8.1,
+                       +14.4 ps   +14.4 ps   +14.4 ps
+Standard cells         77,152     77,149     77,149
+=====================  =========  =========  =========
+
+In the ECO stage each bank's reset now comes through a ``BUFx3`` of its
+own on the nearest true copy of the reset (commit 7b9018f), so that a net
+of the closed design gains one load a bank instead of eight. In run 39
+four banks shared the copy on ``net5425``. A trial of the edit alone
+(``ECO_ROUTE=0``) on run 38's final database left no closed net with more
+than 8 new loads, all of those on ``BUFx16f`` nets, and the change adds 16
+cells: 643 in all, 0.83% touched.
+
+8 Sign-off, Run 41
+==================
+
+Run 41 is ``make signoff SIGNOFF_ARGS=--record`` of commit 7b9018f on run
+40's build folder, in which no closed-design stage ran again and the late
+change was made again on the new final database. Both designs gave
+``SIGNOFF PASS``: the closed design with 28 checks passed (frozen,
+antenna, rebuilt, levels and faults not applicable, record written, not
+compared), the late change's with 29 (the same but frozen, which
+passed). ``make signoff`` ended with 19 of 19 steps passed, every own
+step at both levels among them, in 2 h 31 min.
+
+==============================  ==================  ==================  ==================
+Figure (sign-off)               Closed, run 39      Closed, run 41      ECO, run 41
+==============================  ==================  ==================  ==================
+Setup at SS                     +5.7 ps             +5.1 ps             +5.2 ps
+Hold at SS, FF, TT              +22.8, +7.1,        +22.8, +7.0,        +21.8, +8.1,
+                                +14.4 ps            +14.4 ps            +13.5 ps
+Worst slew at SS                282.6 ps            282.6 ps            283.0 ps
+Power, clock group (TT)         117.1, 4.21 mW      117.1, 4.21 mW      116.4 mW
+IR drop VDD, VSS                2.62, 1.94%         2.62, 1.94%         2.60, 1.92%
+SRAMs within their window       19 of 22            22 of 22            22 of 22
+Register skew SS, FF            66.0, 35.9 ps       65.4, 36.3 ps       99.0, 49.9 ps
+==============================  ==================  ==================  ==================
+
+The worst setup path at SS in run 41 is the copy read data input
+``copy_rd_rsp_data[312]`` into the response FIFO at both levels. The
+late change's own physical check reads 99.0 ps of register skew at SS
+against the 100 ps bar, as before with its new flops on their
+neighbours' leaves. The bank loop check gives 64.1 ps worst of 32 figures
+for the closed design and 31.0 ps at the late change's 0 ps bar, and the
+views of both designs are within 0.99, 0.92 and 0.91 ps of flat timing at
+SS, TT and FF. The hold repair cells are run 38's 1,385, since the pad
+stage adds none.
+
+9 Not Done
 ==========
 
-- The fixes are not closed. The late change's sign-off failed
-  ``electrical`` (section 5), and ``make signoff`` failed the physical
-  targets at both levels (section 4).
-- ``flow/sram_pad_eco.tcl`` is not a stage of the flow. Making it one, after
-  the hold trim stage, changes the final database, so the closed design's
-  fill, GDS and sign-off and the whole late change must run again. The
-  tree stage's pads could instead be checked against the drift that
-  routing adds, which needs the flow from the tree stage on.
-- The ECO stage does not buffer the new loads that it puts on nets of the
-  closed design, and does not check slew.
-- No release run was made; run 39 ran with ``--record``.
-- The integration notes' figures are still run 30's.
+- No release run was made. Run 41 ran with ``--record`` on a build folder
+  whose synthesis and stages up to the hold trim are run 38's, so no run
+  has yet shown that a release run from an empty folder gives the figures
+  of ``runs/signoff.csv`` for commit 7b9018f.
+- The tree stage still pads early SRAMs on placement parasitics. The pad
+  stage takes out the pads of three named SRAMs, which suits this
+  placement only, and remap ways 2 and 3 end 0.3 ps inside the late edge
+  of their window.
+- The late change's register skew is 99.0 ps at SS against the 100 ps bar.

@@ -135,6 +135,9 @@ another page. Each has a directed testbench case that fails before the
 fix. The documents were brought into line with the design at the same
 time: swap time, copy rates, the wait bound, the epoch cut and several
 register and reset rules. Run 38 laid the closed design out again from an
-empty build folder with release 1.1's flow, and run 39 signed both designs
-off on it with the late change made again (the record Function Fixes,
-section 4, for what passed and what did not).
+empty build folder with release 1.1's flow. On it, the late change missed
+the slew limit on four pins and three SRAMs ended outside their clock
+windows. A flow stage after routing now takes those three SRAMs' delay
+pads out, and the late change buffers the banks' reset loads. Run 41
+signed both designs off with every own step passing (the record Function
+Fixes, sections 4 to 8).

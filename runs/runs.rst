@@ -57,6 +57,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 37   8781d9e  58ff712         final           +6.0      0         +7.9   0         0    11,371      Release 1.1
 38   151744a  151744a         final           +5.6      0         +8.1   0         0    11,379      Function Fixes
 39   151744a  7ba1ae3         sign-off        +5.7      0         +7.1   0         0    11,047      Function Fixes
+40   151744a  038f7a6         final           +5.3      0         +8.1   0         0    11,379      Function Fixes
+41   151744a  7b9018f         sign-off        +5.1      0         +7.0   0         0    11,046      Function Fixes
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -187,4 +189,13 @@ a new machine, with release 1.1's flow; its figures are the flow's. Run 39
 is ``make signoff SIGNOFF_ARGS=--record`` of commit 7ba1ae3 on run 38's
 build folder, which wrote ``runs/signoff.csv`` for both designs; its
 figures are sign-off's, and its area is sign-off's count, which gives
-11,527.5 um2 for run 30. The README figures come from run 39.
+11,527.5 um2 for run 30.
+
+Runs 40 and 41 close the record Function Fixes. Run 40 is ``make gds
+final-report`` of commit 038f7a6 on run 38's build folder, so only the new
+stage that takes three SRAM clock delay pads out of the routed database,
+fill, GDS and the final report ran; its figures are the flow's. Run 41 is
+``make signoff SIGNOFF_ARGS=--record`` of commit 7b9018f on run 40's build
+folder, with the late change made again on the new final database. Both
+designs gave ``SIGNOFF PASS`` and every own step passed. Its figures are
+sign-off's, and the README figures come from run 41.

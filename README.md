@@ -11,7 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 38, drawn by `make picture`: the 22
+The picture is the final layout of run 40, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -22,102 +22,91 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
-Every figure of the table is run 39's: `make signoff
-SIGNOFF_ARGS=--record` of commit 7ba1ae3 on the build folder of run 38,
-which is `make gds final-report` of commit 151744a from an empty build
-folder. Run 39 wrote `runs/signoff.csv` for both designs, so `record` was
-not compared. The closed design gave `SIGNOFF PASS` (28 checks passed).
-The ECO gave `SIGNOFF FAIL` on `electrical` alone (28 passed), four pins
-0.6 ps over the slew limit. Every own step passed but the physical targets
-of both designs, where three SRAMs lie outside their planned clock window
-(see Status). The testbench figures are sign-off's bench runs on the RTL
-of each.
+Every figure of the table is run 41's: `make signoff
+SIGNOFF_ARGS=--record` of commit 7b9018f on the build folder of run 40.
+Run 40 is `make gds final-report` of commit 038f7a6 on the build folder of
+run 38 (`make gds final-report` of commit 151744a from an empty build
+folder), which added the stage that takes three SRAM clock delay pads out
+of the routed database. Run 41 wrote `runs/signoff.csv` for both designs,
+so `record` was not compared. Both designs gave `SIGNOFF PASS` (28 checks
+passed for the closed design, 29 for the ECO), and every own step of
+`make signoff` passed at both levels. The testbench figures are
+sign-off's bench runs on the RTL of each.
 
-| target | specification | closed design (run 39) | ECO (run 39) |
+| target | specification | closed design (run 41) | ECO (run 41) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +5.7 ps | +4.6 ps |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +22.8, +7.1, +14.4 ps | +21.9, +7.9, +13.6 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 1.0 ps at every corner | within 0.2 ps at every corner |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 19.4 to 40.2% | 32.4 ps worst at the 0 ps bar of the ECO database, channels 20.1 to 40.9% |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +5.1 ps | +5.2 ps |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +22.8, +7.0, +14.4 ps | +21.8, +8.1, +13.5 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 2.0 ps at every corner (setup at TT; 1.1 ps for hold at FF) | within 1.6 ps at every corner (setup at TT) |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 19.4 to 40.2% | 31.0 ps worst at the 0 ps bar of the ECO database, channels 20.1 to 40.9% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
 | Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,694 `logic_cells` | 69,779 `logic_cells` |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 627 cells added (588 for the banks, a clock buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved: 0.81% of 77,152 (`make eco`'s count), `goals` passed (0.81268%) |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 643 cells added (588 for the banks, a clock buffer, a reset buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved: 0.83% of 77,149 (`make eco`'s count), `goals` passed (0.83345%) |
 | Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.3% at the floorplan | unchanged (`frozen` passed: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, with placement and M1 to M5 routing blockages over it | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 48.8%, others at most 42.1% | copy 48.8%, others at most 42.5% |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 48.8%, others at most 42.1% | copy 48.8%, others at most 42.6% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
 | Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.6 ps at SS | **fails**: 4 pins over the 320 ps slew limit at SS, worst 320.6 ps (loads that the ECO adds to `net5425`) |
-| Clock pin slew | 60 ps at TT (sign-off) | 43.6 ps | 44.0 ps |
-| Power, uniform workload | about 116 mW planned | 117.1 mW at 1 GHz, TT, of which the clock group 4.21 mW | 116.4 mW, clock group 4.16 mW |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.6 ps at SS | 0 pins over, worst transition 283.0 ps at SS |
+| Clock pin slew | 60 ps at TT (sign-off) | 43.6 ps | 44.4 ps |
+| Power, uniform workload | about 116 mW planned | 117.1 mW at 1 GHz, TT, of which the clock group 4.21 mW | 116.4 mW |
 | Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.92% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 279.9 to 445.5 ps at SS (register skew 66.0 ps), 149.2 to 225.6 ps at FF (35.9 ps), own physical check | 99.7 ps of register skew at SS and 49.5 ps at FF, own physical check |
-| SRAM clock windows | each SRAM at its planned offset within 10 ps at FF (the specification's clocking plan) | 19 of 22 (`copy.staging_high` at -41.0 ps for -55, banks 3 and 5 at -9.9 and -7.8 ps for -25) | 19 of 22, the same three |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 284.9 to 445.7 ps at SS (register skew 65.4 ps), 152.8 to 225.6 ps at FF (36.3 ps), own physical check | 99.0 ps of register skew at SS and 49.9 ps at FF, own physical check |
+| SRAM clock windows | each SRAM at its planned offset within 10 ps at FF (the specification's clocking plan) | 22 of 22 (nearest the edge: remap ways 2 and 3 at -10.3 and -10.7 ps for -20) | 22 of 22 |
 | Hold repair cells | (own figure) | 1,385 (3 at SRAM inputs, 961 at input ports, 240 in scan shift, 181 register to register), all of them delay cells | the closed design's and the ECO's own |
-| SLVT share | at most 25% | 7.1% (5,493 of 77,152 cells) | 7.1% (5,493 of 77,779 cells) |
+| SLVT share | at most 25% | 7.1% (5,493 of 77,149 cells) | 7.1% (5,493 of 77,792 cells) |
 | Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, core chains 1,504 and 1,505 flops, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.99, 0.93 and 0.92 ps of flat timing on 1,347 ports | within 0.99, 0.93 and 0.92 ps at SS, TT and FF on 1,347 ports |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.99, 0.92 and 0.91 ps of flat timing on 1,347 ports | within 0.99, 0.92 and 0.91 ps at SS, TT and FF on 1,347 ports |
 
-Against release 1.0.1 (run 30), run 39's closed design has 1,385 hold
+Against release 1.0.1 (run 30), run 41's closed design has 1,385 hold
 repair cells for 4,038, 3 of them at SRAM inputs for 2,799, setup of
-+5.7 ps for +2.5 ps, a clock group of 4.21 mW for 6.66 mW on sign-off's
-power check (37% less), 117.1 mW in all for 119.6 mW, and 11,046.7 um2 of
++5.1 ps for +2.5 ps, a clock group of 4.21 mW for 6.66 mW on sign-off's
+power check (37% less), 117.1 mW in all for 119.6 mW, and 11,046 um2 of
 standard cells for 11,527.5 um2 by sign-off's count. The clock tree is
 release 1.1's: each SRAM is clocked ahead of the registers that launch
 into it by a planned offset (ways 20 ps, banks 25 ps, staging 55 ps at
 FF), and the tree is built from `BUFx8` leaves of up to 16 registers under
 `BUFx12` (the specification, section 12.5, and the record Release 1.1).
+After routing, stage `5_5_pad_eco` takes out the delay pads of
+`copy.staging_high` and counter banks 3 and 5, which routing had made
+later than their windows.
 
 ## Status
 
-Signed off by `signoff`: the closed design of the head of main (RTL of
-commit 151744a), laid out in run 38 and signed off in run 39. It carries
-the two function fixes of the record Function Fixes: a first host write to
-a staged swap line no longer waits while its pair write is reserved, and
-an uncorrectable way no longer sends a page below tag 4 to a frame that
+Signed off by `signoff`: the closed design and the late change of the
+head of main (RTL of commit 151744a), laid out in runs 38 and 40 and
+signed off in run 41, with every own step passing. They carry the two
+function fixes of the record Function Fixes: a first host write to a
+staged swap line no longer waits while its pair write is reserved, and an
+uncorrectable way no longer sends a page below tag 4 to a frame that
 holds another page. Each has a directed testbench case that fails on the
-RTL before the fix.
+RTL before the fix. Run 41 is a `--record` run on an existing build
+folder, not a release run from an empty one.
 
-Open: the fixes are not closed. Run 39 left two misses.
-
-- The late change's sign-off failed `electrical`: four pins at 320.6 ps of
-  slew at SS against 320 ps. The ECO connects about 32 of its new gates to
-  `net5425`, a `BUFx2` net of the closed design that had 12 loads, and the
-  ECO stage neither buffers the new loads nor checks slew. Every other
-  check of the ECO passed, `frozen` and `goals` among them.
-- `make signoff` ended with the physical targets failing at both levels.
-  Three SRAMs lie outside their planned clock window at FF
-  (`copy.staging_high` at -41.0 ps against -55 +/- 10 ps, banks 3 and 5 at
-  -9.9 and -7.8 ps against -25 +/- 10 ps). Each hangs behind one of the
-  tree stage's `BUFx4` delay pads, and routing made every padded SRAM 6 to
-  9 ps later than the stage's estimate. Setup and hold pass at every
-  corner, so the miss is one of the clocking plan, not of timing.
-  `flow/sram_pad_eco.tcl` takes the three pads out of run 38's routed
-  database and routes again, after which the own physical check passes
-  with all 22 SRAMs in their windows. On the flow's extraction its database
-  keeps +5.3 ps of setup at SS and +8.1 ps of hold at FF. It is not yet a
-  stage of the flow, and its database was not signed off (the record
-  Function Fixes, section 6).
-
-Release 1.0.1, run 30, is the last layout with every own step passing. It
-can be built again from commit 158071e with `make signoff
+Release 1.0.1, run 30, is the last release run. It can be built again from commit 158071e with `make signoff
 SIGNOFF_ARGS=--release` on a clean clone, though such a rebuild need not
 repeat run 30's layout digit for digit (the record Release 1.0.1, section
 9.1), and it has both function faults. Release 1.0, run 23, can be built
-from commit f31b465. The integration notes' figures are still run 30's.
+from commit f31b465.
 
 Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- The late change's register skew is 99.7 ps at SS, against 66.0 ps for
+- The late change's register skew is 99.0 ps at SS, against 65.4 ps for
   the closed design, with a bar of 100 ps: the bank flops that it adds
   hang on their neighbours' leaves.
+- The tree stage still pads an early SRAM on placement parasitics, and
+  routing makes a padded SRAM 6 to 9 ps later than the stage's estimate.
+  Stage `5_5_pad_eco` takes out the pads of three named SRAMs after
+  routing; a different placement can need a different list, and the stage
+  stops only on a named SRAM without a pad. Remap ways 2 and 3 end 0.3 ps
+  inside the late edge of their window.
 - The bank SRAMs reach their window only at the first net below their
   clock gate, with no level left to climb, and the tree stage reports an
   SRAM outside its window without stopping (design review C1). The tree
@@ -186,7 +175,7 @@ The passes, releases and what each delivered are in the record History.
 | `make ci` | the test command of CI: the flow through detailed placement, with global placement untimed, then the floorplan and scan targets, early sign-off and SLVT share and utilization on its database; beside the flow, `signoff run --only lock,design,bench,coverage,mutants` on the closed design and on the late change's patched copy, the lookup unit test and the reset simulation; every step's time is listed |
 | `make signoff` | from a clean checkout, the flow to GDS, then side by side the closed design's level (`signoff run signoff/tiering_engine.toml` beside the own checks and views) and the late change's (`make eco`, then `signoff/tiering_engine_eco.toml` beside its own checks and views), each bank loop check after its sign-off; `SIGNOFF_ARGS` passes `--release` or `--record` to both sign-off runs, never both at once, since `signoff` writes the record only in a run of its own (several hours from an empty build folder) |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
+| `make place`, `clock-tree`, `global-route`, `detail-route`, `route-repair`, `route-eco`, `pad-eco`, `final`, `gds` | the flow's stages in `build/flow`, each redone only when its inputs' content changes |
 | `make views`, `views-eco` | GDS, LEF, netlists, SDC of both modes, SPEF, and late and early Liberty of SS, TT and FF, in `build/views` (closed) or `build/eco/views` |
 | `make check-views`, `pin-order` | the views timed in a wrapper against the block's flat timing; the pin order file |
 | `make check-scan`, `check-reset`, `check-physical`, `check-bank-loop`, `check-bad-inputs` | the project's own checks (scan shift through every chain, four-state reset simulation, SLVT share, utilization, register clock skew, insertion delay and each SRAM's clock window, bank loop room) and their runs on bad inputs |
