@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # The tree stage hangs an SRAM's clock buffer behind a BUFx4 pad when the
 # SRAM is more than half a window early. Routing then delays a padded SRAM
 # by 6 to 9 ps more than the stage's estimate, which puts these three past
-# the late edge of their windows at FF (Physical Design Plan, clock windows
-# of the SRAMs). Without its pad each is 14 to 20 ps earlier at FF.
+# the late edge of their clock windows at FF. Without its pad each is 14
+# to 20 ps earlier at FF.
 # Names are written without the escapes that the database keeps. A name
 # that has no pad stops the stage.
 set pad_eco_srams {

@@ -88,11 +88,11 @@ holds another page. Each has a directed testbench case that fails on the
 RTL before the fix. Run 41 is a `--record` run on an existing build
 folder, not a release run from an empty one.
 
-Release 1.0.1, run 30, is the last release run. It can be built again from commit 158071e with `make signoff
-SIGNOFF_ARGS=--release` on a clean clone, though such a rebuild need not
-repeat run 30's layout digit for digit (the record Release 1.0.1, section
-9.1), and it has both function faults. Release 1.0, run 23, can be built
-from commit f31b465.
+Release 1.0.1, run 30, is the last release run. It can be built again
+from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a clean
+clone, though such a rebuild need not repeat run 30's layout digit for
+digit (the record Release 1.0.1, section 9.1), and it has both function
+faults. Release 1.0, run 23, can be built from commit f31b465.
 
 Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
