@@ -214,7 +214,11 @@ names the three SRAMs and stops on a name that has no pad. Run 40 is
 the new stage, fill, GDS and the final report ran again. Detailed routing
 of the change went from 19 markers to 0 in two iterations, 20 minutes at
 eight threads. The flow's figures and the own physical check's SRAM
-offsets and register skew equal the trial's (section 6).
+offsets and register skew equal the trial's (section 6). Commit bd677a2
+changes only a comment of the stage's script, so the stage ran again on
+run 40's folder: its database had the same SHA-256 as run 40's
+(``6a57d793...``), and the content stamps left the final stage, the GDS
+and both designs' sign-off inputs as they were.
 
 =====================  =========  =========  =========
 Figure (flow)          Run 38     Trial      Run 40
