@@ -28,7 +28,10 @@ Run 40 is `make gds final-report` of commit 038f7a6 on the build folder of
 run 38 (`make gds final-report` of commit 151744a from an empty build
 folder), which added the stage that takes three SRAM clock delay pads out
 of the routed database. Run 41 wrote `runs/signoff.csv` for both designs,
-so `record` was not compared. Both designs gave `SIGNOFF PASS` (28 checks
+so `record` was not compared. Later commits change only documents,
+records and a comment of the pad stage's script, whose stage then wrote a
+database equal to run 40's (the record Function Fixes, section 7). Both
+designs gave `SIGNOFF PASS` (28 checks
 passed for the closed design, 29 for the ECO), and every own step of
 `make signoff` passed at both levels. The testbench figures are
 sign-off's bench runs on the RTL of each.
