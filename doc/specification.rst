@@ -259,9 +259,12 @@ The reserved bit of slot 3 holds the word's epoch mark. At an epoch tick the
 bank waits until the samples that had reached it are applied and then flips
 its own mark. From then on any word whose mark differs is halved as it is
 reached, by the held word, a load or the sweep, whichever comes first, and
-takes the new mark. Each word is halved exactly once per epoch, and halving
-never takes an update cycle. A counter read of a word not yet reached returns
-the halved count.
+takes the new mark. Each word is halved exactly once per flip, and halving
+never takes an update cycle. From the flip on, a counter read of a word not
+yet reached returns the halved count, and a read answered while the bank
+waits returns the count before the halving. The bank takes an epoch tick
+only while it is not waiting, so a tick that arrives during the wait is
+lost to it, and the bank halves once for both ticks.
 
 The sweep walks the 256 words after each flip in cycles that samples leave
 free. It is due one word every 8 cycles and takes priority over fetches once
@@ -279,7 +282,9 @@ lane, which lets it stream one offer per cycle. The lane slot empties in
 every cycle, either to the sorter or into a hold register, and a later offer
 of the page in hold replaces it there, so back-to-back offers of one hot page
 take one sorter cycle. The lane stays with a bank while its offers arrive
-back to back. The sorter takes an offer every cycle and has no ready.
+back to back. While the lane bank offers a different page in every cycle,
+hold is sent in every cycle and the round robin serves no other bank, so
+another bank's offers wait until that stream ends, for any length of time. The sorter takes an offer every cycle and has no ready.
 
 ``hot_sorter`` holds ``SORTER_DEPTH`` = 16 entries in registers, packed at the
 head and ordered by count, with entry 0 the hottest. In one cycle it compares

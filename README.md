@@ -144,12 +144,20 @@ Open (weaknesses and aims not met):
   traffic; this is how the first-write wait fixed in commit 151744a got
   past the random runs. The directed case of that fix runs with
   `fab_req_ready` held high.
-- Between an epoch tick and its bank's flip (2 to 4 cycles, 17 seen with a
-  full bank queue) a counter read returns the count before the halving,
-  and the sorted list can show a count above COUNT_RESULT's until the
-  page's next offer. This was found by reading the RTL and was not
-  simulated; the Interface, section 10.1, says that a counter read always
-  returns the halved value.
+- A bank whose offers wait at the fan-in toward the sorted list cannot
+  start an epoch's halving: while another bank holds the lane and offers a
+  different page in every cycle, the round robin serves no other bank, for
+  as long as that stream lasts. Until then a counter read of the waiting
+  bank returns the count before the halving, and a tick that arrives during
+  the wait is lost to the bank, which halves once for both ticks, against
+  the requirement that every count is halved each epoch. The Interface,
+  section 10.1, states this. It was found by the probe `make
+  probe-tick-read` (the record Counter Reads at Epoch Ticks); the bench does
+  not set it up, and the RTL is unchanged.
+- The bench does not check the bound of the Interface, section 10.1, for a
+  counter read after a tick (more than 12 cycles with traffic to the read's
+  bank alone). The bound of 20 cycles from the tick to the bank's halving
+  is derived from the RTL; the probe saw at most 17.
 - A counter read through COUNT_PAGE, or the promotion controller's occupant
   query, waits without bound while two alternating words saturate the bank's
   SRAM port.
@@ -189,6 +197,7 @@ The passes, releases and what each delivered are in the record History.
 | `make eco` | the late change on the closed final database, to `build/eco/6_final.odb` and its GDS |
 | `make model` | the two Murphi models of the swap (needs Debian's `rumur`; outside CI) |
 | `make unit` | the lookup unit test |
+| `make probe-tick-read` | counter reads placed against epoch ticks on the RTL, a measurement outside CI and sign-off with no verdict (the record Counter Reads at Epoch Ticks) |
 
 The project needs the installed tools: the `signoff` command, which is the
 project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
