@@ -656,7 +656,9 @@ path answers a read no sooner than 8 cycles after the ``mgmt_clk`` edge that
 first sees its ``mgmt_req`` high. A COUNT_PAGE write first seen more than 12
 cycles after the edge that ends cycle ``j x EPOCH_LENGTH`` therefore returns
 the count halved by tick ``j``, provided that only the read's bank has taken
-samples from 256 cycles before the tick until the read has completed.
+samples from 256 cycles before the tick until the read has completed, and
+that the bank started the previous halving within 1,000 cycles of its tick,
+so that the sweep of the previous epoch has ended.
 
 No bound holds for every traffic. Offers reach the sorted list one per
 cycle. A bank that offers a different page in every cycle, as it does when

@@ -89,6 +89,10 @@ than ``ceil(offset) + 8`` cycles after the tick, so a read first seen more
 than 12 cycles after the tick is answered after the flip. The 256 cycles
 before the tick in which other banks take no samples let up to 15 other
 banks' offers, 12 at most each, leave the fan-in first, at one per cycle.
+The sweep, which takes priority over fetches once it falls behind, ends
+about 2,048 cycles after a flip, so it has ended by the next tick when the
+previous flip came within 1,000 cycles of its tick, and the Interface
+asks for that too.
 
 4 Not Done
 ==========
