@@ -23,7 +23,9 @@ The measured figures in these notes come from run 41 of the table of runs:
 folder of run 40, which is ``make gds final-report`` of commit 038f7a6 on
 run 38's build folder. The closed design was not laid out again in run 41,
 and the late change was made again on run 40's final database. Run 41 gave
-``SIGNOFF PASS`` for the closed design and for the late change. Where a
+``SIGNOFF PASS`` for the closed design and for the late change. Release
+run 43 rebuilt the same final database byte for byte and gave the same
+sign-off figures, so run 41's figures are also release 1.1's. Where a
 figure is of an earlier run, the run is named.
 
 2 Clocks and Resets

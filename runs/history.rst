@@ -121,8 +121,8 @@ register tree to its planned offset at FF, the tree builder takes
 the mirroring pass runs on the saved database in a session of its own.
 The own physical check holds each SRAM to its window and counts skew over
 the register pins. Run 37 (commit 58ff712) takes this flow from run 30's
-placement to the final database. No release run has been made, so
-release 1.0.1 stays the signed-off release.
+placement to the final database. Release 1.1 was released by run 43
+(section 7).
 
 6 Function Fixes
 ================
@@ -141,3 +141,18 @@ windows. A flow stage after routing now takes those three SRAMs' delay
 pads out, and the late change buffers the banks' reset loads. Run 41
 signed both designs off with every own step passing (the record Function
 Fixes, sections 4 to 8).
+
+7 Release 1.1
+=============
+
+Release 1.1 is run 43: ``make signoff SIGNOFF_ARGS=--release`` from an
+empty build folder on a clean clone of commit a79effb, left on that commit
+for the whole run (3 h 0 min). It carries sections 5 and 6, and the
+Interface, section 10.1, now states when a counter read after an epoch
+tick returns the count before the halving (the record Counter Reads at
+Epoch Ticks). Both configurations gave ``SIGNOFF PASS``
+(``tiering_engine``: 29 passed, ``tiering_engine-eco``: 30 passed),
+``lock`` and ``record`` passed on both, and all 19 steps passed. The run
+rebuilt run 40's final database byte for byte on another machine, and
+every sign-off figure equals run 41's (the record Release 1.1 Runs).
+Release 1.1 can be built again from commit a79effb with the same command.

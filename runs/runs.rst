@@ -59,6 +59,8 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 39   151744a  7ba1ae3         sign-off        +5.7      0         +7.1   0         0    11,047      Function Fixes
 40   151744a  038f7a6         final           +5.3      0         +8.1   0         0    11,379      Function Fixes
 41   151744a  7b9018f         sign-off        +5.1      0         +7.0   0         0    11,046      Function Fixes
+42   151744a  3311788         release run     +5.1      0         +7.0   0         0    11,046      Release 1.1 Runs
+43   151744a  a79effb         release run     +5.1      0         +7.0   0         0    11,046      Release 1.1 Runs
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -199,3 +201,10 @@ fill, GDS and the final report ran; its figures are the flow's. Run 41 is
 folder, with the late change made again on the new final database. Both
 designs gave ``SIGNOFF PASS`` and every own step passed. Its figures are
 sign-off's, and the README figures come from run 41.
+
+Runs 42 and 43 are ``make signoff SIGNOFF_ARGS=--release`` from an empty
+build folder on clean clones of commits 3311788 and a79effb, on a new
+machine. Both rebuilt run 40's final database byte for byte and gave run
+41's sign-off figures. Run 42's clone had no locked limits beside it, so
+its ``lock`` was not applicable. Run 43 is release 1.1, and the README
+figures come from it.

@@ -11,7 +11,8 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 40, drawn by `make picture`: the 22
+The picture is the final layout of run 40, which release run 43 rebuilt
+byte for byte, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -22,21 +23,20 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
-Every figure of the table is run 41's: `make signoff
-SIGNOFF_ARGS=--record` of commit 7b9018f on the build folder of run 40.
-Run 40 is `make gds final-report` of commit 038f7a6 on the build folder of
-run 38 (`make gds final-report` of commit 151744a from an empty build
-folder), which added the stage that takes three SRAM clock delay pads out
-of the routed database. Run 41 wrote `runs/signoff.csv` for both designs,
-so `record` was not compared. Later commits change only documents,
-records and a comment of the pad stage's script, whose stage then wrote a
-database equal to run 40's (the record Function Fixes, section 7). Both
-designs gave `SIGNOFF PASS` (28 checks
-passed for the closed design, 29 for the ECO), and every own step of
-`make signoff` passed at both levels. The testbench figures are
-sign-off's bench runs on the RTL of each.
+Every figure of the table is run 43's, the release run of release 1.1:
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder on a
+clean clone of commit a79effb, left on that commit for the whole run. It
+rebuilt run 40's final database byte for byte, `record` passed against
+the `runs/signoff.csv` of run 41 on both designs, and every sign-off
+figure equals run 41's (the record Release 1.1 Runs). Both
+designs gave `SIGNOFF PASS` (29 checks passed for the closed design, 30
+for the ECO), and every own step of `make signoff` passed at both levels.
+The clock group's power, the hold repair classes and the flow against
+sign-off were measured on run 41's databases, which run 43 rebuilt byte
+for byte. Later commits change only documents and records. The testbench
+figures are sign-off's bench runs on the RTL of each.
 
-| target | specification | closed design (run 41) | ECO (run 41) |
+| target | specification | closed design (run 43) | ECO (run 43) |
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +5.1 ps | +5.2 ps |
 | Hold at SS, FF and TT | met, 10 ps uncertainty | +22.8, +7.0, +14.4 ps | +21.8, +8.1, +13.5 ps |
@@ -66,7 +66,7 @@ sign-off's bench runs on the RTL of each.
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
 | Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.99, 0.92 and 0.91 ps of flat timing on 1,347 ports | within 0.99, 0.92 and 0.91 ps at SS, TT and FF on 1,347 ports |
 
-Against release 1.0.1 (run 30), run 41's closed design has 1,385 hold
+Against release 1.0.1 (run 30), run 43's closed design has 1,385 hold
 repair cells for 4,038, 3 of them at SRAM inputs for 2,799, setup of
 +5.1 ps for +2.5 ps, a clock group of 4.21 mW for 6.66 mW on sign-off's
 power check (37% less), 117.1 mW in all for 119.6 mW, and 11,046 um2 of
@@ -81,17 +81,19 @@ later than their windows.
 
 ## Status
 
-Signed off by `signoff`: the closed design and the late change of the
-head of main (RTL of commit 151744a), laid out in runs 38 and 40 and
-signed off in run 41, with every own step passing. They carry the two
-function fixes of the record Function Fixes: a first host write to a
-staged swap line no longer waits while its pair write is reserved, and an
-uncorrectable way no longer sends a page below tag 4 to a frame that
-holds another page. Each has a directed testbench case that fails on the
-RTL before the fix. Run 41 is a `--record` run on an existing build
-folder, not a release run from an empty one.
+Signed off by `signoff`: release 1.1, the closed design and the late
+change of the head of main (RTL of commit 151744a), in release run 43
+with every own step passing. They carry the two function fixes of the
+record Function Fixes: a first host write to a staged swap line no longer
+waits while its pair write is reserved, and an uncorrectable way no longer
+sends a page below tag 4 to a frame that holds another page. Each has a
+directed testbench case that fails on the RTL before the fix. Release 1.1
+can be built again from commit a79effb with `make signoff
+SIGNOFF_ARGS=--release` on a clean clone beside the locked limits. Run 42,
+the same command on commit 3311788, gave the same figures but did not
+compare the lock, because its clone had none beside it.
 
-Release 1.0.1, run 30, is the last release run. It can be built again
+Release 1.0.1, run 30, is the release before. It can be built again
 from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a clean
 clone, though such a rebuild need not repeat run 30's layout digit for
 digit (the record Release 1.0.1, section 9.1), and it has both function
@@ -116,9 +118,6 @@ Open (weaknesses and aims not met):
   stage and the physical check take the launching registers' median in
   two ways (design review C2). The staging SRAMs hang near the root and
   their wires load the trunk (design review C3).
-- The tree stage repeats, but no release run has yet shown that a release
-  run's sign-off figures equal those of the run that wrote
-  `runs/signoff.csv` for the same commit.
 - The input-port hold class took 961 cells in run 38, against 768 in run
   37 and 754 in run 30, with the same constraints; the swing is not
   explained. The bench's ten runs take 41 s of simulation, over the 40 s
