@@ -59,6 +59,7 @@ module counter_collect
   logic [BANKS-1:0]      slot_kept;
   logic [BANKS-1:0]      lane;
   logic [BANKS-1:0]      lane_next;
+  logic                  lane_yield;
 
   // Ready is given to an empty slot and to the lane slot, which is emptied in
   // every cycle. A slot with ready is therefore always free to take the
@@ -85,7 +86,9 @@ module counter_collect
         end else begin
           slot_valid[bank] <= slot_kept[bank];
         end
-        if (bank_offer_valid[bank]) begin
+        if (lane_yield & lane[bank]) begin
+          bank_offer_ready[bank] <= 1'b0;
+        end else if (bank_offer_valid[bank]) begin
           bank_offer_ready[bank] <= lane_next[bank] | ~(bank_offer_ready[bank] | slot_kept[bank]);
         end else begin
           bank_offer_ready[bank] <= lane_next[bank] | ~slot_kept[bank];
@@ -167,16 +170,31 @@ module counter_collect
   assign slot_leave = lane | (round_robin & ~hold_owner & {BANKS{~force_hold}});
 
   // The banks above the winner are the banks above its lowest request, so
-  // the next mask reuses the searches instead of following the grant.
+  // the next mask reuses the searches instead of following the grant. A
+  // forced send of hold grants no bank and leaves the mask as it is.
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '1;
     end else if (force_hold) begin
-      priority_mask <= any_below(hold_owner);
+      priority_mask <= priority_mask;
     end else if (masked_waiting) begin
       priority_mask <= below_masked;
     end else if (requests != '0) begin
       priority_mask <= below_any;
+    end
+  end
+
+  // Lane yield
+  // A lane that offers a new page in every cycle forces hold out in every
+  // cycle, and the round robin would never run. While other slots wait, the
+  // lane's ready is therefore dropped for one cycle after each forced send,
+  // so that the lane slot is empty in a later cycle, which goes to the round
+  // robin.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_yield <= 1'b0;
+    end else begin
+      lane_yield <= force_hold & ((slot_valid & ~lane) != '0) & ~lane_yield;
     end
   end
 
