@@ -77,7 +77,7 @@ PROBE_RUNS    := queue:+pattern=0 four_words:+pattern=1 hits:+pattern=2 \
                  stream:+stream=3000 starve:+stream=3000+starve \
                  across:+starve+across
 
-.PHONY: probe-tick-read
+.PHONY: probe-tick-read probe-fan-in
 
 probe-tick-read:
 	mkdir -p $(PROBE_BUILD)
@@ -90,6 +90,22 @@ probe-tick-read:
 	  $(PROBE_BUILD)/tick_read/Vtick_read_probe $$arguments > $(PROBE_BUILD)/$$name.log || exit 1; \
 	  echo "$$name: $$(grep 'PROBE SUMMARY' $(PROBE_BUILD)/$$name.log)"; \
 	  grep -q 'PROBE SUMMARY' $(PROBE_BUILD)/$$name.log || exit 1; \
+	done
+
+# Offer waits in counter_collect and halving starts in the banks under
+# random traffic at the shortest epoch, also outside CI and sign-off with no
+# verdict. The record Counter Fan-in Fairness gives the figures.
+FAN_IN_SEEDS := 1 2 3 4 5 6 7 8
+
+probe-fan-in:
+	mkdir -p $(PROBE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module fan_in_probe -Mdir $(PROBE_BUILD)/fan_in \
+	  $(PROBE_SOURCES) tests/probes/fan_in_probe.sv \
+	  > $(PROBE_BUILD)/fan_in_build.log 2>&1 || { tail -20 $(PROBE_BUILD)/fan_in_build.log; exit 1; }
+	@for seed in $(FAN_IN_SEEDS); do \
+	  $(PROBE_BUILD)/fan_in/Vfan_in_probe +seed=$$seed > $(PROBE_BUILD)/fan_in_$$seed.log || exit 1; \
+	  grep 'PROBE SUMMARY' $(PROBE_BUILD)/fan_in_$$seed.log || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

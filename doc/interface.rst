@@ -649,25 +649,17 @@ full bank queue is counted in neither epoch.
 A bank starts the halving once it has applied the samples that had reached
 it by the tick, and then carries it out word by word during the epoch. A
 counter read answered before that start returns the count before the
-halving. When the bank's offers reach the sorted list as they are made,
-each of these samples, nine at most, takes the bank no more than two
-cycles, so the halving starts within 20 cycles of the tick. The register
-path answers a read no sooner than 8 cycles after the ``mgmt_clk`` edge that
-first sees its ``mgmt_req`` high. A COUNT_PAGE write first seen more than 12
-cycles after the edge that ends cycle ``j x EPOCH_LENGTH`` therefore returns
-the count halved by tick ``j``, provided that only the read's bank has taken
-samples from 256 cycles before the tick until the read has completed, and
-that the bank started the previous halving within 1,000 cycles of its tick,
-so that the sweep of the previous epoch has ended.
-
-No bound holds for every traffic. Offers reach the sorted list one per
-cycle. A bank that offers a different page in every cycle, as it does when
-consecutive samples alternate between two slow-tier pages of one counter
-word, can take every one of these cycles. Another bank with offers waiting
-then applies no sample until that traffic ends, and its halving and every
-counter read of it wait as long. A tick that arrives while a bank still
-waits for the previous one is lost to that bank, which halves its counts
-once for both ticks.
+halving. For any traffic and sampling the start comes within 360 cycles of
+the tick, and the halving ends well before the next tick, so every count is
+halved exactly once at every tick. The register path answers a read no
+sooner than 8 cycles after the ``mgmt_clk`` edge that first sees its
+``mgmt_req`` high. A COUNT_PAGE write first seen more than 360 cycles after
+the edge that ends cycle ``j x EPOCH_LENGTH`` therefore returns the count
+halved by tick ``j``. When only the read's bank has taken samples from 256
+cycles before the tick until the read has completed, each of its pending
+samples, nine at most, takes the bank no more than two cycles, so the
+halving starts within 20 cycles of the tick and a write first seen more
+than 12 cycles after that edge returns the halved count.
 
 10.2 Sorted List
 ----------------

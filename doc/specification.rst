@@ -259,17 +259,27 @@ The reserved bit of slot 3 holds the word's epoch mark. At an epoch tick the
 bank waits until the samples that had reached it are applied and then flips
 its own mark. From then on any word whose mark differs is halved as it is
 reached, by the held word, a load or the sweep, whichever comes first, and
-takes the new mark. Each word is halved exactly once per flip, and halving
+takes the new mark. Each word is halved exactly once per epoch, and halving
 never takes an update cycle. From the flip on, a counter read of a word not
 yet reached returns the halved count, and a read answered while the bank
-waits returns the count before the halving. The bank takes an epoch tick
-only while it is not waiting, so a tick that arrives during the wait is
-lost to it, and the bank halves once for both ticks.
+waits returns the count before the halving.
+
+The wait has a bound because every offer leaves the bank in bounded time
+(section 5.4). At the tick a bank has at most nine samples pending, its
+queue and its operation register. The last of them can be applied once
+nine offers have left the two-entry offer buffer, and each of these needs
+one grant of the bank's slot in ``counter_collect``. One more grant may go
+to an earlier offer of the bank still in hold, so ten grants of at most
+35 cycles each (33 to the grant and 2 to refill the slot) and a few cycles
+to apply the last sample bound the wait at 360 cycles.
 
 The sweep walks the 256 words after each flip in cycles that samples leave
 free. It is due one word every 8 cycles and takes priority over fetches once
-it falls behind that rate, so it ends by about cycle 2,048 even in a bank that
-samples keep busy. This is half of the shortest epoch.
+it falls behind that rate, so it ends by about cycle 2,048 after the flip
+even in a bank that samples keep busy. With the wait, the halving of an
+epoch therefore ends within about 2,410 cycles of its tick, ahead of the
+next tick, which comes at least 4,096 cycles later. A bank is never still
+waiting or sweeping when a tick arrives.
 
 5.4 Offers and Sorting
 ----------------------
@@ -282,9 +292,21 @@ lane, which lets it stream one offer per cycle. The lane slot empties in
 every cycle, either to the sorter or into a hold register, and a later offer
 of the page in hold replaces it there, so back-to-back offers of one hot page
 take one sorter cycle. The lane stays with a bank while its offers arrive
-back to back. While the lane bank offers a different page in every cycle,
-hold is sent in every cycle and the round robin serves no other bank, so
-another bank's offers wait until that stream ends, for any length of time. The sorter takes an offer every cycle and has no ready.
+back to back. The sorter takes an offer every cycle and has no ready.
+
+A lane bank that offers a different page in every cycle forces hold out in
+every cycle, and the round robin would then never run. While another slot
+is full, the lane's ready is therefore dropped for one cycle after a forced
+send, which empties the lane slot in a later cycle and gives that cycle to
+the round robin. At most three cycles in a row then send hold, and from
+then on at least every other cycle goes to the round robin. A forced send
+leaves the round-robin position unchanged, so a full slot outside the lane
+is granted within 16 round-robin cycles, which is within 33 cycles of
+filling. The lane bank keeps at least half of the cycles, and a hot page
+whose offers merge in hold never forces a send. Uniform traffic and one page
+hit every cycle therefore still drop no sample (the Interface, section
+4.5), while a bank that streams two pages of one word in turn can drop
+samples while other banks' offers wait.
 
 ``hot_sorter`` holds ``SORTER_DEPTH`` = 16 entries in registers, packed at the
 head and ordered by count, with entry 0 the hottest. In one cycle it compares

@@ -71,6 +71,7 @@
       "+test=registers",
       "+test=errors",
       "+test=epoch",
+      "+test=epoch_starve",
       "+test=promotion_low_tag",
       "+test=review_cases",
       "+test=model_cases",

@@ -2571,6 +2571,229 @@ module tiering_engine_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // epoch_starve: halvings of a bank whose offers wait behind the lane
+  // --------------------------------------------------------------------------
+  // Bank c alternates two pages of one word, so it holds the lane and offers
+  // a new page in every cycle. Bank b has offers waiting from just before
+  // tick 1 and then no traffic. Its swept pages, preloaded to 64, must read
+  // 16 after tick 2 whether the stream ends before tick 2 (case 1, a sweep
+  // cut short by the next flip) or runs past it (case 2, a tick lost).
+  task automatic run_epoch_starve();
+    start_run();
+    starve_sweep_cut();
+    pulse_reset(1'b1, 1'b0, 40.0, 0.0);
+    starve_tick_lost();
+  endtask
+
+  // Case 1: the stream ends 40 to 300 cycles before tick 2
+  task automatic starve_sweep_cut();
+    page_t  swept [$];
+    longint first_tick;
+    int     length;
+    int     stream_end;
+    stream_end = -(40 + random_below(261));
+    starve_traffic(1, stream_end, swept, first_tick, length);
+    wait_sent();
+    starve_takes(1, first_tick, first_tick + length + stream_end);
+    wait_edge(first_tick + length + 100);
+    starve_read_swept(1, swept, first_tick + 2 * length);
+  endtask
+
+  // Case 2: the stream ends 20 to 620 cycles after tick 2, and one swept
+  // page is read while it may still run. A COUNT_PAGE write first seen more
+  // than 360 cycles after tick 2 must return the count halved by it.
+  task automatic starve_tick_lost();
+    page_t    swept [$];
+    page_t    page;
+    longint   first_tick;
+    longint   second_tick;
+    int       length;
+    int       stream_end;
+    int       choices;
+    realtime  tick_time;
+    realtime  management_period;
+    realtime  seen;
+    bit [4:0] tag;
+    int       count;
+    string    state;
+    stream_end = 20 + random_below(601);
+    starve_traffic(2, stream_end, swept, first_tick, length);
+    second_tick = first_tick + length;
+
+    // Read bound
+    wait_edge(second_tick + 300);
+    tick_time = $realtime - core_period / 4.0 - 300.0 * core_period;
+    @(posedge mgmt_clk);
+    seen = $realtime;
+    @(posedge mgmt_clk);
+    management_period = $realtime - seen;
+    seen = $realtime;
+    while (seen < tick_time + 361.0 * core_period) begin
+      seen += management_period;
+    end
+    choices = 0;
+    while (seen + choices * management_period <= tick_time + 400.0 * core_period) begin
+      choices++;
+    end
+    seen += random_below(choices) * management_period;
+    page = swept[random_below(swept.size())];
+
+    // The access raises mgmt_req at the management edge before the one
+    // that first sees it
+    #(seen - 1.5 * management_period - $realtime);
+    counter_read(page, tag, count);
+    state = (stream_end > (seen - tick_time) / core_period) ? "running" : "ended";
+    note($sformatf("case 2: %s of bank %0d word %0d first seen %0.2f cycles after tick 2 reads counter tag %0d count %0d, stream %s", page_text(page), page[3:0], page[11:4], (seen - tick_time) / core_period, tag, count, state));
+    if (tag != page[18:14] || count != 16) begin
+      fail($sformatf("case 2: %s of bank %0d word %0d first seen %0.2f cycles after tick 2 reads counter tag %0d count %0d, due counter tag %0d count 16", page_text(page), page[3:0], page[11:4], (seen - tick_time) / core_period, tag, count, page[18:14]));
+    end
+
+    wait_sent();
+    starve_takes(2, first_tick, second_tick + stream_end);
+    if (cycle < second_tick + stream_end + 100) begin
+      wait_edge(second_tick + stream_end + 100);
+    end
+    starve_read_swept(2, swept, first_tick + 2 * length);
+  endtask
+
+  // Set-up and host traffic of both cases. Returns with the headers of
+  // bank c's last stream queued, which ends stream_end cycles after tick 2.
+  task automatic starve_traffic(input int number, input int stream_end, output page_t swept [$], output longint first_tick, output int length);
+    int    bank;
+    int    lane_bank;
+    int    word;
+    int    slot;
+    int    first_word;
+    int    second_word;
+    int    lead;
+    int    slow_length;
+    int    pages;
+    int    start;
+    int    span;
+    int    offset;
+    page_t stream_first;
+    page_t stream_second;
+    page_t fast_first;
+    page_t fast_second;
+    page_t slow_first;
+    page_t slow_second;
+    page_t page;
+    string words;
+    length = EPOCH_MINIMUM + random_below(1000);
+    register_write(REG_SAMPLE_RATIO, 32'd1);
+    register_write(REG_CONTROL, 32'h2);
+    register_write(REG_EPOCH_LENGTH, 32'(length));
+    first_tick = init_cycle + length;
+
+    // Pages
+    bank = random_below(16);
+    lane_bank = (bank + 1 + random_below(15)) % 16;
+    word = random_below(256);
+    slot = random_below(4);
+    stream_first = counter_page(lane_bank, word, slot, 1 + random_below(31));
+    stream_second = counter_page(lane_bank, word, (slot + 1 + random_below(3)) % 4, 1 + random_below(31));
+    first_word = random_below(256);
+    second_word = (first_word + 1 + random_below(255)) % 256;
+    fast_first = counter_page(bank, first_word, random_below(2), 0);
+    fast_second = counter_page(bank, second_word, random_below(2), 0);
+    slow_first = counter_page(bank, first_word, (fast_first[13:12] + 1 + random_below(3)) % 4, 1 + random_below(31));
+    slow_second = counter_page(bank, second_word, (fast_second[13:12] + 1 + random_below(3)) % 4, 1 + random_below(31));
+    lead = 8 + random_below(9);
+    slow_length = 8 + random_below(9);
+
+    // One swept page in each of 10 to 12 equal parts of bank b, so that
+    // some lie beyond any word that a cut sweep can reach
+    pages = 10 + random_below(3);
+    swept.delete();
+    words = "";
+    for (int index = 0; index < pages; index++) begin
+      start = index * 256 / pages;
+      span = (index + 1) * 256 / pages - start;
+      offset = random_below(span);
+      while (start + offset == first_word || start + offset == second_word) begin
+        offset = (offset + 1) % span;
+      end
+      swept.push_back(counter_page(bank, start + offset, random_below(4), 1 + random_below(31)));
+      words = $sformatf("%s %0d", words, start + offset);
+    end
+    note($sformatf("case %0d: epoch %0d, bank b %0d (words %0d and %0d), bank c %0d (word %0d), slow pages %0d cycles to %0d before tick 1, stream end %0d cycles from tick 2, swept words%s",
+                   number, length, bank, first_word, second_word, lane_bank, stream_first[11:4], slow_length, lead, stream_end, words));
+
+    // Preload
+    foreach (swept[index]) begin
+      send_many(4'd0, swept[index], 64);
+    end
+    wait_sent();
+    drain(200);
+    register_expect(REG_STAT_DROPS, 32'h0, 32'hFFFF_FFFF);
+    if (cycle + 100 > first_tick - 380) begin
+      fail($sformatf("bench: case %0d preload ended at cycle %0d, too close to tick 1 at %0d", number, cycle, first_tick));
+    end
+
+    // Bank c takes the lane
+    take_cycles.delete();
+    recording_takes = 1'b1;
+    wait_edge(first_tick - 382);
+    for (longint at = -380; at < -250; at++) begin
+      send(4'd0, {(at % 2 == 0) ? stream_first : stream_second, 15'($urandom)});
+    end
+
+    // Bank b's offers behind the stream
+    wait_edge(first_tick - 202);
+    for (longint at = -200; at <= length + stream_end; at++) begin
+      if (at < -lead - slow_length) begin
+        page = (at % 2 == 0) ? fast_first : fast_second;
+      end else if (at < -lead) begin
+        page = (at % 2 == 0) ? slow_first : slow_second;
+      end else begin
+        page = (at % 2 == 0) ? stream_first : stream_second;
+      end
+      send(4'd0, {page, 15'($urandom)});
+    end
+  endtask
+
+  // Every header of the two streams taken at its planned edge
+  function automatic void starve_takes(int number, longint first_tick, longint last_take);
+    recording_takes = 1'b0;
+    if (take_cycles.size() != 130 + last_take - first_tick + 201 || take_cycles[0] != first_tick - 380 || take_cycles[129] != first_tick - 251
+        || take_cycles[130] != first_tick - 200 || take_cycles[take_cycles.size() - 1] != last_take) begin
+      fail($sformatf("bench: case %0d took %0d headers from cycle %0d to %0d, planned from %0d to %0d with a gap", number, take_cycles.size(), take_cycles[0], take_cycles[take_cycles.size() - 1], first_tick - 380, last_take));
+    end
+  endfunction
+
+  // Swept pages, 64 halved at ticks 1 and 2
+  task automatic starve_read_swept(input int number, input page_t swept [$], input longint third_tick);
+    bit [4:0] tag;
+    int       count;
+    int       halved;
+    halved = 0;
+    foreach (swept[index]) begin
+      counter_read(swept[index], tag, count);
+      if (tag != swept[index][18:14] || count != 16) begin
+        fail($sformatf("case %0d: %s of bank %0d word %0d reads counter tag %0d count %0d, due counter tag %0d count 16", number, page_text(swept[index]), swept[index][3:0], swept[index][11:4], tag, count, swept[index][18:14]));
+      end else begin
+        halved++;
+      end
+    end
+    if (cycle + 1000 > third_tick) begin
+      fail($sformatf("bench: case %0d reads ended at cycle %0d, tick 3 is at %0d", number, cycle, third_tick));
+    end
+    note($sformatf("case %0d: %0d of %0d swept pages read 16", number, halved, swept.size()));
+  endtask
+
+  // A quarter period after the edge that brings cycle to target, once the
+  // bench's own work of that edge has run
+  task automatic wait_edge(input longint target);
+    do begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+    end while (cycle < target);
+    if (cycle != target) begin
+      fail($sformatf("bench: waited for cycle %0d, reached %0d", target, cycle));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // promotion_low_tag: candidates below 4 and displaced victims
   // --------------------------------------------------------------------------
   task automatic run_promotion_low_tag();
@@ -3543,6 +3766,7 @@ module tiering_engine_tb;
       "registers":         run_registers();
       "errors":            run_errors();
       "epoch":             run_epoch();
+      "epoch_starve":      run_epoch_starve();
       "promotion_low_tag": run_promotion_low_tag();
       "review_cases":      run_review_cases();
       "model_cases":       run_model_cases();
