@@ -597,11 +597,27 @@ for {set chain 0} {$chain < $core_chains - 1} {incr chain} {
   dict set bank_cells chain$chain [list $delay]
   [$first findITerm SI] disconnect
   [$first findITerm SI] connect $delayed_net
+  # The scan input's path was repaired for hold to the old first flop's
+  # clock. The new first flop can hang on a later leaf: in run 45 chain 5's
+  # entry moved from bank 6 to bank 11, 50 ps later at SS, and scan_in[5]
+  # missed hold by 13.6 ps. The entry takes a delay cell as the join does.
+  set entry_delay [odb::dbInst_create $block [$db findMaster $eco_chain_hold_cell] eco_chain${chain}_entry_hold]
+  if {$entry_delay eq "NULL"} {
+    error "eco: no delay cell $eco_chain_hold_cell for the entry of chain [expr {$chain + 1}]"
+  }
+  set entry_delayed_net [odb::dbNet_create $block eco_chain${chain}_entry_delayed]
+  [$entry_delay findITerm A] connect $entry_net
+  [$entry_delay findITerm Y] connect $entry_delayed_net
+  $entry_delay setLocation {*}[$next getLocation]
+  $entry_delay setPlacementStatus PLACED
+  lappend new_cells $entry_delay
+  dict set anchors entry$chain [$next getLocation]
+  dict set bank_cells entry$chain [list $entry_delay]
   [$next findITerm SI] disconnect
-  [$next findITerm SI] connect $entry_net
+  [$next findITerm SI] connect $entry_delayed_net
   $exit_pin disconnect
   $exit_pin connect $middle_net
-  lappend rewired_nets $last_net $entry_net $middle_net $delayed_net
+  lappend rewired_nets $last_net $entry_net $middle_net $delayed_net $entry_delayed_net
   puts "eco: $count flops from the start of chain [expr {$chain + 1}] ([$first getName] on) to the end of chain $chain,\
     scan output path from [[$exit_pin getInst] getName]"
 }
