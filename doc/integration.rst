@@ -28,6 +28,13 @@ run 43 rebuilt the same final database byte for byte and gave the same
 sign-off figures, so run 41's figures are also release 1.1's. Where a
 figure is of an earlier run, the run is named.
 
+The head of main carries the counter fan-in fix in a new layout (runs 44
+to 46). Its clock tree misses the register skew and SRAM window targets,
+and its port timing differs from release 1.1's. The figures of these notes
+were not measured again on it, so they hold for release 1.1 only, and a
+hand-off of the new layout takes its figures from its own views and
+sign-off reports.
+
 2 Clocks and Resets
 ===================
 

@@ -1047,6 +1047,10 @@ epoch               Shortest epoch with one bank saturated by two alternating wo
                     a second COUNT_PAGE write while the first read waits, a counted word
                     that stays in the SRAM through every sweep, and samples streamed
                     across ticks
+epoch_starve        The two cases of a bank held from its halving by another bank's
+                    stream of offers, with the stream ending before and after the next
+                    tick, and a counter read just past the bound of the Interface,
+                    section 10.1
 promotion_low_tag   Promotion of a candidate with a tag below 4
 review_cases        One directed case for each finding of the second review
 model_cases         One directed case for each counterexample of the swap models
@@ -1059,8 +1063,8 @@ limits hold to zero. Lost cycles are those with ``host_req_valid`` high and
 ready. Dropped counts the samples that were not counted.
 
 CI runs the coverage check of sign-off with the bench and the mutants. The
-runs reach 99.6% of the lines and 99.3% of the branches of the RTL of commit
-a9b9ce2, as they did of the frozen RTL of commit d15d5bf. The branches that no run reaches are listed in the following table.
+runs reached 99.6% of the lines and 99.3% of the branches of the RTL of
+commit 4d76b35 in run 45, as they did of the frozen RTL of commit d15d5bf. The branches that no run reaches are listed in the following table.
 
 =============================================== ================================================
 Branch                                          Reason

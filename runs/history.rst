@@ -156,3 +156,17 @@ Epoch Ticks). Both configurations gave ``SIGNOFF PASS``
 rebuilt run 40's final database byte for byte on another machine, and
 every sign-off figure equals run 41's (the record Release 1.1 Runs).
 Release 1.1 can be built again from commit a79effb with the same command.
+
+8 Counter Fan-in Fairness
+=========================
+
+A bank held from its epoch halving by another bank's stream of offers
+lost ticks and had its sweep cut short. ``counter_collect`` now gives the
+round robin a cycle after each forced send of hold while other slots wait,
+and keeps its position on a forced send, so the halving starts within 360
+cycles of every tick (the record Counter Fan-in Fairness). The testbench
+run ``epoch_starve`` fails on the RTL before the fix. Run 44 laid the
+design out again, and the pad stage now measures which SRAMs lose their
+pads. Run 46 signed both
+designs off (``SIGNOFF PASS``), but the new clock tree misses the register
+skew target and four SRAM clock windows, so no release was made of it.

@@ -61,6 +61,9 @@ Run  RTL      Flow            Stage reached   WNS (ps)  TNS (ps)  Hold   Overflo
 41   151744a  7b9018f         sign-off        +5.1      0         +7.0   0         0    11,046      Function Fixes
 42   151744a  3311788         release run     +5.1      0         +7.0   0         0    11,046      Release 1.1 Runs
 43   151744a  a79effb         release run     +5.1      0         +7.0   0         0    11,046      Release 1.1 Runs
+44   4d76b35  a50ec02         final           +32.6     0         +8.0   0         0    11,397      Counter Fan-in Fairness
+45   4d76b35  a50ec02         sign-off        +32.6     0         +8.0   0         0    11,064      Counter Fan-in Fairness
+46   4d76b35  d332e2c         sign-off        +32.6     0         +8.0   0         0    11,064      Counter Fan-in Fairness
 ===  =======  ==============  ==============  ========  ========  =====  ========  ===  ==========  ==========================
 
 Runs 3 to 5 are the flow of commit 696740d; run 5 adds setup repair at
@@ -208,3 +211,17 @@ machine. Both rebuilt run 40's final database byte for byte and gave run
 41's sign-off figures. Run 42's clone had no locked limits beside it, so
 its ``lock`` was not applicable. Run 43 is release 1.1, and the README
 figures come from it.
+
+Runs 44 to 46 lay out and sign off the counter fan-in fix (the record
+Counter Fan-in Fairness). Run 44 is ``make gds final-report`` from an
+empty build folder on a clean clone of commit 4d76b35, beside the locked
+limits. It stopped in stage ``5_5_pad_eco``, whose list named SRAMs that
+this placement had not padded; the clone was then moved to commit a50ec02,
+whose pad stage measures instead, and the same command ran that stage and
+the ones after it. Run 45 is ``make signoff SIGNOFF_ARGS=--record`` of
+commit a50ec02 on run 44's build folder. The closed design gave ``SIGNOFF
+PASS``; the late change missed hold at one scan input, and the run was
+stopped during the closed design's views. Run 46 is the same command of
+commit d332e2c, whose late change puts a delay cell at each moved chain
+entry, on the same build folder; it wrote ``runs/signoff.csv`` for both
+designs, and the README figures come from it.

@@ -11,8 +11,7 @@ in ASAP7 at 1.0 GHz at the slow corner, with 22 SRAM macros.
 
 <img src="runs/layout.png" width="360" alt="Final layout of the tiering engine">
 
-The picture is the final layout of run 40, which release run 43 rebuilt
-byte for byte, drawn by `make picture`: the 22
+The picture is the final layout of run 44, drawn by `make picture`: the 22
 SRAMs in grey with their pin edges in yellow, the floorplan regions framed
 in blue, the sensor keep-out in red, the cells tinted by unit (banks green,
 copy red, output stage violet, lookup orange) and M6 and M7 faint. Cells
@@ -23,75 +22,78 @@ neighbours.
 
 The outline is fixed at 222.480 x 333.720 um. The closed design is
 `tiering_engine` and the late change's ECO on it `tiering_engine-eco`.
-Every figure of the table is run 43's, the release run of release 1.1:
-`make signoff SIGNOFF_ARGS=--release` from an empty build folder on a
-clean clone of commit a79effb, left on that commit for the whole run. It
-rebuilt run 40's final database byte for byte, `record` passed against
-the `runs/signoff.csv` of run 41 on both designs, and every sign-off
-figure equals run 41's (the record Release 1.1 Runs). Both
-designs gave `SIGNOFF PASS` (29 checks passed for the closed design, 30
-for the ECO), and every own step of `make signoff` passed at both levels.
-The clock group's power, the hold repair classes and the flow against
-sign-off were measured on run 41's databases, which run 43 rebuilt byte
-for byte. Later commits change only documents and records. The testbench
-figures are sign-off's bench runs on the RTL of each.
+Every figure of the table is run 46's: `make signoff
+SIGNOFF_ARGS=--record` of commit d332e2c on the build folder of run 44,
+which laid out the RTL of commit 4d76b35 (the counter fan-in fix) from an
+empty folder on a clean clone beside the locked limits. Run 46 wrote
+`runs/signoff.csv` for both designs. The closed design gave `SIGNOFF
+PASS` (28 checks passed), and so did the late change (29 passed). The own steps
+`physical_targets` and `eco_physical_targets` failed on the register
+skew and the SRAM clock windows, which this layout misses (Status).
+The clock group's power and the hold repair classes were not measured on
+this layout. The testbench figures are sign-off's bench runs on the
+RTL of each.
 
-| target | specification | closed design (run 43) | ECO (run 43) |
+| target | specification | closed design (run 46) | ECO (run 46) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +5.1 ps | +5.2 ps |
-| Hold at SS, FF and TT | met, 10 ps uncertainty | +22.8, +7.0, +14.4 ps | +21.8, +8.1, +13.5 ps |
-| Flow against sign-off | (own aim: within about 2 ps) | within 2.0 ps at every corner (setup at TT; 1.1 ps for hold at FF) | within 1.6 ps at every corner (setup at TT) |
-| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.1 ps worst of 32 figures, channels 19.4 to 40.2% | 31.0 ps worst at the 0 ps bar of the ECO database, channels 20.1 to 40.9% |
+| Core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | +32.6 ps | +6.6 ps |
+| Hold at SS, FF and TT | met, 10 ps uncertainty | +17.5, +8.0, +14.7 ps | +17.3, +7.6, +14.8 ps |
+| Flow against sign-off | (own aim: within about 2 ps) | within 0.7 ps at every corner (setup at TT) | not compared |
+| Bank loop room | 60 ps of setup slack into each bank's held word and SRAM, channels below 60% | 64.0 ps worst of 32 figures, channels 18.6 to 40.5% | 24.9 ps worst at the 0 ps bar of the ECO database, channels 19.3 to 41.2% |
 | Throughput, uniform traffic | 0 lost cycles, 0 drops | `uniform_lost_cycles` 0, `uniform_dropped` 0 | 0 and 0 |
 | Throughput, one page every cycle | 0 lost cycles, 0 drops | `hotpage_lost_cycles` 0, `hotpage_dropped` 0 | 0 and 0 |
 | Translation latency | within 5 cycles | 5 cycles to `fab_req_valid` | unchanged |
-| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,694 `logic_cells` | 69,779 `logic_cells` |
-| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 643 cells added (588 for the banks, a clock buffer, a reset buffer and a scan delay cell for each bank, 7 chain-join delay cells), none removed, resized or moved: 0.83% of 77,149 (`make eco`'s count), `goals` passed (0.83345%) |
-| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.3% at the floorplan | unchanged (`frozen` passed: ports, pins, pin order, outline and placement) |
+| Size | about 68,000 `logic_cells` at `SORTER_DEPTH` 16 (the trial figure) | 68,698 `logic_cells` | 69,311 `logic_cells` |
+| Late change | under 2% of the closed design's instances touched (filler and taps out), same limits | n/a | 650 cells added (the 643 of release 1.1 and a delay cell at each of the 7 moved chain entries), none removed, resized or moved; `goals` passed (0.83874%) |
+| Outline | 2:3, 52% starting utilization, fixed at RTL freeze | 222.480 x 333.720 um (74,246 um2), 52.2% at the floorplan | unchanged (`frozen` passed: ports, pins, pin order, outline and placement) |
 | Sensor keep-out | 30 x 30 um, no cells, macros or M1 to M5 | empty, with placement and M1 to M5 routing blockages over it | the same |
-| Region density | 40% at the trial netlist, copy region 60% after routing | copy 48.8%, others at most 42.1% | copy 48.8%, others at most 42.6% |
+| Region density | 40% at the trial netlist, copy region 60% after routing | copy 48.7%, others at most 42.6% | copy 48.7%, others at most 43.0% |
 | Signal layers | M1 to M7, M8 and M9 power only | no net above M7 | no net above M7 |
 | Routing | no marker, no short | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens |
 | DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | DRC and LVS pass |
-| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 282.6 ps at SS | 0 pins over, worst transition 283.0 ps at SS |
-| Clock pin slew | 60 ps at TT (sign-off) | 43.6 ps | 44.4 ps |
-| Power, uniform workload | about 116 mW planned | 117.1 mW at 1 GHz, TT, of which the clock group 4.21 mW | 116.4 mW |
+| Transition, capacitance, fanout | Liberty's limits | 0 pins over, worst transition 284.8 ps at SS | 0 pins over, worst transition 285.1 ps at SS |
+| Clock pin slew | 60 ps at TT (sign-off) | 44.0 ps | 44.0 ps |
+| Power, uniform workload | about 116 mW planned | 117.3 mW at 1 GHz, TT (clock group not measured) | 116.6 mW |
 | Static IR drop | within 3% per rail | VDD 2.62%, VSS 1.94%, estimate | VDD 2.60%, VSS 1.92% |
-| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 284.9 to 445.7 ps at SS (register skew 65.4 ps), 152.8 to 225.6 ps at FF (36.3 ps), own physical check | 99.0 ps of register skew at SS and 49.9 ps at FF, own physical check |
-| SRAM clock windows | each SRAM at its planned offset within 10 ps at FF (the specification's clocking plan) | 22 of 22 (nearest the edge: remap ways 2 and 3 at -10.3 and -10.7 ps for -20) | 22 of 22 |
-| Hold repair cells | (own figure) | 1,385 (3 at SRAM inputs, 961 at input ports, 240 in scan shift, 181 register to register), all of them delay cells | the closed design's and the ECO's own |
-| SLVT share | at most 25% | 7.1% (5,493 of 77,149 cells) | 7.1% (5,493 of 77,792 cells) |
-| Scan | full scan, 8 core chains and 1 management chain | 12,130 flops on 9 chains, core chains 1,504 and 1,505 flops, shift simulation passes | 12,258 flops on 9 chains, core chains 1,520 and 1,521 flops, shift simulation passes |
+| Clock tree | insertion within 500 ps, skew within 100 ps | core_clk 294.0 to 496.4 ps at SS, register skew 112.6 ps, **missed**; 159.3 to 261.8 ps at FF (63.3 ps), own physical check | 292.1 to 528.6 ps at SS, register skew 147.5 ps, both **missed**; 77.9 ps at FF |
+| SRAM clock windows | each SRAM at its planned offset within 10 ps at FF (the specification's clocking plan) | 18 of 22, **missed**: banks 3 and 12 at -13.1 and -9.5 ps for -25, remap ways 2 and 3 at -8.0 and -8.2 ps for -20 | 18 of 22, **missed**, the same four (way 3 at -8.3 ps, bank 12 at -9.7 ps) |
+| Hold repair cells | (own figure) | not counted on this layout | not counted |
+| SLVT share | at most 25% | 5.6% (4,325 of 77,497 cells) | 5.5% (4,325 of 78,147 cells) |
+| Scan | full scan, 8 core chains and 1 management chain | 12,131 flops on 9 chains, core chains 1,505 flops each, shift simulation passes | 12,259 flops on 9 chains, core chains 1,521 flops each, shift simulation passes |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 99.6%, 99.5% |
-| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 0.99, 0.92 and 0.91 ps of flat timing on 1,347 ports | within 0.99, 0.92 and 0.91 ps at SS, TT and FF on 1,347 ports |
+| Hand-off views | Liberty within a few ps of flat timing | SS, TT and FF within 1.00, 0.93 and 0.91 ps of flat timing on 1,347 ports | within 1.00, 0.93 and 0.92 ps at SS, TT and FF on 1,347 ports |
 
-Against release 1.0.1 (run 30), run 43's closed design has 1,385 hold
-repair cells for 4,038, 3 of them at SRAM inputs for 2,799, setup of
-+5.1 ps for +2.5 ps, a clock group of 4.21 mW for 6.66 mW on sign-off's
-power check (37% less), 117.1 mW in all for 119.6 mW, and 11,046 um2 of
-standard cells for 11,527.5 um2 by sign-off's count. The clock tree is
-release 1.1's: each SRAM is clocked ahead of the registers that launch
-into it by a planned offset (ways 20 ps, banks 25 ps, staging 55 ps at
-FF), and the tree is built from `BUFx8` leaves of up to 16 registers under
-`BUFx12` (the specification, section 12.5, and the record Release 1.1).
-After routing, stage `5_5_pad_eco` takes out the delay pads of
-`copy.staging_high` and counter banks 3 and 5, which routing had made
-later than their windows.
+Against release 1.1 (run 43), run 46's closed design carries the counter
+fan-in fix, has setup of +32.6 ps for +5.1 ps, hold at FF of +8.0 ps for
++7.0 ps, 117.3 mW for 117.1 mW and 11,064 um2 of standard cells for
+11,046 um2 by sign-off's count, but its clock tree misses the skew and
+SRAM window targets that run 43 met. The clock tree is release 1.1's: each
+SRAM is clocked ahead of the registers that launch into it by a planned
+offset (ways 20 ps, banks 25 ps, staging 55 ps at FF), and the tree is
+built from `BUFx8` leaves of up to 16 registers under `BUFx12` (the
+specification, section 12.5, and the record Release 1.1). After routing,
+stage `5_5_pad_eco` takes out the delay pad of each padded SRAM that
+routing left past the late edge of its window; on run 44 it found none.
 
 ## Status
 
-Signed off by `signoff`: release 1.1, the closed design and the late
-change of the head of main (RTL of commit 151744a), in release run 43
-with every own step passing. They carry the two function fixes of the
-record Function Fixes: a first host write to a staged swap line no longer
-waits while its pair write is reserved, and an uncorrectable way no longer
-sends a page below tag 4 to a frame that holds another page. Each has a
-directed testbench case that fails on the RTL before the fix. Release 1.1
-can be built again from commit a79effb with `make signoff
-SIGNOFF_ARGS=--release` on a clean clone beside the locked limits. Run 42,
-the same command on commit 3311788, gave the same figures but did not
-compare the lock, because its clone had none beside it.
+Signed off by `signoff` (`SIGNOFF PASS`): the closed design of the head
+of main, whose RTL is commit 4d76b35, in run 46, and its late change
+(`SIGNOFF PASS`, 29 passed, with `frozen` and `goals` passed). The RTL carries the counter fan-in fix of the record
+Counter Fan-in Fairness: a bank held from its epoch halving by another
+bank's stream of offers no longer loses a tick or has its sweep cut short,
+and the halving starts within 360 cycles of every tick (the Interface,
+section 10.1). The testbench run `epoch_starve` fails on the RTL before
+the fix and passes on it. The new layout misses two own targets, listed
+below, so `make signoff` does not pass every own step. No release has been
+made of this RTL.
+
+Release 1.1 is run 43, of commit a79effb, with the RTL before the fix.
+It can be built again with `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of that commit beside the locked limits, and its layout
+passed every own step. Its stage `5_5_pad_eco` took out the pads of a
+list of three SRAMs; that form of the stage runs at commit a79effb.
 
 Release 1.0.1, run 30, is the release before. It can be built again
 from commit 158071e with `make signoff SIGNOFF_ARGS=--release` on a clean
@@ -103,25 +105,27 @@ Pending: nothing is listed in `signoff/pending`. Nothing is waived.
 
 Open (weaknesses and aims not met):
 
-- The late change's register skew is 99.0 ps at SS, against 65.4 ps for
-  the closed design, with a bar of 100 ps: the bank flops that it adds
-  hang on their neighbours' leaves.
-- The tree stage still pads an early SRAM on placement parasitics, and
-  routing makes a padded SRAM 6 to 9 ps later than the stage's estimate.
-  Stage `5_5_pad_eco` takes out the pads of three named SRAMs after
-  routing; a different placement can need a different list, and the stage
-  stops only on a named SRAM without a pad. Remap ways 2 and 3 end 0.3 ps
-  inside the late edge of their window.
-- The bank SRAMs reach their window only at the first net below their
-  clock gate, with no level left to climb, and the tree stage reports an
-  SRAM outside its window without stopping (design review C1). The tree
-  stage and the physical check take the launching registers' median in
-  two ways (design review C2). The staging SRAMs hang near the root and
-  their wires load the trunk (design review C3).
+- The clock tree of run 44 misses the register skew target at SS: 112.6
+  ps for the closed design and 147.5 ps (its insertion also reaches 528.6 ps against 500) for the late change, against 100
+  ps (65.4 and 99.0 ps on release 1.1's layout). The tree builder's
+  latency balancing put 16 delay buffers in, against 8 on release 1.1's
+  layout, and the gated domains spread from 383.8 ps (bank 10) to 496.4
+  ps (bank 4) while the ungated registers lie at 446.0 to 491.0 ps. The
+  spread is already seen at the tree stage (125 ps on placement
+  parasitics); taking the 16 buffers out there gave 164 ps. The fix
+  belongs in the tree stage and needs another layout.
+- Four SRAMs end outside their clock windows at FF on run 44: banks 3
+  and 12 at -13.1 and -9.5 ps against -25, remap ways 2 and 3 at -8.0 and
+  -8.2 ps against -20. Banks 3 and 12 hang at the first net below their
+  clock gate with no level left to climb (design review C1), and the pad
+  stage's measure put the padded bank 3 and ways 2 and 3 3 to 6 ps
+  earlier than the physical check's (design review C2), so it left their
+  pads in. The tree stage reports an SRAM outside its window without
+  stopping. The staging SRAMs hang near the root and their wires load the
+  trunk (design review C3).
 - The input-port hold class took 961 cells in run 38, against 768 in run
   37 and 754 in run 30, with the same constraints; the swing is not
-  explained. The bench's ten runs take 41 s of simulation, over the 40 s
-  above which sign-off notes that gate simulation and mutants slow down.
+  explained.
 - The routed repair puts a delay cell at each register pin, so a port net
   with three registers under the hold margin takes three cells.
 - The slack through `decrement_enable` lies below the bank loop figures,
@@ -143,20 +147,15 @@ Open (weaknesses and aims not met):
   traffic; this is how the first-write wait fixed in commit 151744a got
   past the random runs. The directed case of that fix runs with
   `fab_req_ready` held high.
-- A bank whose offers wait at the fan-in toward the sorted list cannot
-  start an epoch's halving: while another bank holds the lane and offers a
-  different page in every cycle, the round robin serves no other bank, for
-  as long as that stream lasts. Until then a counter read of the waiting
-  bank returns the count before the halving, and a tick that arrives during
-  the wait is lost to the bank, which halves once for both ticks, against
-  the requirement that every count is halved each epoch. The Interface,
-  section 10.1, states this. It was found by the probe `make
-  probe-tick-read` (the record Counter Reads at Epoch Ticks); the bench does
-  not set it up, and the RTL is unchanged.
-- The bench does not check the bound of the Interface, section 10.1, for a
-  counter read after a tick (more than 12 cycles with traffic to the read's
-  bank alone). The bound of 20 cycles from the tick to the bank's halving
-  is derived from the RTL; the probe saw at most 17.
+- The bench reads one counter just past the 360-cycle bound of the
+  Interface, section 10.1, in each run, but with the fix the held bank
+  starts its halving about 10 cycles after the tick, so the bound itself
+  is derived (specification, section 5.3) and not approached. The random
+  probe `make probe-fan-in` saw slot waits of at most 29 cycles against
+  the derived 33.
+- A bank that streams two slow-tier pages of one word in turn now yields
+  the fan-in to other banks' waiting offers, so it can drop samples while
+  they wait.
 - A counter read through COUNT_PAGE, or the promotion controller's occupant
   query, waits without bound while two alternating words saturate the bank's
   SRAM port.
@@ -165,8 +164,10 @@ Open (weaknesses and aims not met):
   of the set just before the update's `host_req_ready` low cycle while
   another set's scrub holds the scrub slot. Only the lookup unit test sets
   it up; the top-level testbench does not.
-- The bench's runs take about 50 s of simulation together, and the ECO
-  bench has 11 of the 12 runs that its configuration allows.
+- The bench's eleven runs took 27.8 s of RTL simulation in run 45 on this
+  machine, and the ECO bench has all 12 of the runs that its
+  configuration allows, so a further run needs a run merged or the
+  configuration's limit raised.
 - CI's global placement leaves out the timing-driven mode, whose two
   passes took about 21 of the stage's 23 minutes in run 32, so CI does not
   run the flow's own placement; `make signoff` does. A rehearsal of
@@ -197,6 +198,7 @@ The passes, releases and what each delivered are in the record History.
 | `make model` | the two Murphi models of the swap (needs Debian's `rumur`; outside CI) |
 | `make unit` | the lookup unit test |
 | `make probe-tick-read` | counter reads placed against epoch ticks on the RTL, a measurement outside CI and sign-off with no verdict (the record Counter Reads at Epoch Ticks) |
+| `make probe-fan-in` | offer waits in the fan-in and halving starts under random traffic at the shortest epoch, also a measurement with no verdict (the record Counter Fan-in Fairness) |
 
 The project needs the installed tools: the `signoff` command, which is the
 project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
